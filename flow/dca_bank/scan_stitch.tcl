@@ -1,0 +1,79 @@
+# SCAN CHAINS
+# Two chains on clk, stitched by location: the flops are taken in horizontal bands from the south
+# edge, alternating direction band by band, and the sequence is cut in two halves. SDFH has only QN,
+# so every stage inverts. The RTL ties scan_out low, and that driver goes.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count 2
+set band_height [expr {round($::env(BANK_SCAN_BAND) * $units)}]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $band_height}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend flops [list $band $key [$inst getName] $inst]
+    }
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] { lindex $entry 3 }]
+if {[llength $flops] < $chain_count} {
+    utl::error FLW 4 "only [llength $flops] scan flops"
+}
+
+# Removes a driver that nothing reads any more, and then its own unread inputs.
+proc drop_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            drop_unread $input
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set from [$scan_in getNet]
+    if {$from eq "NULL"} {
+        set from [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $from
+    }
+    foreach flop $members {
+        [$flop findITerm SI] connect $from
+        set from [[$flop findITerm QN] getNet]
+        if {$from eq "NULL"} {
+            set from [odb::dbNet_create $block "[$flop getName]_scan_q"]
+            [$flop findITerm QN] connect $from
+        }
+    }
+
+    # The tie-low net that drove scan_out may also feed constant inputs, and then stays under a name of
+    # its own.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out connect $from
+    if {$tied ne "NULL"} {
+        $tied rename "scan_tie_low_$chain"
+        drop_unread $tied
+    }
+
+    puts $report "chain $chain: clk, [llength $members] flops, scan_in\[$chain\] -> [[lindex $members 0] getName] ... [[lindex $members end] getName] -> scan_out\[$chain\]"
+}
+close $report
+puts "scan: [llength $flops] flops in $chain_count chains on clk"

@@ -1,0 +1,10 @@
+# ROWS AND TAPS
+# Row pieces shorter than 14 um beside the macros would get no tap, so they are dropped and the
+# pin channels between facing macros stay free of cells.
+tapcell \
+    -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+    -row_min_width 14
