@@ -49,3 +49,8 @@ space := $(subst ,, )
 # LAYOUT
 # laypnr takes OpenROAD's command line and scripts, so the flow and the export sessions run on it.
 FLOW_ENGINE = OPENROAD_EXE=$(PNR_EXE)
+
+# SIMULATION
+# A netlist bench, compiled and run at once with the cells' timing paths and checks off. The scan shift
+# script fills in {files} and {top} and adds its plusargs.
+SIM_NETLIST = $(SIM_EXE) sim -nospecify -f {files} --top {top}
