@@ -9,7 +9,8 @@ ifndef SYNTH_EXE
 include $(PROJECT_DIR)/tools/tools.mk
 endif
 
-.PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci
+.PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci \
+	bank-cts bank-grt bank-route bank-gds bank-views bank-timing bank-power-sources bank-scan-sim bank-signoff
 
 # PLATFORM COPY
 PLATFORM_COPY := $(BUILD_DIR)/platform/asap7
@@ -140,3 +141,108 @@ bank-no-256x128: $(BANK_PLACED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_no_256x128.py $(BANK_NETLIST) $(BANK_PLACED_NETLIST) $(BANK_PLACED_DEF)
 
 bank-ci: bank-place bank-no-256x128 bank-floorplan-check bank-vt bank-early bank-equiv
+
+# BANK CLOCK TREE AND ROUTING
+# Each stage keeps its database, and make restarts from the first one whose inputs changed. None of
+# them is a prerequisite of bank-ci.
+BANK_REPORTS := $(BANK_DIR)/reports/asap7/dca_bank/base
+BANK_LOGS := $(BANK_DIR)/logs/asap7/dca_bank/base
+BANK_ROUTE_SETTINGS := $(BANK_FLOW_DIR)/route.mk
+BANK_CTS_DB := $(BANK_RESULTS)/4_cts.odb
+BANK_GRT_DB := $(BANK_RESULTS)/5_1_grt.odb
+BANK_ROUTED_DB := $(BANK_RESULTS)/5_route.odb
+
+bank-cts: $(BANK_CTS_DB)
+$(BANK_CTS_DB): $(BANK_PLACED_DB) $(BANK_ROUTE_SETTINGS) $(BANK_SDC_FUNC) \
+	    $(foreach step,clock_tree clock_repair flow_constraints,$(BANK_FLOW_DIR)/$(step).tcl)
+	$(BANK_FLOW) do-cts > $(BANK_DIR)/cts.log 2>&1 || { tail -30 $(BANK_DIR)/cts.log; exit 1; }
+	cat $(BANK_REPORTS)/clock_tree.rpt
+
+bank-grt: $(BANK_GRT_DB)
+$(BANK_GRT_DB): $(BANK_CTS_DB)
+	$(BANK_FLOW) do-5_1_grt > $(BANK_DIR)/grt.log 2>&1 || { tail -30 $(BANK_DIR)/grt.log; exit 1; }
+	grep -E "^Total +[0-9]" $(BANK_LOGS)/5_1_grt.log | tail -1
+
+bank-route: $(BANK_ROUTED_DB)
+$(BANK_ROUTED_DB): $(BANK_GRT_DB)
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BANK_DIR)/route.log 2>&1 \
+	    || { tail -30 $(BANK_DIR)/route.log; exit 1; }
+	grep -E "violations|antenna" $(BANK_LOGS)/5_2_route.log | tail -3
+
+# BANK FINISHING AND GDS
+# Fill, the final DEF and netlist, and the GDS merge. Sign-off reads the copies in final/.
+BANK_FINAL_DIR := $(BANK_DIR)/final
+BANK_FINAL_DEF := $(BANK_FINAL_DIR)/dca_bank.def
+BANK_FINAL_GDS := $(BANK_FINAL_DIR)/dca_bank.gds
+BANK_FINAL_NETLIST := $(BANK_FINAL_DIR)/dca_bank.v
+
+# The platform's layer map names no purpose for DEF fill, which then streams to a datatype that no deck
+# reads, so a run-time copy of the map puts the M5 fill on the M5 drawing layer.
+BANK_KLAYOUT_TECH := $(BANK_DIR)/asap7.fill.lyt
+$(BANK_KLAYOUT_TECH): $(PLATFORM_STAMP)
+	sed "s|'M5 : 50/0';|'M5 : 50/0';'M5.FILL : 50/0';|" $(PLATFORM_COPY)/KLayout/asap7.lyt > $@
+	grep -q "M5.FILL" $@
+
+bank-gds: $(BANK_FINAL_GDS)
+$(BANK_FINAL_DEF) $(BANK_FINAL_GDS) $(BANK_FINAL_NETLIST) &: $(BANK_ROUTED_DB) $(BANK_FLOW_DIR)/fill.json $(BANK_KLAYOUT_TECH)
+	$(BANK_FLOW) do-finish > $(BANK_DIR)/finish.log 2>&1 || { tail -30 $(BANK_DIR)/finish.log; exit 1; }
+	$(BANK_FLOW) do-gds KLAYOUT_TECH_FILE=$(BANK_KLAYOUT_TECH) > $(BANK_DIR)/gds.log 2>&1 \
+	    || { tail -30 $(BANK_DIR)/gds.log; exit 1; }
+	mkdir -p $(BANK_FINAL_DIR)
+	cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL_DEF)
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL_NETLIST)
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_FINAL_GDS)
+
+# BANK PARTITION VIEWS
+# LEF abstract, Liberty and SPEF at each corner, each corner in a session of its own, and the netlist
+# for flat timing.
+BANK_VIEWS_DIR := $(BANK_DIR)/views
+BANK_VIEWS := $(addprefix $(BANK_VIEWS_DIR)/,dca_bank.lef dca_bank.v \
+	$(foreach label,SS FF TT,dca_bank_$(label).lib dca_bank_$(label).spef))
+
+bank-views: $(BANK_VIEWS)
+$(BANK_VIEWS) &: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/views.tcl $(BANK_SDC_FUNC)
+	for view in slow:SS fast:FF typical:TT; do \
+	    $(BANK_FLOW) run RUN_SCRIPT=$(BANK_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views.$${view#*:} \
+	        CORNERS=$${view%:*} BANK_VIEW_LABEL=$${view#*:} BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) \
+	        > $(BANK_DIR)/views.$${view#*:}.log 2>&1 || { tail -20 $(BANK_DIR)/views.$${view#*:}.log; exit 1; }; \
+	done
+	ls -l $(BANK_VIEWS)
+
+# BANK ROUTED TIMING
+# Slack in each mode at each corner, and the tree's latency and skew, on the extracted parasitics.
+bank-timing: $(BANK_VIEWS) $(BANK_FLOW_DIR)/timing.tcl
+	for mode in func shift; do \
+	    for view in slow:SS fast:FF; do \
+	        $(BANK_FLOW) run RUN_SCRIPT=$(BANK_FLOW_DIR)/timing.tcl RUN_LOG_NAME_STEM=timing.$$mode.$${view%:*} \
+	            CORNERS=$${view%:*} BANK_MODE=$$mode BANK_DIR=$(BANK_DIR) \
+	            BANK_SPEF=$(BANK_VIEWS_DIR)/dca_bank_$${view#*:}.spef > $(BANK_DIR)/timing.$$mode.$${view%:*}.log 2>&1 \
+	            || { tail -20 $(BANK_DIR)/timing.$$mode.$${view%:*}.log; exit 1; }; \
+	    done; \
+	done
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BANK_DIR)/route.$(mode).$(corner).rpt))
+
+# BANK SCAN SHIFT SIMULATION
+# Both chains of the final netlist are flushed in shift mode, then once more with one chain cut,
+# which must fail.
+BANK_SCAN_SIM = $(PYTHON) $(PROJECT_DIR)/scripts/scan_shift_sim.py --netlist $(BANK_FINAL_NETLIST) \
+	--chains $(BANK_REPORTS)/scan_chains.rpt --cell-models $(PLATFORM_COPY)/verilog/stdcell \
+	--macro-models $(foreach macro,$(BANK_MACROS),$(PROJECT_DIR)/models/$(macro).sv) \
+	--bench $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv --simulator '$(SIM_NETLIST)'
+
+bank-scan-sim: $(BANK_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv
+	$(BANK_SCAN_SIM) --work $(BANK_DIR)/scan_sim
+	$(BANK_SCAN_SIM) --work $(BANK_DIR)/scan_sim_cut --cut
+
+# BANK IR FEED POINTS
+# The top's M8 straps (1.6 um wide, VDD and VSS 4 um apart, 8 um pitch, from y = 2 um) land on the
+# partition's M5 strap pins, so the partition's drop is judged with its supply fed only there. The
+# sites are taken in the partition's own frame.
+bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
+	$(PYTHON) $(BANK_FLOW_DIR)/via_sites.py --def $(BANK_FINAL_DEF) --layer M5 --pitch 8.0 \
+	    --first VDD=2.8 VSS=6.8 --config $(PROJECT_DIR)/signoff/dca_bank.toml
+
+# BANK SIGN-OFF
+# A whole run takes about 20 minutes. Run one at a time on the machine.
+bank-signoff: $(BANK_FINAL_DEF) $(BANK_FINAL_GDS)
+	cd $(PROJECT_DIR) && signoff run signoff/dca_bank.toml -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/dca_bank

@@ -46,3 +46,8 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.50
 export BANK_SCAN_BAND = 5.4
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export BANK_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# CLOCK TREE, ROUTING AND FINISHING
+# These settings sit apart so that a change to them restarts the flow after placement.
+include $(BANK_FLOW_DIR)/route.mk

@@ -67,6 +67,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # its own.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
+
+    # A last flop that also feeds logic drives the port through a buffer of its own, so that the port
+    # never meets logic directly.
+    if {"INPUT" in [lmap iterm [$from getITerms] { $iterm getIoType }]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BANK_PORT_BUFFER)] "scan_out_buffer_$chain"]
+        $buffer setLocation {*}[[lindex $members end] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $from
+        set from [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        [$buffer findITerm Y] connect $from
+    }
     $scan_out connect $from
     if {$tied ne "NULL"} {
         $tied rename "scan_tie_low_$chain"
