@@ -20,6 +20,12 @@ foreach lib $cell_libs {
 foreach macro $::env(SYNTH_MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+# Views of hardened partitions, where they have been built.
+if {[info exists ::env(SYNTH_EXTRA_LIBS)]} {
+    foreach lib $::env(SYNTH_EXTRA_LIBS) {
+        read_liberty $lib
+    }
+}
 
 set_dont_use $::env(SYNTH_DONT_USE)
 
@@ -30,7 +36,14 @@ set_keep_registers
 set_thread_count $::env(SYNTH_THREADS)
 
 # RTL
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# A hardened partition stays an instance: its RTL only declares its ports here.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
