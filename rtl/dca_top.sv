@@ -3,7 +3,7 @@ module dca_top
   import dca_pkg::*;
   import dca_top_pkg::*;
 #(
-  parameter int PRT_ENTRIES = 32
+  parameter int PRT_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -84,13 +84,26 @@ module dca_top
 
   localparam int STAGES = 7;   // table, crossbar, four bank stages, response
 
+  // RESET REGISTERS
+  // rst_n is registered at its pin and again beside each partition's pins, so that no reset path
+  // crosses the die in one cycle. The two stages lie well inside the reset's 32-cycle minimum.
+  logic       reset_pin_n;
+  logic       core_rst_n;
+  logic [3:0] bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+    core_rst_n <= reset_pin_n;
+    bank_rst_n <= {4{reset_pin_n}};
+  end
+
   // PORTS ENABLE
   // Every port stays not-ready until the banks have swept their tags.
   logic [3:0] bank_ready;
   logic       port_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       port_enable <= 1'b0;
     end else begin
       port_enable <= &bank_ready;
@@ -116,7 +129,7 @@ module dca_top
 
   dca_axi_slave u_axi (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .port_enable  (port_enable),
     .axi_awvalid  (axi_awvalid),
@@ -206,7 +219,7 @@ module dca_top
 
   dca_cxl_port u_cxl (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .port_enable        (port_enable),
     .cxl_d2h_req_valid  (cxl_d2h_req_valid),
@@ -332,7 +345,7 @@ module dca_top
 
   dca_replay_queue u_replay (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .rsp_id          (n_id[STAGES]),
     .rsp_id_queued   (rsp_id_queued),
     .head_id         (ar_id),
@@ -424,7 +437,7 @@ module dca_top
     .ENTRIES (PRT_ENTRIES)
   ) u_prt (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_rst_n),
     .close_timer           (close_timer),
     .nic_prt_valid         (n_valid[1]),
     .nic_prt_line          (n_line[1]),
@@ -569,7 +582,7 @@ module dca_top
 
   dca_arbiter u_arbiter (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .ar_valid          (ar_valid),
     .ar_line           (ar_line),
     .ar_bad            (ar_bad),
@@ -644,7 +657,7 @@ module dca_top
   assign hdata_pop = hdata_issue || data_drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       err_valid <= 1'b0;
     end else begin
       err_valid <= snoop_drop || rsp_drop || data_drop;
@@ -669,7 +682,7 @@ module dca_top
 
   // ISSUE INTO THE TABLE STAGE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       n_valid[1] <= 1'b0;
       h_valid[1] <= 1'b0;
     end else begin
@@ -740,7 +753,7 @@ module dca_top
   // PIPELINE ADVANCE
   for (genvar s = 2; s <= STAGES; s++) begin : g_stage
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_rst_n) begin
         n_valid[s] <= 1'b0;
         h_valid[s] <= 1'b0;
       end else begin
@@ -875,7 +888,7 @@ module dca_top
   // BANKS
   dca_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
     .scan_out         (scan_out[1:0]),
@@ -906,7 +919,7 @@ module dca_top
 
   dca_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2]),
@@ -937,7 +950,7 @@ module dca_top
 
   dca_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4]),
@@ -968,7 +981,7 @@ module dca_top
 
   dca_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6]),
@@ -1022,7 +1035,7 @@ module dca_top
   assign mw_load = mw_from_goi || mw_from_own || mw_from_beat;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       mw_valid <= 1'b0;
       mv_valid <= 1'b0;
     end else begin
@@ -1066,7 +1079,7 @@ module dca_top
 
   // The read enable and address are registered a stage ahead, so the macro pins come from flops.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       merge_read <= 1'b0;
     end else begin
       merge_read <= (n_valid[5] && n_kind[5] == NOP_MREAD)
@@ -1189,7 +1202,7 @@ module dca_top
 
   // W BEAT OUTCOME
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       w_epoch <= 1'b0;
       w_hold <= 1'b0;
     end else begin
@@ -1286,7 +1299,7 @@ module dca_top
   logic [39:0] ar_result_line;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       ar_result <= 1'b0;
     end else begin
       ar_result <= alloc_rsp;
@@ -1328,7 +1341,7 @@ module dca_top
   logic [4:0]  hr_response;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       hr_valid <= 1'b0;
     end else begin
       hr_valid <= h_rsp_valid;
@@ -1425,7 +1438,7 @@ module dca_top
   logic counters_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       ev_hit_q <= 1'b0;
       ev_miss_q <= 1'b0;
       ev_snoop_q <= 1'b0;
@@ -1442,7 +1455,7 @@ module dca_top
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
