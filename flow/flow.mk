@@ -246,3 +246,22 @@ bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
 # A whole run takes about 20 minutes. Run one at a time on the machine.
 bank-signoff: $(BANK_FINAL_DEF) $(BANK_FINAL_GDS)
 	cd $(PROJECT_DIR) && signoff run signoff/dca_bank.toml -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/dca_bank
+
+# TOP SYNTHESIS
+# The partitions stay black boxes: their RTL only declares the ports, and their timing comes from the
+# bank's slow-corner view once the bank has been routed.
+TOP_SYNTH_DIR := $(BUILD_DIR)/dca_top/synth
+TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/dca_top.v
+TOP_RTL = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+TOP_SDC_FUNC := $(PROJECT_DIR)/constraints/dca_top.func.sdc
+TOP_MACROS := fakeregfile_64x64
+TOP_BANK_VIEW := $(wildcard $(BANK_DIR)/views/dca_bank_SS.lib)
+
+top-synth: $(TOP_SYNTH_NETLIST)
+$(TOP_SYNTH_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP) $(PROJECT_DIR)/design.json
+	export SYNTH_BLACKBOX=dca_bank SYNTH_EXTRA_LIBS='$(TOP_BANK_VIEW)'; \
+	$(call synthesize,dca_top,$(TOP_SYNTH_DIR),$(TOP_SDC_FUNC),$(TOP_MACROS),$(TOP_RTL),$(BANK_DONT_USE))
+	grep -E "^(cells|registers|area|worst slack)" $(TOP_SYNTH_DIR)/results.rpt
+
+top-early: $(TOP_SYNTH_NETLIST)
+	cd $(PROJECT_DIR) && signoff run signoff/dca_top.toml --early $(TOP_SYNTH_NETLIST) -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/dca_top.early

@@ -1,0 +1,55 @@
+export DESIGN_NAME     = dca_top
+export DESIGN_NICKNAME = dca_top
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# INPUTS
+export PLATFORM_DIR        ?= $(PROJECT_DIR)/build/platform/asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/dca_top/synth/dca_top.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/dca_top.func.sdc
+export BANK_LEF            ?= $(PROJECT_DIR)/build/dca_bank/dca_bank.lef
+export BANK_LIB            ?= $(PROJECT_DIR)/build/dca_bank/dca_bank.slow.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BANK_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_LIB)
+
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL     = $(TOP_FLOW_DIR)/floorplan.tcl
+export CHANNEL_WIDTH     = 10.8
+# A trial global route after detailed placement left 940 gcell edges short of tracks with the band
+# at 40% and none at 35%, because the band carries the crossbar, table and CXL buses east and west.
+export BAND_UTILIZATION  = 0.35
+export MERGE_CHANNEL     = 6.0
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export MIN_CLK_ROUTING_LAYER    = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# POWER GRID
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export BUMP_PITCH   = 40
+export BUMP_PAD     = 16
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Every functional port is registered at the edge, and its pin stands over a partition where no
+# buffer can go, so port buffers would only be pulled into the band beside the port register.
+export DONT_BUFFER_PORTS      = 1

@@ -1,0 +1,13 @@
+set platform $::env(TOP_PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
+  $platform/lef/fakeregfile_64x64.lef $::env(TOP_BANK_LEF)] {
+  read_lef $lef
+}
+read_def $::env(TOP_DEF)
+
+# The supply grid covers the whole die and would hide the partitions and the band's cells.
+save_image -resolution 0.12 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(TOP_IMAGE)

@@ -1,0 +1,10 @@
+# TAPS
+# Row pieces narrower than 14 um, such as those between facing merge macros, get no tap within
+# reach, so they are dropped rather than left for the placer.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
