@@ -1,0 +1,218 @@
+============================
+Glenbrook-DCA design review
+============================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below comes with a case that fails
+under the plan as it stood, and the plan was changed as the table says. A
+second reading, done later against the plan and the working interface,
+added the cases SR-01 to SR-05. Both readings worked by hand through the
+documents, and no finding rests on a simulation.
+
+The last column names the testbench case or the run that covers the
+finding. Each testbench case prints its name in the log of the run that
+holds it: the DR cases are in the run ``review``, the SR cases in
+``second_review``, ``workload`` is its own run, and the ring and reset
+cases are in the runs ``ring`` and ``resets``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - A partial write's RdOwn gets GO-E ahead of its data. The entry treated
+       the line as modified at the GO, so a SnpInv was answered RspIFwdM (or
+       a pull answered) with merge words that lacked the host bytes.
+     - The line is modified only with both the GO and the merged data. A
+       snoop that finds the GO alone waits in the entry, not on the H2D
+       request path.
+     - protocol model, ``dr01_go_before_data``
+   * - DR-02
+     - serious
+     - The tag macro has no write mask. A fill rewrote the set word read at
+       its miss, undoing a SnpInv to another way of that set taken in
+       between, so a stale line came back in S.
+     - Every tag write is a read-modify-write of the whole set word through
+       the tag write buffer, with a bypass to lookups of the same set.
+     - pipeline model, ``dr02_snoop_other_way``
+   * - DR-03
+     - serious
+     - Reads of one ID: the oldest waits behind a write while two younger
+       misses hold both fill slots with GO-I data that cannot return ahead
+       of it. Nothing frees. A long burst can fill the table the same way.
+     - A fill slot frees at install or when GO-I data moves to the entry's
+       merge word. One entry is kept for the oldest pending read of an ID.
+     - pipeline model, ``dr03_table_fill_full``
+   * - DR-04
+     - serious
+     - A read a cycle to one bank (a 2 KB stride) never left its tag port
+       free. A snoop to that bank never issued and the snoop channel
+       stopped.
+     - Host work that waited two cycles, or a full tag write buffer, takes
+       the bank for one cycle, within the 10-cycle bound. The bank number is
+       hashed from address bits [13:6].
+     - ``dr04_one_bank_stream`` (latency still at most 10)
+   * - DR-05
+     - serious
+     - A 16-beat burst whose first beat misses: the other beats were dropped
+       at R and replayed every 9 cycles for the whole miss, taking the NIC
+       lane.
+     - Dropped reads wait in the replay queue until the older read of their
+       ID has returned, and no new beat of that ID issues meanwhile.
+     - ``dr05_burst_leading_miss`` (throughput of a second ID checked)
+   * - DR-06
+     - serious
+     - A read hit and host data from two banks of one side reached the
+       side's response select in one cycle and a line was lost (or, when
+       replayed, throughput fell to 43.9 GB/s).
+     - The arbiter reserves each bank's output register and each side's
+       response slot when it issues.
+     - ``workload`` (throughput), ``dr06_victim_data_one_side``
+   * - DR-07
+     - serious
+     - A write entry to line X closed after its bank had chosen X as a
+       victim, so RdOwn X went out with CleanEvict X still outstanding.
+     - Closing checks the bank's victim slots and waits while one holds the
+       line.
+     - protocol model, ``dr07_write_victim_race``
+   * - DR-08
+     - serious
+     - A reused entry kept the byte-valid bits of its previous line (or of
+       power-up), so a partial write sent RdOwnNoData and wrote old bytes.
+     - An entry's first beat writes its whole byte-valid word.
+     - ``dr08_entry_reuse``, netlist simulation from random contents
+   * - DR-09
+     - serious
+     - After a core reset, entries reused CQIDs whose GO and data the host
+       still held, and old data was installed under a new request.
+     - ``rst_n`` is asserted only with a reset of the CXL link, stated as a
+       host rule, and the host model resets with it.
+     - ``dr09_reset_outstanding``
+   * - DR-10
+     - serious
+     - One cut of the band carried the crossbar, the CXL buses and half the
+       AXI wires, about 2,300 wires against about 935 tracks, and the rest
+       ran unrepeated over the partitions for up to 400 um.
+     - Crossbar, table and AXI slave at the band centre, one shared fill bus,
+       pin groups at the partitions' inner ends, AXI pins over the centre,
+       no wire over a partition longer than about 150 um, cuts counted at
+       the floorplan.
+     - floorplan run with the cut counts recorded, global-route overflow
+   * - DR-11
+     - serious
+     - The partition's IR run was fed along every M5 strap while the top
+       feeds it at via stacks, so the drop along a strap over a data macro
+       (up to 3% at a 40 um feed spacing) counted at neither level.
+     - The partition's run is fed only at the top's via sites on its M5
+       pins, and its straps are sized from its 0.5% share.
+     - partition sign-off IR with sources at the via sites
+   * - DR-12
+     - minor
+     - ``scan_en`` was registered like every other port, and that flop,
+       itself scanned, dropped ``scan_en`` during shift.
+     - ``clk``, ``ring_clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are
+       not registered. ``scan_en`` reaches its loads through buffers only.
+     - scan shift simulation through every chain
+   * - DR-13
+     - minor
+     - A core reset shorter than a ring period could be missed by the ring
+       side, and an acknowledge seen before the reset could return cleared
+       data as a good answer.
+     - ``rst_n`` lasts at least 32 cycles, the ring side sees it
+       synchronized and answers an overlapped access not ready, and the
+       read-data hold register has no reset.
+     - ``core_reset_in_transfer_N`` (N = each cycle of a ring transfer)
+   * - DR-14
+     - minor
+     - A ring read could not be answered in place, since the data word left
+       the node one ring cycle after its header while the core access takes
+       about three.
+     - The node's ring path has a fixed depth of 6 ``ring_clk`` cycles and
+       frames are at least 8 cycles apart, both stated in the interface.
+     - ``ring_spacing``
+   * - DR-15
+     - minor
+     - The top's register list gives about 18,000 cells before repeaters,
+       not 16,000.
+     - The top is estimated again from its register list, and
+       ``PRT_ENTRIES`` is set after the first synthesis. A size still off
+       then is corrected in the plan, not padded or cut.
+     - first synthesis, cell count per level
+
+The budget read found these within their budgets, all as estimates:
+partition area and macro fit, pin pitches on the north and east edges, the
+longest stage (about 530 ps of 1,212 ps), the port paths, the 9-cycle read
+hit, and a clock insertion of about 440 to 530 ps at the slow corner.
+
+Second review
+=============
+
+A fix counts as fixed once it is in the RTL. Whether its testbench case
+passes is recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 13 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - SR-01
+     - serious
+     - A clean victim is snooped (SnpInv, RspIHitSE) and the host then
+       changes the line. The victim's later GO_WritePull returned the old
+       line as valid data, over the newer host data.
+     - Each victim slot has a snooped flag, set by any snoop hit. The pull of
+       a snooped slot sends its data marked bogus.
+     - ``sr01_victim_snooped_bogus``
+     - fixed
+   * - SR-02
+     - serious
+     - GO-E arrives, its data is late, and a SnpInv comes in between. The
+       agent answered from the fill and then installed the old data after
+       the host had invalidated the line.
+     - SnpInv turns a granted but uninstalled fill into GO-I. Its data goes
+       only to reads accepted before the snoop, and nothing is installed.
+     - ``sr02_late_data_snpinv``
+     - fixed
+   * - SR-03
+     - serious
+     - Three SnpInv to sets 1, 2 and 3 of one bank in consecutive cycles,
+       with no NIC traffic. The one-entry tag write buffer had no room for
+       the third update, and an invalidation was lost.
+     - Four buffer entries, with one credit an entry held by the arbiter,
+       and lookups bypass from the newest matching entry.
+     - pipeline model, ``sr03_three_snpinv``
+     - fixed
+   * - SR-04
+     - serious
+     - A write holds its line modified and a SnpInv or SnpData takes it
+       (RspIFwdM) before DirtyEvict. The plan gave the entry no way to finish
+       or to release its write response.
+     - The entry sends no DirtyEvict. It releases its share of the write
+       response once the snoop response and data are accepted, then frees.
+     - protocol model, ``sr04_fwd_before_dirtyevict``
+     - fixed
+   * - SR-05
+     - serious
+     - Reads N1 and N2 to one bank, accepted in consecutive cycles, with host
+       work for that bank piling up. N1 waits a cycle for a yield, N2 waits
+       behind N1 and then for a second yield, and its hit takes 11 cycles,
+       although no read was held twice.
+     - Each read's delay is counted from its AR accept. A yield is allowed
+       only while the read at ARB has had no delay, and ``axi_arready`` is
+       low for one cycle after a yield.
+     - pipeline model, ``sr05_read_latency_pileup``
+     - fixed

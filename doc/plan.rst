@@ -1,0 +1,1033 @@
+=====================
+Glenbrook-DCA plan
+=====================
+
+Glenbrook-DCA is the device cache agent of the SmartNIC. It caches host
+memory for the NIC over CXL.cache, keeps every line clean, and writes NIC
+data through to the host. The NIC side is a 512-bit AXI4 slave and the host
+side is the CXL.cache channel set with 64-byte data. Two agents sit on the
+NIC, one for each host port.
+
+The block is built in ASAP7 at 800 MHz (1.25 ns) as a top level and four
+identical bank partitions, with 45 SRAM macros of the current memory
+release. This plan is the specification of its structure, floorplan and
+clocking. What the ports and registers do is specified in the
+Glenbrook-DCA interface, and the limits come from the Glenbrook-DCA block
+implementation specification (sections Targets and Clocks, modes and
+interfaces).
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 38 18 12
+
+   * - Level
+     - Module
+     - Copies
+     - Units
+     - Macros
+     - Cells (estimate)
+   * - top
+     - ``dca_top``
+     - 1
+     - AXI slave, replay queue, arbiter, pending-request table, crossbar,
+       CXL port, ring node
+     - 9 x fakeregfile_64x64
+     - 16,000
+   * - partition
+     - ``dca_bank``
+     - 4
+     - tag pipeline, data array, victim buffer, fill buffer, replacement
+       state, tag write buffer, tag sweep
+     - 8 x fakeram_256x64, 1 x fakeram7_64x256
+     - 24,000 each
+
+The partitions are instances ``u_bank0`` to ``u_bank3`` of one hardened
+block, with no parameter override. Every SRAM, clock gate and synchronizer
+stands behind a wrapper (``dca_sram_data``, ``dca_sram_tag``,
+``dca_sram_merge``, ``dca_clock_gate``, ``dca_sync``), so that the RTL
+names no kit cell outside them. The plan counts about 112,000 placed cells
+in all, and the first synthesis gave about 95,000 (four partitions of
+10,700 and a top of 52,300).
+
+The table size ``PRT_ENTRIES`` is the sizing parameter of the top. We
+planned 32 entries, and 24 to 32 are allowed. It is set after the first
+synthesis to bring the top nearest its estimate, which put it at 24 (see
+First synthesis below). A level that stays far from its estimate with the
+parameter set is corrected here, never padded or cut.
+
+Addresses and memories
+======================
+
+.. list-table:: Byte address
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Use
+   * - offset
+     - [5:0]
+     - Byte in the 64-byte line
+   * - bank index
+     - [7:6]
+     - Hashed with [9:8], [11:10] and [13:12] into the bank number
+   * - set
+     - [13:8]
+     - One of 64 sets in the bank
+   * - tag
+     - [45:14]
+     - 32 bits, kept in the tag word
+
+The bank number is the XOR of the four 2-bit fields of address bits [13:6],
+so that power-of-two strides spread over all four banks. Since the set
+field holds bits [13:8], the tag, the set and the bank number together give
+the whole line address back.
+
+Each bank holds 64 sets of 4 ways of 64-byte lines, 16 KB, so the block
+caches 64 KB.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 14 16 10 36 10
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+     - IR power
+   * - Data
+     - fakeram_256x64
+     - 8 a bank
+     - Address {set, way}. Macro k holds bytes 8k to 8k+7 of the line. All
+       eight are read or written together
+     - 2.5 mW each
+   * - Tag and state
+     - fakeram7_64x256
+     - 1 a bank
+     - Address = set. 64 bits a way: tag [31:0], state [33:32] (I 0, S 1,
+       E 2, P 3), the rest 0. Way w in bits 64w+63 to 64w. No write mask
+     - 3 mW
+   * - Merge data
+     - fakeregfile_64x64
+     - 8 at the top
+     - Word = table entry. Macro k holds bytes 8k to 8k+7. Bit-masked
+       writes from the byte strobes
+     - 1.5 mW each
+   * - Byte valid
+     - fakeregfile_64x64
+     - 1 at the top
+     - Word = table entry, bit b set when byte b is valid
+     - 1.5 mW
+
+The memory release withdrew the 256x128 shape that the earlier plan used
+for the data arrays. We rebank each partition's data array on eight
+256x64 macros at the same depth (256 words, one per set and way), the same
+512-bit line and the same one-cycle read. The line now returns from eight
+macros into one 512-bit output register, which doubles the macro pins and
+blockages that the partition has to route. A script of the flow makes a
+run-time copy of the ASAP7 platform without fakeram_256x128, and the flow
+reads only that copy. No netlist or layout may hold a 256x128 instance.
+
+The 64-word merge macros hold one word per table entry, and words from
+``PRT_ENTRIES`` upward are unused, because 64 is the smallest depth of the
+masked shape. A write and a read of the same word in one cycle return the
+old word, and the design never relies on that case. The pseudo-LRU state
+(3 bits a set) is in flops, so a hit writes no tag word. The tag and data
+macros have no reset. After reset every bank sweeps its 64 tag words to
+invalid before it accepts work.
+
+The kit ships no usable simulation model for fakeram7_64x256 and
+fakeregfile_64x64, and its fakeram_256x64 model merges writes with the old
+contents. The project therefore has its own models of all three, written
+from the LEF pins.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Name
+     - Kind
+     - Figure
+   * - ``clk``
+     - Core clock, pin at the south-west corner
+     - 1.25 ns in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - Register-ring clock, asynchronous to ``clk``
+     - 10 ns in both modes
+   * - ``rst_n``
+     - Core reset, synchronous to ``clk``, active low
+     - At least 32 ``clk`` cycles
+   * - ``ring_rst_n``
+     - Ring reset, synchronous to ``ring_clk``, active low
+     - At least 4 ``ring_clk`` cycles
+   * - ``func``
+     - Functional mode
+     - ``scan_en`` = 0
+   * - ``shift``
+     - Scan shift
+     - ``scan_en`` = 1, every clock at 100 MHz
+
+``rst_n`` is registered at its pin and again beside each partition's pins,
+so that no reset path crosses the die in one cycle. A path straight from
+the south-west pin into the partitions missed setup by about 300 ps at the
+top's placement. The two stages fit well inside the reset's 32-cycle
+minimum.
+
+Every flop is a scan flop, inserted after synthesis, and no chain mixes
+``clk`` and ``ring_clk``. Clock gates are the kit's ICG cell behind
+``dca_clock_gate``, with the test enable on ``scan_en``. Resets are
+synchronous and reach control state only. Data registers have no reset.
+
+Every functional port is registered at the block edge. ``clk``,
+``ring_clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not, and
+``scan_en`` reaches the scan-mux selects and the clock-gate test enables
+through a buffer tree only, because a scanned register on it would drop
+``scan_en`` during shift.
+
+The only crossings between ``clk`` and ``ring_clk`` are in the ring node,
+through ``dca_sync``.
+
+Pipeline
+========
+
+Bank operations travel in two lanes. The NIC lane carries AXI reads, write
+beats and replays. The host lane carries snoops, fills, victim moves,
+invalidations and victim data. The arbiter issues at most one operation a
+lane a cycle, and never two to one bank in a cycle. The table matches the
+line addresses of both lanes against all its entries in one cycle.
+
+.. list-table:: Read hit
+   :header-rows: 1
+   :widths: 8 10 18 64
+
+   * - Cycle
+     - Stage
+     - Place
+     - Work
+   * - 0
+     - AR
+     - top
+     - The AR handshake loads the port register
+   * - 1
+     - ARB
+     - top
+     - Arbitration, burst split, bank select
+   * - 2
+     - PRT
+     - top
+     - Same-address and same-ID match against every table entry
+   * - 3
+     - XBR
+     - top to partition
+     - The request crosses into the partition's request register
+   * - 4
+     - TRD
+     - partition
+     - Tag macro address, captured at the end of the cycle
+   * - 5
+     - TCM
+     - partition
+     - Tag compare, way select, hit or miss
+   * - 6
+     - DRD
+     - partition
+     - Data macro address, captured at the end of the cycle
+   * - 7
+     - DOUT
+     - partition
+     - Eight macros into the 512-bit output register
+   * - 8
+     - RSP
+     - partition to top
+     - The response crosses, per-side select, R register
+   * - 9
+     - R
+     - top
+     - ``axi_rvalid`` with the first beat
+
+A read hit takes 9 cycles from AR accept to first data, and the bound is
+10. The tenth cycle is kept for one bank yield to host work and is never
+spent on a stage. Two steps are fixed at one cycle each: the tag compare
+and way select after the tag read, and the table's same-address match
+across all entries. The bound leaves no stage to add.
+
+Tag updates
+-----------
+
+The tag macro has no write mask, so every tag write is a read-modify-write
+of the whole set word. The operation reads the set in TRD, changes its way
+in TCM and parks the new word in the tag write buffer (four entries) until
+a cycle with no lookup in TRD. A lookup, or a later read-modify-write of the
+same set, takes the newest buffered word for that set in place of the
+macro's, and an operation in TCM forwards its new word to the one behind
+it.
+
+The top holds one credit for each buffer entry of each bank, four in all,
+and gets one back each time the bank reports that an entry has drained.
+ALLOC, SNOOP and INVAL each spend a credit and push their set word, changed
+or not, so every credit comes back. FILL_GO spends the credit of its
+install, which is done by whichever of FILL_DATA and FILL_GO completes the
+pair. A FILL_GOI spends its own credit, except for a fill that a snoop
+turned into GO-I, which uses the one its FILL_GO paid for. Host work that
+is held only by a missing credit gets a one-cycle bubble on its bank, so
+that the buffer drains, and host work waits at most 8 cycles at ARB.
+
+Fill data waits in the fill buffer for a cycle in which no data macro is
+read. The tag is written after the data, so no lookup can hit a line whose
+data is not yet written.
+
+Bank yield
+----------
+
+NIC reads have priority at the banks. Host work that has waited two cycles
+for its bank, or a bank whose tag write buffer is full, takes that bank for
+one cycle. The NIC read that waits stays one cycle at ARB. Each read's
+delay is counted from its AR accept, time spent behind older reads
+included, and a yield is allowed only while the read at ARB has had no
+delay. ``axi_arready`` is lowered for one cycle after a yield so that the
+backlog clears. Replays and write beats take the NIC lane from a fresh read
+under the same rule, only while that read has had no delay. Together these
+keep every read hit within the tenth cycle.
+
+The arbiter reserves each bank's output register and each side's response
+data slot when it issues an operation, so host data (victim data, fill data
+for a waiting read) never meets a read hit there. Banks 0 and 1 share one
+response side and banks 2 and 3 the other. With NIC reads spread by the
+hash and a snoop every other cycle, each tag macro is busy about half the
+cycles.
+
+Replay
+------
+
+Reads are never held in flight. A read whose data cannot be returned in its
+slot (R stalled, or an older read of its ID still pending) is dropped at the
+top, with every younger read of its ID, into a replay queue at least as deep
+as the pipeline. The dropped reads of an ID are issued again only once the
+older read of that ID has returned, and no new beat of that ID is issued
+meanwhile, so replays never flood the NIC lane. The R path needs only a
+two-entry skid buffer. A burst that waits behind a blocked ID leaves the AR
+register for the replay queue as one entry, so other IDs keep streaming.
+
+Protocol
+========
+
+Lines are held in I, S or E, never M. The way chosen for a fill is marked P
+(pending) from the miss until its fill completes, and lookups and
+replacement skip it. The interface specification gives every message and
+response. The points below are the ones that shape the structure.
+
+- Read miss. The miss goes back through the table stage and allocates an
+  entry there, or joins the entry that already holds its line. Only the
+  oldest pending read of an ID allocates, and a write beat never takes the
+  last free entry, so the read that younger ones wait for can always
+  allocate. The bank picks the victim way (an invalid way first, else
+  pseudo-LRU), moves a valid victim into a victim slot and reserves a fill
+  slot. The top sends RdShared, and CleanEvict for
+  a moved victim. GO and data may come in either order. A fill slot is freed
+  when its line is installed, or when its data moves to the entry's merge
+  word after GO-I, and never waits on read order.
+- Write. Beats merge into an entry (masked writes of data and byte-valid
+  bits). An entry's first beat writes its whole byte-valid word, so no bit
+  survives from the entry's previous use. The entry closes on a full mask,
+  on its close timer, or when a read or snoop to its line arrives. It then
+  invalidates any copy in its bank, waits while a victim slot holds the line,
+  and sends RdOwnNoData (full mask) or RdOwn (partial). Host data for RdOwn
+  is written under the inverted mask and goes ahead of W beats at the merge
+  macros' write port. The entry holds the line modified once it has the GO
+  and, after RdOwn, the merged data. It then sends DirtyEvict and answers
+  GO_WritePull from the merge macros.
+- Snoops are answered from the tag state, the victim and fill slots and the
+  table. A modified entry forwards its data. A snoop that finds a RdOwn with
+  its GO but not its data waits in the entry, off the H2D request path. A
+  snoop that misses the tags and the table never touches a data macro.
+- Same address. A new request to a line with a table entry, a victim slot or
+  a P way waits behind it, and at most one D2H request is outstanding for a
+  line. Snoops and D2H responses and data never wait for a D2H request, so
+  H2D requests always drain.
+
+D2H tags are the table entry for RdShared, RdOwn, RdOwnNoData and
+DirtyEvict, and 32 plus twice the bank plus the slot for CleanEvict. The
+agent relies on five host rules, stated in the interface specification.
+
+Protocol models
+---------------
+
+The message protocol and the table pipeline are model-checked in Murphi,
+and ``make model`` runs both outside CI, with the reference model's
+self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Scope
+     - Left out
+   * - Messages
+     - Two lines sharing one cache way, one read entry with its fill slot,
+       one write entry, one victim slot, two NIC reads, one snoop in flight.
+       The host is an abstract directory that keeps the host rules, and a
+       message that its target does not expect is an error. Data is a
+       version number, with at most two writes a run. Checks ownership,
+       data, one request a line, B after the data, and liveness. No error,
+       about 7 million states in about 3 minutes
+     - GO-M (taken as GO-E), same-ID order, bursts, byte strobes, table
+       capacity, resets, unexpected messages
+   * - Pipeline
+     - One bank, two sets of two ways, four lines, the tag word of each set,
+       the four-entry tag write buffer with its bypass, drain and credits,
+       one fill slot, one victim slot, one read entry and its replay, every
+       stage from AR to RSP in step. Checks that no invalidation or install
+       is lost, that no lookup hits unwritten data, that host work waits at
+       most 8 cycles at ARB and that a read leaves ARB with at most one
+       cycle of delay. No error
+     - Cut down to 12 NIC reads, 3 snoops and 3 misses after reset, since
+       the full model ran past five minutes. Same-ID order, bursts, R
+       back-pressure, the pseudo-LRU choice, SnpData, SnpCur, write-entry
+       invalidations, victim data and the response slots
+
+Each model was also run with one fix at a time taken out, and each such
+copy failed on the fault that the fix is for (SR-01 to SR-05, DR-01,
+DR-02, DR-04, DR-07, and data written before the tag).
+
+The first versions of the models found these faults in the rules, and the
+rules were changed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Counterexample
+     - Rule
+   * - MP-1
+     - A snoop passes a RdOwnNoData at the host and is answered RspIHitI.
+       The GO-E follows and the device holds the line modified, while the
+       late RspIHitI tells the host that the device holds nothing.
+     - Host rule 3 covers every GO-type message: none for a line while a
+       snoop of it is pending.
+   * - MP-2
+     - A read gets GO-I and its data, a host core then writes the line, and
+       a second read joins the entry and returns the old data.
+     - No read joins an entry after its GO-I or GO-Err. It waits for the
+       entry to be freed and looks up again.
+   * - MP-3
+     - A full write loses its line to SnpInv before DirtyEvict (SR-04). A
+       partial write of the same line sends RdOwn, and the host answers with
+       memory data before the forwarded data has arrived, so the first
+       write's bytes are lost.
+     - Host rule 5: a request for a line is answered only once the host
+       holds the data of every earlier snoop response and pull of that line.
+   * - MP-4
+     - A GO_WritePull is in flight when a SnpInv of the same line arrives.
+       The device forwards the line and then answers the pull bogus, and the
+       host receives modified data for a line it has already closed.
+     - Host rule 1 covers every GO-type message: no snoop of a line while
+       one of them is in flight.
+   * - PL-1
+     - A snoop miss, an ALLOC answered RETRY and a FILL_DATA that does not
+       install each spent a credit but changed no word, and the credit never
+       came back.
+     - Every credited operation pushes its set word into the tag write
+       buffer, changed or not, so its credit returns through the drain.
+   * - PL-2
+     - A replay given the bank at every yield kept a SnpInv waiting more
+       than 8 cycles.
+     - A replay takes the bank only through the normal yield rule.
+   * - PL-3
+     - A run of tag-writing operations used up the credits, and host work
+       waited for the drain, which needs a cycle with no lookup.
+     - A full tag write buffer takes the bank for one cycle, and host work
+       waits at most 8 cycles at ARB, the credit round trip included.
+   * - PL-4
+     - The install needs the set word for its read-modify-write, and no
+       operation was named to read it.
+     - Whichever of FILL_DATA and FILL_GO completes the pair installs. It
+       reads the set word in TRD, pushes the new word at TCM and writes the
+       data macros in its own DRD cycle.
+
+The testbench has no directed case under the ids MP-1 to MP-4 and PL-1 to
+PL-4 yet.
+
+Register ring
+=============
+
+The ring passes 32-bit words with a valid on ``ring_clk``. A frame is a
+header (hop count, read or write, register address) and a data word. The
+node whose hop count has reached zero takes the frame and puts its answer
+in place. Its ring path is 6 ``ring_clk`` cycles deep for every word, which
+is enough for the whole access to the core registers, and frames must be at
+least 8 ``ring_clk`` cycles apart. The node crosses to ``clk`` with a
+four-phase request and acknowledge through ``dca_sync``, holding address and
+data stable while the request is up. The ring side also sees ``rst_n``
+through a synchronizer, and an access that overlaps a core reset is answered
+not ready. After its own reset each side waits until it sees the other idle.
+The register that holds read data has no reset and is loaded only by an
+access, so a core reset after the acknowledge cannot change the answer. The
+registers are the control word (close timer, counter enable), the status
+word (tag sweep done), four event counters and the error log.
+
+Partition interface
+===================
+
+The partition's request is registered inside it at the end of XBR, and its
+response leaves its output register exactly four cycles later for every
+operation, whether or not it returns data. Encodings are in ``dca_pkg``.
+
+.. list-table:: ``dca_bank`` ports
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Core clock and reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan enable and the partition's two chains
+   * - ``req_valid``
+     - in
+     - 1
+     - An operation is issued this cycle
+   * - ``req_op``
+     - in
+     - 4
+     - ``BANK_*`` operation
+   * - ``req_set``, ``req_tag``
+     - in
+     - 6, 32
+     - Set and tag of the line
+   * - ``req_snoop``
+     - in
+     - 3
+     - Snoop opcode for ``BANK_SNOOP``
+   * - ``req_state``
+     - in
+     - 2
+     - Granted state for ``BANK_FILL_GO`` and ``BANK_FILL_GOI``
+   * - ``req_slot``
+     - in
+     - 1
+     - Fill or victim slot
+   * - ``req_ref``
+     - in
+     - 8
+     - Opaque tag, returned on ``rsp_ref``
+   * - ``req_fill_data``
+     - in
+     - 512
+     - Shared fill bus, read by ``BANK_FILL_DATA``
+   * - ``rsp_valid``, ``rsp_op``, ``rsp_ref``
+     - out
+     - 1, 4, 8
+     - Response to the operation issued four cycles earlier
+   * - ``rsp_status``
+     - out
+     - 4
+     - ``BST_*`` status
+   * - ``rsp_line_state``
+     - out
+     - 2
+     - State found (I, S or E)
+   * - ``rsp_slot``
+     - out
+     - 1
+     - Fill slot reserved by an allocation, or the slot the operation named
+   * - ``rsp_victim_slot``, ``rsp_victim_addr``
+     - out
+     - 1, 40
+     - Victim slot and line address of a moved victim, for CleanEvict
+   * - ``rsp_bogus``
+     - out
+     - 1
+     - Victim data is stale (slot was snooped)
+   * - ``rsp_data``
+     - out
+     - 512
+     - Line from the output register
+   * - ``rsp_install``, ``rsp_install_slot``
+     - out
+     - 1, 1
+     - A fill was installed this cycle, and its slot
+   * - ``rsp_tagbuf_free``
+     - out
+     - 1
+     - One tag write buffer entry drained this cycle (credit return)
+   * - ``rsp_ready``
+     - out
+     - 1
+     - Tag sweep finished, the bank accepts operations
+
+.. list-table:: Operations
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``req_op``
+     - What the bank does and returns
+   * - ``BANK_READ``
+     - Lookup (P ways never hit). HIT with the line and its state, and the
+       pseudo-LRU updated, or MISS.
+   * - ``BANK_ALLOC``
+     - Lookup again, and on a hit as READ. On a miss it chooses a victim
+       among the ways not in P. RETRY when there is no such way, no free
+       fill slot, or a valid victim and no free victim slot. Otherwise it
+       marks the way P with the new tag, reserves a fill slot (ALLOC, with
+       the slot) and, for a valid victim, moves tag and data to a victim
+       slot (ALLOC_EVICT, with the victim slot and line address). Writes the
+       tag.
+   * - ``BANK_SNOOP``
+     - On a tag hit, SnpInv takes the line to I, SnpData takes E to S and
+       SnpCur changes nothing, and the status is HIT with the old state. A
+       victim slot that holds the line is marked snooped (VICTIM_HIT). A
+       granted but uninstalled fill is turned into GO-I by SnpInv, or from E
+       to S by SnpData (FILL_HIT, with the granted state). Anything else is a
+       MISS. A snoop never reads a data macro. Writes the tag.
+   * - ``BANK_INVAL``
+     - Invalidates the line if held and not P. VICTIM_HIT if a victim slot
+       holds the line (the top waits and retries), else HIT or MISS. Writes
+       the tag.
+   * - ``BANK_FILL_DATA``
+     - Writes the fill bus into the named fill slot. OK.
+   * - ``BANK_FILL_GO``
+     - Marks the slot granted with the given state. Once the slot has data
+       and GO, the bank writes the eight data macros in a cycle with no data
+       read, then the tag (S or E) through the tag write buffer, then pulses
+       ``rsp_install`` and frees the slot. OK.
+   * - ``BANK_FILL_GOI``
+     - GO-I, a fill turned GO-I by SnpInv, or GO-Err: returns the slot's data
+       (DATA), or nothing for GO-Err (OK), frees the way (P to I) and the
+       slot.
+   * - ``BANK_VICTIM_PULL``
+     - Returns the victim slot's data with ``rsp_bogus`` set if it was
+       snooped, and frees the slot. DATA.
+   * - ``BANK_VICTIM_DROP``
+     - Frees the victim slot. OK.
+
+The bank does not know its own number. It returns the victim's tag and set
+in ``rsp_victim_addr``, and the top completes the line address from the bank
+number before it sends CleanEvict.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+             north edge: AXI pins on M7 over the centre
+   +---------------------+--+---------------------+
+   | u_bank0 (MX)        |  | u_bank1 (MX)        |
+   |                     |  |                     |
+   |       pins south ---+  |       pins south ---+
+   +---------------------+--+---------------------+ east edge:
+   | ring |  AXI slave, table, arbiter, crossbar | CXL | CXL pins on M6
+   +---------------------+--+---------------------+
+   |       pins north ---+  |       pins north ---+
+   |                     |  |                     |
+   | u_bank2 (R0)        |  | u_bank3 (R0)        |
+   +---------------------+--+---------------------+
+    clk pin at the south-west corner
+
+- The die is a rectangle of about 1.4 to 1, wide side north. Its outline is
+  set at RTL freeze from 54% utilization in the partitions and is never
+  enlarged afterwards.
+- The top logic is a band across the middle of the die, full width. Its
+  centre holds the AXI slave, the table with its nine merge macros in one
+  row, the arbiter and the crossbar. The CXL port stands in its east part
+  and the ring node at its west end. The band is not a plain channel.
+- The partitions stand in the quadrants, each with its pin edge against the
+  band: ``u_bank0`` and ``u_bank1`` north, ``u_bank2`` and ``u_bank3``
+  south, even banks in the west column. The southern copies are placed R0
+  and the northern ones MX. The vertical gap between the two columns is a
+  plain channel of 12 um at most.
+- No copy is mirrored about its vertical axis. A partition's pins sit on
+  both the M3 grid (0.036 um pitch, 0.009 um offset) and the M5 grid (0.048
+  um pitch, 0.012 um offset), and no placement of a mirrored copy puts both
+  sets back on their tracks.
+- Each partition's signal pins lie on its pin edge on M3 and M5 tracks in
+  turn, grouped at the east end of that edge. For the west column this is
+  the inner end, next to the crossbar. For the east column it is the outer
+  end, next to the CXL port, which the fill bus and the victim data pass
+  anyway. The data pins interleave request and response bits, so each byte
+  lane enters and leaves the partition at one place. The clock pin is at
+  the middle of the pin edge.
+- Inside a partition the eight data macros stand in one row of four facing
+  pairs along the far edge, each pair's pins sharing a channel, read data
+  toward the pin edge. The tag macro is nearest the pin edge, in the middle,
+  with its pins toward the pin group. The 512-bit output register sits
+  between the data macros and the pin edge, with each macro's 64 bits
+  straight in front of it. The fill and victim buffers sit beside the pins.
+- Partitions route up to M5. The top routes up to M7 and may cross the
+  partitions on M6 and M7, where no repeater can stand, so no such wire is
+  longer than about 150 um.
+- The AXI pins lie on M7 over the centre of the north edge, above the AXI
+  slave. The CXL pins lie on M6 on the east edge around the band. The ring
+  pins lie on the west edge at the band, and the clock, reset and scan pins
+  on M7 at the south-west corner.
+- Fill data goes to all four banks on one shared 512-bit bus, and response
+  data is merged per side (banks 0 and 1 north, 2 and 3 south).
+
+Cuts across the band
+--------------------
+
+A vertical cut through the band is crossed on the horizontal layers M4 and
+M6, which give 20.8 and 15.6 tracks a micron of band height, 27.3 after the
+router's 25% reduction. Over the partitions the top may add M6 tracks for
+wires of up to 150 um. The merge macros block M1 to M4 where they stand.
+The floorplan counts the wires across a cut every 5 um of the band from
+the placed pins and the netlist, and records the counts with the run. A cut
+above its usable tracks must be resolved before RTL freeze.
+
+.. list-table:: Planned cuts
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Cut
+     - Wires (estimate)
+     - Band height for them
+   * - West, ring node to the west pin groups
+     - about 60 (ring registers, events, errors)
+     - 2 um
+   * - Centre, between the columns
+     - about 700 (fill bus, request and response control of the west banks)
+     - 26 um
+   * - East half, centre to the east pin groups
+     - about 2,400 (the CXL channels, and the response data and control of
+       ``u_bank1`` and ``u_bank3``)
+     - 88 um
+   * - East end, at the CXL port
+     - 1,204 (the six CXL channels)
+     - 44 um
+   * - Pin edge of a partition
+     - 1,154 pins (569 in, 578 out, clock, reset, scan)
+     - on M3 and M5 vertical tracks
+
+The east half is the binding cut, because the east column's pin groups sit
+at the far end and their crossbar traffic shares that half of the band with
+the CXL channels. M6 over the inner 40 um of ``u_bank1`` and ``u_bank3``
+adds about 940 usable tracks, which is not enough to close it at a 44 um
+band. The first top floorplans confirm this: after global placement their
+worst cut lies in the east half, at two to three times its usable tracks,
+even with the band raised to about 74 um. The band's cut is therefore open,
+and it is resolved before RTL freeze, when the outline is fixed.
+
+Pin groups
+----------
+
+A partition has 1,154 signal pins. With a pin on every other track of M3
+(0.072 um) and of M5 (0.096 um), the edge holds about 24 pins a micron, so
+the group takes about 48 um of the edge, at its east end.
+
+Power
+=====
+
+- The partitions have M1 and M2 rails and M5 straps, and the M5 straps are
+  their supply pins. The straps are 0.312 um wide on a 5.4 um pitch, set
+  from the drop along a strap over a data macro.
+- The top has M1 and M2 rails and M5 straps in the band, and M8 and M9
+  straps (1.6 um wide, 8 um pitch) over the whole die. The M9 straps are
+  the top's supply pins, where the bumps land. Via stacks join the M8 straps
+  to the partitions' M5 pins and to the band's M5 straps.
+- The merge macros' M4 supply pins join the band's M5 straps that pass over
+  them, and the partition macros' M4 pins join the partition's M5 straps.
+- Static IR drop is at most 2% of the supply on each rail over both levels,
+  since their drops add. We give each partition 0.5% and the top 1.5%
+  (3.5 mV and 10.5 mV of the 0.7 V typical supply).
+- The top's analysis is fed at bump sites on a regular pitch over M9, never
+  over every strap.
+- A partition's analysis is fed only at the top's via sites on its M5 pins,
+  so that the drop along its straps counts in its own share. The routed
+  partition reads 0.21% there.
+
+.. list-table:: Power for IR analysis
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - Each
+     - Count
+     - Total
+   * - fakeram_256x64
+     - 2.5 mW
+     - 8 a partition
+     - 20 mW a partition
+   * - fakeram7_64x256
+     - 3 mW
+     - 1 a partition
+     - 3 mW a partition
+   * - fakeregfile_64x64
+     - 1.5 mW
+     - 9 at the top
+     - 13.5 mW
+   * - Macros of the block
+     -
+     -
+     - 105.5 mW
+
+Logic power comes from the workload run on the final netlist. We expect
+about 8 mW of logic a partition, so a partition draws about 31 mW and
+44 mA, an estimate until that run.
+
+Clock tree
+==========
+
+- The ``clk`` pin is at the south-west corner. The trunk runs from it up
+  over ``u_bank2`` on M7 (about 110 um, no repeater) to the band's west end,
+  then along the band to its centre with repeaters in the band only.
+- From the centre the tree branches symmetrically, west and east to the
+  middle of each column, then north and south to the four partition clock
+  pins at the middle of their pin edges.
+- SRAM clock pins hang on the register tree, not on a separate macro tree,
+  so the data and tag macros are clocked with the registers around them.
+- The targets are at most 600 ps of insertion delay and at most 100 ps of
+  skew over every register and macro clock pin of all five instances, at
+  each corner. The budget read of the design review estimated 440 to 530 ps
+  of insertion at the slow corner.
+- The partition's own tree, routed, has its mean register clock arrival at
+  282 ps at SS (152 ps at FF), with 19 ps of skew. That leaves about 320 ps
+  for the top's trunk and branches to the partition clock pins, and the
+  top's own registers are balanced to the same arrival.
+- ``ring_clk`` enters on the west edge and clocks only the ring node.
+
+Verification
+============
+
+The interface specification and the transaction-level reference model
+(``model/``) are the references for the RTL. The self-checking testbench is
+written from the specification, not from the RTL, and drives only the ports
+of ``dca_top``.
+It has a NIC model, a host model that keeps the five host rules, a ring
+master and a scoreboard. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Read hits at one a cycle over all banks with a snoop every other
+       cycle. Prints ``FIGURE read_hit_latency_cycles`` and
+       ``FIGURE hit_throughput_gbps``, and gives the activity for power
+   * - ``traffic``, ``stress``
+     - Random reads, writes and snoops, then with back-pressure and bursts
+   * - ``races``
+     - Snoops at each step of a miss, a write and an eviction
+   * - ``ordering``
+     - Same-ID bursts, R and B back-pressure, the close timer at 0
+   * - ``errors``
+     - GO-I, GO-Err on reads and writes, malformed bursts, unexpected H2D
+       messages
+   * - ``ring``
+     - Every register, the counters, the least frame spacing
+   * - ``resets``
+     - Each reset alone in mid-traffic and at its minimum length, both
+       together, an access in the first cycle after each, and each reset in
+       each cycle of a ring transfer
+   * - ``review``, ``second_review``
+     - One directed case for each finding of the design review that a
+       simulation can show
+
+Besides the sign-off command, the project's own scripts run a scan shift
+simulation through every chain, a four-state simulation that checks that
+no control output is unknown after reset, flat timing across both levels,
+the SLVT share of each level, the floorplan rules (utilization, keep-outs,
+pin sides, macro orientation, routing layers, scan flops), the channel
+widths and band cuts, and the absence of fakeram_256x128.
+
+Sizes and margins
+=================
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Size
+     - Count
+     - Area
+   * - fakeram_256x64
+     - 16.72 x 42.0 um
+     - 8
+     - 5,618 um2
+   * - fakeram7_64x256
+     - 33.25 x 46.8 um
+     - 1
+     - 1,556 um2
+   * - Standard cells (24,000)
+     -
+     -
+     - about 3,200 um2
+   * - Total at 54% utilization
+     -
+     -
+     - 19,210 um2
+
+The partition's core area at 54% is 19,210 um2 (about 19,300 um2 with its
+taps). Its width is set by the row of data macros: eight macros of 16.72 um,
+four pin channels of 8.64 um, three gaps of 2.16 um between pairs and 2.16 um
+at each end make 179.1 um. The height is the larger of the area over that
+width (107.3 um) and the macro stack (2.16 + 42.0 + 10.8 + 46.8 + 2.16 =
+103.9 um, with 10.8 um between the data macros and the tag macro for the
+output register). With a margin of 1.08 um at each edge the partition is
+about 181.3 x 109.5 um. Its height is a whole number of double rows (0.54
+um) and its width a whole number of sites (0.054 um), so the MX copies keep
+the rail order and the site grid.
+
+Top band
+--------
+
+The band holds nine merge macros (8.36 x 28.0 um, 234 um2 each, 2,107 um2)
+and about 3,500 um2 of cells. Its height is the largest of three figures:
+
+- area: the cells at 45% utilization and the macro row with its halos and
+  channels, over the die width, about 33 um,
+- the merge macro row: 28 um, its halos and two rows of cells on each side,
+  about 33 um,
+- the east cut: the 1,204 CXL wires at 27.3 usable M4 and M6 tracks a
+  micron, 44 um.
+
+These give a band of 44 um, set by the CXL channels. The east half of the
+band needs more than that for its crossbar traffic, as the cut counts show,
+so the band height stays open until that cut is resolved. The band is sized
+again at RTL freeze from the synthesized area plus the hold buffers and
+repeaters, and from the recorded cut counts.
+
+Die
+---
+
+The architecture's first estimate was about 92,000 um2, near 360 x 256 um.
+Two figures found since make it larger: the row of facing data macros sets
+the partition width at 181.3 um, and the CXL channels need a band of 44 um.
+With a plain channel of 10.8 um the die is 2 x 181.3 + 10.8 = 373.5 um wide
+and 2 x 109.5 + 44 = 263 um high, about 98,000 um2 at 1.42 to 1. This is
+the planned outline, to be confirmed at RTL freeze from the synthesized
+areas and the band's cut. The outline is not enlarged after that.
+
+First synthesis
+---------------
+
+The first synthesis of each level gave cell counts far from the plan, in
+opposite directions. The partition holds far fewer cells than planned, and
+the top far more, mainly in its wide data registers around the table, the
+crossbar and the ports. The top gave 58,834 cells with 32 table entries and
+52,295 with 24, the smallest size allowed and so the nearest to the
+estimate, so ``PRT_ENTRIES`` is 24. The sizes above are derived again from
+the synthesized areas at RTL freeze, as the requirements ask, and not by
+padding or cutting logic. The estimate of 16,000 cells for the top (18,000
+by a count of its register list) did not hold, and the plan's figures for
+the band follow the synthesized area from here on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Planned cells
+     - First synthesis
+   * - Partition
+     - 24,000
+     - 10,717 (3,760 flops, 2,003 um2 with scan)
+   * - Top, 32 entries
+     - 16,000 (18,000 by register count)
+     - 58,834 (about 7,800 um2)
+   * - Top, 24 entries
+     - 16,000
+     - 52,295
+
+Port budgets of the top
+-----------------------
+
+Budgets are the delay outside the block, counted from the mean clock
+arrival at the port registers. The block keeps the rest of the period less
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``axi_*``
+     - ``clk``
+     - 440 ps
+     - 772 ps, for up to 110 um of wire from the north edge to the band
+   * - ``cxl_*``
+     - ``clk``
+     - 625 ps
+     - 587 ps, for the short way from the east edge into the band
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - 5.96 ns
+   * - ``rst_n``, ``scan_*`` in ``func``
+     - ``clk``
+     - 625 ps
+     - 587 ps
+   * - Every port in ``shift``
+     - ``clk``, ``ring_clk``
+     - 5 ns
+     - 4.96 ns
+
+Port budgets of the partition
+-----------------------------
+
+The crossbar side of the partition is a register-to-register path that
+spans two levels. A request is launched from a top register in XBR and
+captured in the partition's request register at the end of that cycle. A
+response leaves the partition's output register in RSP and is captured at
+the top at the end of that cycle. Of the 1,212 ps that remain after setup
+uncertainty we give the top the long part, because it carries the wire
+along the band and the response select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Path
+     - Top
+     - Partition
+     - Work in the partition's share
+   * - ``req_*`` into the request register
+     - 700 ps
+     - 512 ps
+     - Input buffer, up to about 40 um of wire, setup
+   * - ``rsp_*`` from the output register
+     - 650 ps
+     - 562 ps
+     - Clock to output, the output register's wire to the pin, output
+       buffer
+
+The partition's constraints carry these as input delay 700 ps and output
+delay 650 ps against the mean clock arrival, with 0 as the early value.
+
+Timing margins
+--------------
+
+- Uncertainty is 38 ps for setup and 8 ps for hold, so a stage has 1,212 ps.
+- Cells and nets carry 5% on-chip variation, early and late.
+- The SRAM views are typical only, so every SRAM arc carries 10%, and every
+  SRAM figure is an estimate. Their 218 ps clock to output becomes 240 ps,
+  and their 50 ps setup and hold become 55 ps.
+- The fakeram inputs need about 50 ps of hold at every corner, so room is
+  left for about five hold buffers on each input next to the macro pins.
+- The longest stage is the tag compare: about 240 ps from the tag macro,
+  the buffer bypass, the 32-bit compare, the way select and the P check,
+  about 530 ps in all with variation, against 1,212 ps. The data read to
+  the output register is about 300 ps.
+- Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF.
+- SLVT cells are at most 35% of the cells of each level and of all levels.
