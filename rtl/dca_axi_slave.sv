@@ -58,7 +58,7 @@ module dca_axi_slave
   output logic [511:0] wh_data,
   output logic [63:0]  wh_strb,
   output logic [4:0]   wh_seq,
-  output logic         w_beat_taken,    // a beat left the buffer (event counter)
+  output logic         w_beat_taken,    // a beat of a well-formed burst left the buffer (event counter)
 
   // write response order
   output logic [4:0]   b_head_seq,
@@ -291,7 +291,7 @@ module dca_axi_slave
   assign wh_data = wb_data[wb_head];
   assign wh_strb = wb_strb[wb_head];
   assign wh_seq = wb_seq[wb_head];
-  assign w_beat_taken = w_accept;
+  assign w_beat_taken = w_accept && !aw_bad[aw_rd_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,23 +439,21 @@ module dca_axi_slave
   logic [2:0]   rq_shifted;
   logic [2:0]   rq_load;
   logic [2:0]   rq_from_push;
+  logic [2:0]   rq_push_place;   // where a push would go, without the push itself
   logic [2:0]   rq_clock;
 
   assign r_drain = rq_valid[0] && axi_rready;
   assign r_room = !rq_valid[2];
   assign rq_shifted = r_drain ? {1'b0, rq_valid[2:1]} : rq_valid;
 
+  // The data selects use the place a push would take, because r_push follows the bank status late in
+  // the cycle. A place that loads without a push always takes the shifted word, so the result is the same.
+  assign rq_push_place[0] = !rq_shifted[0];
+  assign rq_push_place[1] = rq_shifted[0] && !rq_shifted[1];
+  assign rq_push_place[2] = rq_shifted[0] && rq_shifted[1];
+
   always_comb begin
-    rq_from_push = 3'd0;
-    if (r_push) begin
-      if (!rq_shifted[0]) begin
-        rq_from_push[0] = 1'b1;
-      end else if (!rq_shifted[1]) begin
-        rq_from_push[1] = 1'b1;
-      end else begin
-        rq_from_push[2] = 1'b1;
-      end
-    end
+    rq_from_push = r_push ? rq_push_place : 3'd0;
     rq_load[0] = rq_from_push[0] || (r_drain && rq_valid[1]);
     rq_load[1] = rq_from_push[1] || (r_drain && rq_valid[2]);
     rq_load[2] = rq_from_push[2];
@@ -479,11 +477,11 @@ module dca_axi_slave
   end
 
   always_ff @(posedge rq_clock[0]) begin
-    rq_data0 <= rq_from_push[0] ? r_push_data : rq_data1;
+    rq_data0 <= rq_push_place[0] ? r_push_data : rq_data1;
   end
 
   always_ff @(posedge rq_clock[1]) begin
-    rq_data1 <= rq_from_push[1] ? r_push_data : rq_data2;
+    rq_data1 <= rq_push_place[1] ? r_push_data : rq_data2;
   end
 
   always_ff @(posedge rq_clock[2]) begin
@@ -492,14 +490,14 @@ module dca_axi_slave
 
   always_ff @(posedge clk) begin
     if (rq_load[0]) begin
-      rq_id[0] <= rq_from_push[0] ? r_push_id : rq_id[1];
-      rq_resp[0] <= rq_from_push[0] ? r_push_resp : rq_resp[1];
-      rq_last[0] <= rq_from_push[0] ? r_push_last : rq_last[1];
+      rq_id[0] <= rq_push_place[0] ? r_push_id : rq_id[1];
+      rq_resp[0] <= rq_push_place[0] ? r_push_resp : rq_resp[1];
+      rq_last[0] <= rq_push_place[0] ? r_push_last : rq_last[1];
     end
     if (rq_load[1]) begin
-      rq_id[1] <= rq_from_push[1] ? r_push_id : rq_id[2];
-      rq_resp[1] <= rq_from_push[1] ? r_push_resp : rq_resp[2];
-      rq_last[1] <= rq_from_push[1] ? r_push_last : rq_last[2];
+      rq_id[1] <= rq_push_place[1] ? r_push_id : rq_id[2];
+      rq_resp[1] <= rq_push_place[1] ? r_push_resp : rq_resp[2];
+      rq_last[1] <= rq_push_place[1] ? r_push_last : rq_last[2];
     end
     if (rq_load[2]) begin
       rq_id[2] <= r_push_id;

@@ -75,7 +75,7 @@ module dca_cxl_port
   input  logic         drsp_notify,
   input  logic [4:0]   drsp_entry,
   output logic         drsp_done,
-  output logic [4:0]   drsp_done_entry,
+  output logic [31:0]  drsp_done_select,  // one-hot entry
 
   // D2H data
   output logic         ddata_busy,
@@ -86,7 +86,7 @@ module dca_cxl_port
   input  logic         ddata_notify,
   input  logic [4:0]   ddata_entry,
   output logic         ddata_done,
-  output logic [4:0]   ddata_done_entry
+  output logic [31:0]  ddata_done_select
 );
 
   // H2D REGISTERS
@@ -296,7 +296,8 @@ module dca_cxl_port
     end
   end
 
-  // Handshake events reach the table one cycle late, from a register.
+  // Handshake events reach the table one cycle late, from a register. The entry is decoded before
+  // that register, so that each of its bits can be placed beside its own entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drsp_done <= 1'b0;
@@ -306,7 +307,7 @@ module dca_cxl_port
   end
 
   always_ff @(posedge clk) begin
-    drsp_done_entry <= rq_out_entry;
+    drsp_done_select <= 32'd1 << rq_out_entry;
   end
 
   assign cxl_d2h_rsp_valid = rq_out_valid;
@@ -362,7 +363,7 @@ module dca_cxl_port
   end
 
   always_ff @(posedge clk) begin
-    ddata_done_entry <= ddata_entry_q;
+    ddata_done_select <= 32'd1 << ddata_entry_q;
   end
 
 endmodule

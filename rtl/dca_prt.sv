@@ -83,12 +83,12 @@ module dca_prt
   input  logic [39:0]  alloc_rsp_victim_line,
   input  logic [39:0]  alloc_rsp_line,
   input  logic         inval_rsp,
-  input  logic [4:0]   inval_rsp_entry,
+  input  logic [ENTRIES-1:0] inval_rsp_select,  // one-hot entry
   input  logic [3:0]   inval_rsp_status,
   input  logic         goi_rsp,
-  input  logic [4:0]   goi_rsp_entry,
+  input  logic [ENTRIES-1:0] goi_rsp_select,
   input  logic         fill_hit,
-  input  logic [4:0]   fill_hit_entry,
+  input  logic [ENTRIES-1:0] fill_hit_select,
   input  logic [3:0]   install,
   input  logic [3:0]   install_slot,
   input  logic         waiter_done,
@@ -96,9 +96,9 @@ module dca_prt
 
   // D2H HANDSHAKES
   input  logic         drsp_done,
-  input  logic [4:0]   drsp_done_entry,
+  input  logic [31:0]  drsp_done_select,  // one-hot entry
   input  logic         ddata_done,
-  input  logic [4:0]   ddata_done_entry,
+  input  logic [31:0]  ddata_done_select,
 
   // D2H REQUEST
   input  logic         dreq_free,
@@ -206,9 +206,8 @@ module dca_prt
   logic               nic_victim_q;    // line waits in a victim slot for its CleanEvict
   logic               victim_match;
   logic               alloc_prev;
-  logic [4:0]         alloc_prev_entry;
+  logic [ENTRIES-1:0] alloc_prev_select;   // entry allocated by the previous operation, one-hot
   logic               alloc_now;
-  logic [4:0]         alloc_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +227,7 @@ module dca_prt
   end
 
   always_ff @(posedge clk) begin
-    alloc_prev_entry <= alloc_entry;
+    alloc_prev_select <= free_first;
   end
 
   // A read may not allocate a line whose CleanEvict is still outstanding, so it retries until the
@@ -244,18 +243,35 @@ module dca_prt
 
   // NIC LANE DECISION
   // An entry allocated by the previous operation is not in the registered match, so a compare of the
-  // two line addresses stands in for it.
+  // two line addresses stands in for it. A line has at most one entry, so the hit vector is one-hot
+  // and the entry's fields are taken by AND-OR, without an encoded index.
   logic [ENTRIES-1:0] nic_hits;
   logic               nic_any;
   logic [4:0]         nic_index;
   logic [ENTRIES-1:0] free_vector;
+  logic [ENTRIES-1:0] free_first;
   logic               free_one, free_two;
   logic [4:0]         free_index;
+  logic [ENTRIES-1:0] entry_merge;
+  logic [ENTRIES-1:0] entry_joinable;
+  logic [ENTRIES-1:0] entry_parks;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_lane
+    assign entry_merge[i] = e_write[i] && e_state[i] == W_MERGE;
+    // A read never joins a fill whose GO-I or GO-Err is in, since a host write may already follow
+    // that GO; it waits for the entry to retire and looks up again.
+    assign entry_joinable[i] = !e_write[i] && !e_goi[i] && !(e_got_go[i] && (e_go_i[i] || e_err[i]))
+        && e_state[i] != R_READY;
+    assign entry_parks[i] = e_write[i] && !e_err[i]
+                            && ((e_state[i] == W_OWN_WAIT && e_got_go[i])
+                                || e_state[i] == W_EVICT_REQ
+                                || (e_state[i] == W_EVICT && !e_lost[i]));
+  end
 
   always_comb begin
     nic_hits = nic_match_q & e_valid;
     if (nic_same_q && alloc_prev) begin
-      nic_hits[alloc_prev_entry] = 1'b1;
+      nic_hits = nic_hits | alloc_prev_select;
     end
     nic_any = |nic_hits;
     nic_index = 5'd0;
@@ -265,6 +281,8 @@ module dca_prt
       end
     end
   end
+
+  assign free_first = free_vector & (~free_vector + ENTRIES'(1));
 
   always_comb begin
     free_vector = ~e_valid;
@@ -287,9 +305,9 @@ module dca_prt
   logic       nic_close;
   logic       nic_join;
 
-  assign n_write = e_write[nic_index];
-  assign n_merge = n_write && e_state[nic_index] == W_MERGE;
-  assign n_joinable = !n_write && !e_goi[nic_index] && e_state[nic_index] != R_READY;
+  assign n_write = |(nic_hits & e_write);
+  assign n_merge = |(nic_hits & entry_merge);
+  assign n_joinable = |(nic_hits & entry_joinable);
   assign n_read_op = nic_xbr_valid && nic_xbr_kind == NOP_READ;
   assign n_alloc_op = nic_xbr_valid && nic_xbr_kind == NOP_ALLOC;
   assign n_wbeat_op = nic_xbr_valid && nic_xbr_kind == NOP_WBEAT;
@@ -341,7 +359,6 @@ module dca_prt
   end
 
   assign alloc_now = alloc_read || alloc_write;
-  assign alloc_entry = free_index;
 
   // HOST LANE DECISION
   // A snoop that finds the line modified in an entry, or granted but without its data yet, is parked
@@ -350,7 +367,6 @@ module dca_prt
   logic [4:0]         host_index;
   logic               h_snoop_op;
   logic               h_write;
-  logic [3:0]         h_state;
   logic               h_park;
   logic               h_close;
 
@@ -365,13 +381,9 @@ module dca_prt
   end
 
   assign h_snoop_op = host_xbr_valid && host_xbr_kind == HOP_SNOOP;
-  assign h_write = e_write[host_index];
-  assign h_state = e_state[host_index];
-  assign h_close = h_snoop_op && (|host_hits) && h_write && h_state == W_MERGE;
-  assign h_park = h_snoop_op && (|host_hits) && h_write && !e_err[host_index]
-                  && ((h_state == W_OWN_WAIT && e_got_go[host_index])
-                      || h_state == W_EVICT_REQ
-                      || (h_state == W_EVICT && !e_lost[host_index]));
+  assign h_write = |(host_hits & e_write);
+  assign h_close = h_snoop_op && |(host_hits & entry_merge);
+  assign h_park = h_snoop_op && |(host_hits & entry_parks);
   assign host_kill = h_park;
   assign host_match = h_snoop_op && (|host_hits) && !h_write;
   assign host_match_entry = host_index;
@@ -540,26 +552,50 @@ module dca_prt
 
   // D2H REQUEST SELECTION
   // Victims go first, then entries by index. An entry with a parked snoop holds back its DirtyEvict.
+  // Whether an entry asks for a request is kept in a flag of its own beside the entry state.
+  // The entry is chosen as a one-hot grant and its fields are gathered by AND-OR, which is shallower
+  // than an encoded index followed by a mux over every entry.
   logic [ENTRIES-1:0] dreq_vector;
+  logic [ENTRIES-1:0] dreq_grant;
+  logic [4:0]         dreq_entry_opcode [ENTRIES];
   logic               dreq_entry_valid;
   logic [4:0]         dreq_entry;
+  logic [4:0]         dreq_entry_code;
+  logic [39:0]        dreq_entry_line;
   logic               dreq_victim_valid;
   logic [2:0]         dreq_victim;
 
+  assign dreq_vector = e_requests;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_dreq
-    assign dreq_vector[i] = e_valid[i] && ((!e_write[i] && e_state[i] == R_REQ)
-                                           || (e_write[i] && e_state[i] == W_OWN_REQ)
-                                           || (e_write[i] && e_state[i] == W_EVICT_REQ && !e_snp[i]
-                                               && e_fwd_pending[i] == 2'd0));
+    always_comb begin
+      if (!e_write[i]) begin
+        dreq_entry_opcode[i] = D2H_RDSHARED;
+      end else if (e_state[i] == W_OWN_REQ) begin
+        dreq_entry_opcode[i] = e_full[i] ? D2H_RDOWNNODATA : D2H_RDOWN;
+      end else begin
+        dreq_entry_opcode[i] = D2H_DIRTYEVICT;
+      end
+    end
   end
 
+  assign dreq_grant[0] = dreq_vector[0];
+
+  for (genvar i = 1; i < ENTRIES; i++) begin : g_dreq_grant
+    assign dreq_grant[i] = dreq_vector[i] && !(|dreq_vector[i-1:0]);
+  end
+
+  assign dreq_entry_valid = |dreq_vector;
+
   always_comb begin
-    dreq_entry_valid = 1'b0;
     dreq_entry = 5'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (dreq_vector[i]) begin
-        dreq_entry_valid = 1'b1;
-        dreq_entry = i[4:0];
+    dreq_entry_code = 5'd0;
+    dreq_entry_line = 40'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (dreq_grant[i]) begin
+        dreq_entry = dreq_entry | i[4:0];
+        dreq_entry_code = dreq_entry_code | dreq_entry_opcode[i];
+        dreq_entry_line = dreq_entry_line | e_line[i];
       end
     end
     dreq_victim_valid = 1'b0;
@@ -584,15 +620,9 @@ module dca_prt
       dreq_cqid = {3'b100, dreq_victim};
       dreq_addr = v_line[dreq_victim];
     end else begin
+      dreq_opcode = dreq_entry_code;
       dreq_cqid = {1'b0, dreq_entry};
-      dreq_addr = e_line[dreq_entry];
-      if (!e_write[dreq_entry]) begin
-        dreq_opcode = D2H_RDSHARED;
-      end else if (e_state[dreq_entry] == W_OWN_REQ) begin
-        dreq_opcode = e_full[dreq_entry] ? D2H_RDOWNNODATA : D2H_RDOWN;
-      end else begin
-        dreq_opcode = D2H_DIRTYEVICT;
-      end
+      dreq_addr = dreq_entry_line;
     end
   end
 
@@ -681,22 +711,22 @@ module dca_prt
     ev_ddata_done = '0;
     ev_install = '0;
     if (nic_close) begin
-      ev_close[nic_index] = 1'b1;
+      ev_close = nic_hits;
     end
     if (h_close) begin
-      ev_close[host_index] = 1'b1;
+      ev_close = ev_close | host_hits;
     end
     if (nic_join) begin
-      ev_join[nic_index] = 1'b1;
+      ev_join = nic_hits;
     end
     if (n_wbeat_op && nic_any && n_merge) begin
-      ev_wjoin[nic_index] = 1'b1;
+      ev_wjoin = nic_hits;
     end
     if (h_park) begin
-      ev_park[host_index] = 1'b1;
+      ev_park = host_hits;
     end
     if (alloc_now) begin
-      ev_alloc[free_index] = 1'b1;
+      ev_alloc = free_first;
     end
     if (hrsp_consume && hrsp_class != CLS_UNEXPECTED && !r_victim) begin
       ev_rsp[r_index] = 1'b1;
@@ -708,19 +738,19 @@ module dca_prt
       ev_eop[eop_entry] = 1'b1;
     end
     if (dreq_for_entry) begin
-      ev_dreq[dreq_entry] = 1'b1;
+      ev_dreq = dreq_grant;
     end
     if (alloc_rsp) begin
       ev_alloc_rsp[alloc_rsp_entry] = 1'b1;
     end
     if (inval_rsp) begin
-      ev_inval_rsp[inval_rsp_entry] = 1'b1;
+      ev_inval_rsp = inval_rsp_select;
     end
     if (goi_rsp) begin
-      ev_goi_rsp[goi_rsp_entry] = 1'b1;
+      ev_goi_rsp = goi_rsp_select;
     end
     if (fill_hit) begin
-      ev_fill_hit[fill_hit_entry] = 1'b1;
+      ev_fill_hit = fill_hit_select;
     end
     if (host_xbr_valid && host_xbr_kind == HOP_INVAL && host_xbr_full) begin
       ev_full[host_xbr_entry] = 1'b1;
@@ -729,10 +759,10 @@ module dca_prt
       ev_waiter_done[waiter_done_entry] = 1'b1;
     end
     if (drsp_done) begin
-      ev_drsp_done[drsp_done_entry] = 1'b1;
+      ev_drsp_done = drsp_done_select[ENTRIES-1:0];
     end
     if (ddata_done) begin
-      ev_ddata_done[ddata_done_entry] = 1'b1;
+      ev_ddata_done = ddata_done_select[ENTRIES-1:0];
     end
     for (int i = 0; i < ENTRIES; i++) begin
       for (int b = 0; b < 4; b++) begin
@@ -747,6 +777,7 @@ module dca_prt
   // ENTRY STATE MACHINES
   logic [ENTRIES-1:0] ready_now;
   logic [ENTRIES-1:0] err_free;
+  logic [ENTRIES-1:0] e_requests;      // entry waits in R_REQ, W_OWN_REQ, or W_EVICT_REQ with no snoop
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [1:0] fwd_done_count;
@@ -977,6 +1008,48 @@ module dca_prt
         e_waiters[i] <= {5'd0, alloc_read};
       end else begin
         e_waiters[i] <= waiters_next;
+      end
+    end
+
+    // REQUEST FLAG
+    // Follows the state transitions above into and out of the three request states, so that the
+    // D2H request choice starts from a register.
+    logic       snp_next;
+    logic [1:0] fwd_next;
+    logic       evict_ready;
+    logic       requests_next;
+
+    assign snp_next = fwd_finish ? 1'b0 : (ev_park[i] || e_snp[i]);
+    assign fwd_next = (ev_eop[i] && e_state[i] != W_INVAL && e_snp[i]) ? 2'd2 : fwd_left;
+    assign evict_ready = !snp_next && fwd_next == 2'd0;
+
+    always_comb begin
+      requests_next = 1'b0;
+      if (!e_write[i]) begin
+        case (e_state[i])
+          R_ALLOC:  requests_next = ev_alloc_rsp[i] && !alloc_victim_hit;
+          R_VICTIM: requests_next = v_state[e_uqid[i][2:0]] == 2'd0;
+          R_REQ:    requests_next = !ev_dreq[i];
+          default:  requests_next = 1'b0;
+        endcase
+      end else begin
+        case (e_state[i])
+          W_INVAL_RSP: requests_next = ev_inval_rsp[i] && inval_rsp_status != BST_VICTIM_HIT;
+          W_OWN_REQ:   requests_next = !ev_dreq[i];
+          W_OWN_WAIT:  requests_next = modified_ready && !e_err[i] && evict_ready;
+          W_EVICT_REQ: requests_next = !ev_dreq[i] && evict_ready;
+          default:     requests_next = 1'b0;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        e_requests[i] <= 1'b0;
+      end else if (ev_alloc[i]) begin
+        e_requests[i] <= 1'b0;
+      end else begin
+        e_requests[i] <= requests_next && e_valid[i] && !ev_free[i];
       end
     end
   end

@@ -210,12 +210,14 @@ module dca_top
   logic [39:0]  dreq_addr;
   logic [2:0]   drsp_space;
   logic         drsp_push, drsp_notify, drsp_done;
-  logic [4:0]   drsp_opcode, drsp_entry, drsp_done_entry;
+  logic [4:0]   drsp_opcode, drsp_entry;
+  logic [31:0]  drsp_done_select;
   logic [11:0]  drsp_uqid;
   logic         ddata_busy, ddata_load, ddata_bogus, ddata_notify, ddata_done;
   logic [11:0]  ddata_uqid;
   logic [511:0] ddata_data;
-  logic [4:0]   ddata_entry, ddata_done_entry;
+  logic [4:0]   ddata_entry;
+  logic [31:0]  ddata_done_select;
 
   dca_cxl_port u_cxl (
     .clk                (clk),
@@ -279,7 +281,7 @@ module dca_top
     .drsp_notify        (drsp_notify),
     .drsp_entry         (drsp_entry),
     .drsp_done          (drsp_done),
-    .drsp_done_entry    (drsp_done_entry),
+    .drsp_done_select   (drsp_done_select),
     .ddata_busy         (ddata_busy),
     .ddata_load         (ddata_load),
     .ddata_uqid         (ddata_uqid),
@@ -288,7 +290,7 @@ module dca_top
     .ddata_notify       (ddata_notify),
     .ddata_entry        (ddata_entry),
     .ddata_done         (ddata_done),
-    .ddata_done_entry   (ddata_done_entry)
+    .ddata_done_select  (ddata_done_select)
   );
 
   // PIPELINE REGISTERS
@@ -502,20 +504,20 @@ module dca_top
     .alloc_rsp_victim_line (ar_result_victim_line),
     .alloc_rsp_line        (ar_result_line),
     .inval_rsp             (inval_rsp),
-    .inval_rsp_entry       (hr_entry),
+    .inval_rsp_select      (hr_select),
     .inval_rsp_status      (hr_status),
     .goi_rsp               (goi_rsp),
-    .goi_rsp_entry         (hr_entry),
+    .goi_rsp_select        (hr_select),
     .fill_hit              (fill_hit),
-    .fill_hit_entry        (hr_entry),
+    .fill_hit_select       (hr_select),
     .install               (install),
     .install_slot          (install_slot),
     .waiter_done           (waiter_done),
     .waiter_done_entry     (n_entry[STAGES]),
     .drsp_done             (drsp_done),
-    .drsp_done_entry       (drsp_done_entry),
+    .drsp_done_select      (drsp_done_select),
     .ddata_done            (ddata_done),
-    .ddata_done_entry      (ddata_done_entry),
+    .ddata_done_select     (ddata_done_select),
     .dreq_free             (dreq_free),
     .dreq_load             (dreq_load),
     .dreq_opcode           (dreq_opcode),
@@ -1228,12 +1230,27 @@ module dca_top
 
   assign n_rsp_valid = n_valid[STAGES];
   assign n_rsp_kind = n_kind[STAGES];
-  assign n_hit = n_sent[STAGES] && rsp_status[nb] == BST_HIT && !n_conflict[STAGES];
+  // The bank of the response stage is decoded a cycle ahead, together with the sent and conflict
+  // flags, so that only the status compare of each bank is left after the partitions' outputs.
+  logic [3:0] n_hit_select;
+  logic [3:0] bank_hit;
+  logic       n_side;
+
+  always_ff @(posedge clk) begin
+    n_hit_select <= {4{n_sent[STAGES-1] && !n_conflict[STAGES-1]}} & (4'd1 << bank_of(n_line[STAGES-1]));
+    n_side <= bank_of(n_line[STAGES-1]) >= 2'd2;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_hit
+    assign bank_hit[b] = rsp_status[b] == BST_HIT;
+  end
+
+  assign n_hit = |(n_hit_select & bank_hit);
   assign n_blocked = n_fresh[STAGES] && rsp_id_queued;
 
   always_comb begin
     r_push = 1'b0;
-    r_push_data = side_data[nb[1]];
+    r_push_data = side_data[n_side];
     r_push_resp = AXI_OKAY;
     push_drop = 1'b0;
     push_drop_state = Q_WAIT;
@@ -1336,6 +1353,7 @@ module dca_top
   logic [2:0]  hr_snoop;
   logic [11:0] hr_uqid;
   logic [4:0]  hr_entry;
+  logic [PRT_ENTRIES-1:0] hr_select;   // hr_entry one-hot
   logic        hr_sent;
   logic        hr_match;
   logic [4:0]  hr_response;
@@ -1354,6 +1372,7 @@ module dca_top
     hr_snoop <= h_snoop[STAGES];
     hr_uqid <= h_uqid[STAGES];
     hr_entry <= h_entry[STAGES];
+    hr_select <= PRT_ENTRIES'(1) << h_entry[STAGES];
     hr_sent <= h_sent[STAGES];
     hr_match <= h_match[STAGES];
   end
@@ -1403,12 +1422,31 @@ module dca_top
     end
   end
 
-  // Data leaves at the response stage itself.
+  // Data leaves at the response stage itself. Its source is chosen from registers set a cycle
+  // ahead, because the select drives every bit of the 512-bit word.
+  logic [1:0] pull_side;   // victim data from the north or south response bus
+  logic [511:0] pull_data;
+
+  always_ff @(posedge clk) begin
+    pull_side[0] <= h_kind[STAGES-1] == HOP_VPULL && !h_bank[STAGES-1][1];
+    pull_side[1] <= h_kind[STAGES-1] == HOP_VPULL && h_bank[STAGES-1][1];
+  end
+
+  always_comb begin
+    pull_data = merge_rdata;
+    if (pull_side[0]) begin
+      pull_data = side_data[0];
+    end
+    if (pull_side[1]) begin
+      pull_data = side_data[1];
+    end
+  end
+
   always_comb begin
     ddata_load = 1'b0;
     ddata_uqid = h_uqid[STAGES];
     ddata_bogus = 1'b0;
-    ddata_data = merge_rdata;
+    ddata_data = pull_data;
     ddata_notify = 1'b0;
     ddata_entry = h_entry[STAGES];
     if (h_rsp_valid) begin
@@ -1416,7 +1454,6 @@ module dca_top
         HOP_VPULL: begin
           ddata_load = 1'b1;
           ddata_bogus = rsp_bogus[hb];
-          ddata_data = side_data[hb[1]];
         end
         HOP_MPULL: begin
           ddata_load = 1'b1;
