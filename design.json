@@ -81,7 +81,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dca_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -12,11 +12,11 @@ for step in "$@"; do
     if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $step ($((SECONDS - start)) s)"
-        tail -6 "$logs/$step.log" | sed 's/^/    /'
+        tail -6 "$logs/$step.log" | cut -c1-300 | sed 's/^/    /'
     else
         failed=$((failed + 1))
         echo "FAIL $step ($((SECONDS - start)) s)"
-        tail -40 "$logs/$step.log" | sed 's/^/    /'
+        tail -40 "$logs/$step.log" | cut -c1-300 | sed 's/^/    /'
     fi
 done
 
