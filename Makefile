@@ -2,7 +2,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR := $(PROJECT_DIR)/build
 SHELL := /bin/bash
 FLOW_THREADS ?= 8
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
 include flow/flow.mk
@@ -13,7 +13,7 @@ include model/model.mk
 
 # FUNCTION
 bench:
-	signoff run signoff/dca_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci_bench
+	signoff run signoff/dca_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci_bench
 
 lock:
 	signoff lock

@@ -62,19 +62,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=traffic +seed=1",
-      "+test=stress +seed=2",
-      "+test=races +seed=3",
-      "+test=ordering +seed=4",
-      "+test=errors +seed=5",
-      "+test=ring +seed=6",
-      "+test=resets +seed=7",
-      "+test=review +seed=8",
-      "+test=second_review +seed=9"
-    ]
+      "+test=traffic +seed=2",
+      "+test=stress +seed=3",
+      "+test=stress +seed=4",
+      "+test=races +seed=5",
+      "+test=ordering +seed=6",
+      "+test=errors +seed=7",
+      "+test=ring +seed=8",
+      "+test=resets +seed=9",
+      "+test=review +seed=10",
+      "+test=second_review +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dca_model.py",

@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is the slow corner (SS) in functional mode unless
+stated, in ps; hold is the worst at the fast corner (FF). Figures at placement use ideal clocks.
+The commit is the one whose sources the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01_bank_placement.rst>`_
+     - dca_bank
+     - b74c7f4
+     - placement
+     - +103
+     - 0
+     - +5
+     - 0.099 (GPL), 6 of 1.46 M (GRT)
+     - not run
+     - die 19,241 um2, 13,024 cells
+   * - `r02 <r02_bank_signoff.rst>`_
+     - dca_bank
+     - b412929
+     - GDS, whole sign-off
+     - +120
+     - 0
+     - +8
+     - 15 tracks (GRT)
+     - 0
+     - die 19,241 um2, 18,206 cells
+   * - `r03 <r03_top_placement.rst>`_
+     - dca_top
+     - 6d4f2bf
+     - global placement
+     - -307
+     - -44,100
+     - not run
+     - 0.099 (GPL)
+     - not run
+     - die 107,087 um2, 75,863 cells
+   * - `r04 <r03_top_placement.rst>`_
+     - dca_top
+     - 81d5be1
+     - global placement
+     - -178
+     - -6,956
+     - not run
+     - 0.100 (GPL)
+     - not run
+     - die 104,667 um2, 67,991 cells
+   * - `r05 <r05_top_timing.rst>`_
+     - dca_top
+     - 38c5e7c without the two functional fixes
+     - global placement
+     - -170 (non-scan -86)
+     - -2,774
+     - not run
+     - 0.099 (GPL)
+     - not run
+     - die 104,869 um2, 68,479 cells
+   * - `r06 <r05_top_timing.rst>`_
+     - dca_top
+     - 38c5e7c
+     - global placement
+     - -207
+     - -10,352
+     - not run
+     - 0.099 (GPL)
+     - not run
+     - die 104,667 um2, 67,904 cells
