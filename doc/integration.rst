@@ -194,21 +194,23 @@ Status
 Nothing is signed off yet. This section lists what has and has not been
 run at each level, and is kept current with the README.
 
-- RTL of both levels and the testbench exist. On the RTL, nine of the ten
-  testbench runs pass with seed 1. The ``workload`` run gives a read-hit
-  latency of 9 cycles and 51.2 GB/s. The run ``errors`` fails because
-  malformed write bursts are counted in ``WRITE_COUNT``.
+- RTL of both levels and the testbench exist. On the RTL all twelve
+  testbench runs pass, and the ``workload`` run gives a read-hit latency of
+  9 cycles and 51.2 GB/s. The top's mutant draw catches 26 of 30 (and 17 of
+  20 in control logic).
 - The protocol model and the cut-down pipeline model pass, and their
-  findings are in the specification.
+  findings are in the specification. Their counterexamples have no directed
+  bench case yet.
 - Partition: synthesis, placement, clock tree (19 ps of skew, mean clock
-  arrival 282 ps at SS), routing to M5 with no router violation, GDS, LEF and
+  arrival 270 ps at SS), routing to M5 with no router violation, GDS, LEF and
   Liberty at each corner. Its IR analysis, fed at the top's via sites, reads
   0.21% against its 0.5% share. Both of its 1,880-flop chains shift a
-  pattern through the routed netlist. The partition has not been run
-  through sign-off.
-- Top: synthesis and global placement only (about 56,000 cells). The band's
-  cut counts exceed their tracks and setup misses at global placement, so
-  the band is open.
+  pattern through the routed netlist. A whole sign-off passed every layout,
+  timing, DRC, LVS and power check; coverage and mutants failed on a run that
+  gave the partition only the workload run of the bench.
+- Top: synthesis (51,767 cells at 24 table entries) and global placement
+  only. Setup misses by 207 ps at global placement, and the band's cut
+  counts on M4 and M6 exceed their tracks.
 - Clock tree, routing, IR drop, DRC and LVS of the top, flat timing and
-  sign-off at either level have not been run. The top's hand-off views have
-  not been built.
+  the top's sign-off have not been run. The top's hand-off views have not
+  been built.
