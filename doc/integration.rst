@@ -205,9 +205,9 @@ run at each level, and is kept current with the README.
   arrival 270 ps at SS), routing to M5 with no router violation, GDS, LEF and
   Liberty at each corner. Its IR analysis, fed at the top's via sites, reads
   0.21% against its 0.5% share. Both of its 1,880-flop chains shift a
-  pattern through the routed netlist. A whole sign-off passed every layout,
-  timing, DRC, LVS and power check; coverage and mutants failed on a run that
-  gave the partition only the workload run of the bench.
+  pattern through the routed netlist. Its whole sign-off passes every
+  layout, timing, DRC, LVS, power, coverage and gate-simulation check; only
+  its mutant draw (22 of 30) fails.
 - Top: synthesis (51,767 cells at 24 table entries) and global placement
   only. Setup misses by 207 ps at global placement, and the band's cut
   counts on M4 and M6 exceed their tracks.

@@ -44,7 +44,35 @@ Other figures of the run: clock arrival 270 ps (SS), 146 ps (FF); register skew 
 (limit 0.5%); power 45.8 mW at TT, 43.7 mW of it in the macros; router violations 0; DRC 0 beyond
 the 37,319 markers of the ten rule classes that stock blocks also break.
 
-The lines of the failing checks are kept in `signoff/dca_bank.txt <signoff/dca_bank.txt>`_. The
-bank is tested through the top's bench; this run gave it only the workload run, so its snoop,
-invalidation, GO-I and victim branches were never reached (lines 86.1%, branches 77.9%, mutants
-12 of 30 and 9 of 20). The bank's design description now gives it every run of the bench.
+The bank is tested through the top's bench. This first run gave it only the workload run, so its
+snoop, invalidation, GO-I and victim branches were never reached (lines 86.1%, branches 77.9%,
+mutants 12 of 30 and 9 of 20).
+
+r07 repeated the whole sign-off on the same layout with every run of the bench (twelve, on the
+RTL of commit f0a0742) and recorded its figures in runs/signoff.csv. 26 checks pass, coverage and
+gatesim among them; only the mutant draw fails. Its lines are kept in
+`signoff/dca_bank.txt <signoff/dca_bank.txt>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - r02
+     - 86.1%
+     - 77.9%
+     - 12 of 30
+     - 9 of 20
+   * - r07
+     - 100%
+     - 100%
+     - 22 of 30
+     - 16 of 20
+
+Among the eight survivors, rsp_ref[1], trd_ref[3] and rsp_op reach bank outputs that the top
+never reads, so no bench at the top can see them; the others (a bit of the victim's line-address
+hash, the replacement's pending ways, the tag macro's chip enable, the fill buffer's snoop share)
+need sharper cases.

@@ -58,3 +58,29 @@ the region for the band's control logic comes before any further RTL work.
 The two functional fixes: WRITE_COUNT no longer counts beats of malformed
 bursts (bench run errors), and a read no longer joins a fill whose GO-I or GO-Err has arrived
 (protocol model finding MP-2). All ten bench runs pass on it.
+
+A first try at that region held the table's, arbiter's and replay queue's 4,487 registers to the
+band between x 133 and 350 um (an inclusive region before global placement), with the
+combinational cells free. It made things worse, so it was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Top cells
+     - Routing estimate, top 1%
+   * - r06
+     - -207.1
+     - -10,352
+     - 67,904
+     - 1.35 of the target
+   * - r06 with the register region
+     - -243.0
+     - -36,591
+     - 79,856
+     - 4.65 of the target
+
+Holding the registers alone pulled their cones into a band already at 44% and crowded the
+routing; the region has to take whole cones, and the band its real share of the die.

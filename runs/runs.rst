@@ -78,3 +78,13 @@ The commit is the one whose sources the run used.
      - 0.099 (GPL)
      - not run
      - die 104,667 um2, 67,904 cells
+   * - `r07 <r02_bank_signoff.rst>`_
+     - dca_bank
+     - f0a0742
+     - GDS, whole sign-off
+     - +120
+     - 0
+     - +8
+     - 15 tracks (GRT)
+     - 0
+     - die 19,241 um2, 18,206 cells

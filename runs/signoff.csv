@@ -1,0 +1,15 @@
+name,figure,value
+dca_bank,bench_hit_throughput_gbps,51.2
+dca_bank,bench_read_hit_latency_cycles,9
+dca_bank,cell_area_um2,2642.61
+dca_bank,core_area_um2,10352.6
+dca_bank,die_area_um2,19241.1
+dca_bank,excepted_endpoints,0
+dca_bank,exceptions,2
+dca_bank,hold_slack_ns,0.008336
+dca_bank,period_ns,1.25
+dca_bank,power_mw,45.8187
+dca_bank,setup_slack_ns,0.119523
+dca_bank,synth_cells,10708
+dca_bank,timed_endpoints,17704
+dca_bank,wire_length_um,229177

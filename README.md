@@ -21,8 +21,8 @@ of the commit that adds this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps routed; top -207 ps at global placement | r02, r06 |
-| Hold at SS and FF | slack >= 0 | bank +17.6 ps (SS), +8.3 ps (FF) routed; top not routed | r02 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps routed; top -207 ps at global placement | r07, r06 |
+| Hold at SS and FF | slack >= 0 | bank +17.6 ps (SS), +8.3 ps (FF) routed; top not routed | r02, r07 |
 | SLVT share | at most 35% of cells | bank 0.1% at placement; top not counted yet | r01 |
 | Core clock insertion | at most 600 ps | bank's own 270 ps at SS; top tree not built | r02 |
 | Core clock skew | at most 100 ps | bank 19 ps; top tree not built | r02 |
@@ -34,8 +34,9 @@ of the commit that adds this README.
 
 Closed:
 
-- The bank partition reaches GDS. Its whole sign-off passes every layout, timing, power, DRC and
-  LVS check (run r02); coverage, mutants and the record row are open.
+- The bank partition reaches GDS. Its whole sign-off (run r07) passes 26 checks, among them every
+  layout, timing, power, DRC, LVS, coverage and gate-simulation check; only its mutant draw (22 of
+  30) is open. Its figures are recorded in runs/signoff.csv.
 - The RTL of both levels, the reference model, both Murphi models, the testbench and the flows
   through placement exist at full size.
 
