@@ -12,16 +12,32 @@ endif
 .PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci \
 	bank-cts bank-grt bank-route bank-gds bank-views bank-timing bank-power-sources bank-scan-sim bank-signoff
 
+# CONTENT STAMPS
+# Make compares dates, so a stage depends on a stamp that holds its inputs' checksums and is rewritten
+# only when they change. A file that is copied or touched, or rebuilt the same, then restarts nothing.
+STAMP_DIR := $(BUILD_DIR)/stamps
+.PHONY: FORCE
+FORCE:
+
+# $(call content,NAME,FILES) gives the stamp of FILES, which are made first if they have a rule.
+content = $(STAMP_DIR)/$(1).sha$(eval STAMP_FILES_$(1) := $(2))$(eval $(STAMP_DIR)/$(1).sha: $(2))
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # PLATFORM COPY
+# The stamp holds the checksums of the copy itself.
 PLATFORM_COPY := $(BUILD_DIR)/platform/asap7
 PLATFORM_STAMP := $(PLATFORM_COPY).done
 platform: $(PLATFORM_STAMP)
 $(PLATFORM_COPY)/config.mk: $(PLATFORM_STAMP) ;
-$(PLATFORM_STAMP): $(PROJECT_DIR)/scripts/make_platform.py $(PROJECT_DIR)/scripts/check_no_256x128.py
+$(PLATFORM_STAMP): $(call content,platform_scripts,$(PROJECT_DIR)/scripts/make_platform.py $(PROJECT_DIR)/scripts/check_no_256x128.py)
 	mkdir -p $(dir $@)
 	$(PYTHON) $(PROJECT_DIR)/scripts/make_platform.py --out $(PLATFORM_COPY) > $(PLATFORM_COPY).log
 	tail -1 $(PLATFORM_COPY).log
-	touch $@
+	cd $(PLATFORM_COPY) && find . -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # BANK SYNTHESIS
 BANK_DIR := $(BUILD_DIR)/dca_bank
@@ -39,14 +55,14 @@ BANK_NETLIST := $(BANK_DIR)/synth/dca_bank.v
 BANK_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 bank-synth: $(BANK_NETLIST)
-$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP)
+$(BANK_NETLIST): $(call content,bank_rtl,$(BANK_RTL) $(BANK_SDC_FUNC) $(TOOLS_DIR)/synth.tcl) $(PLATFORM_STAMP)
 	$(call synthesize,dca_bank,$(BANK_DIR)/synth,$(BANK_SDC_FUNC),$(BANK_MACROS),$(BANK_RTL),$(BANK_DONT_USE))
 	grep -E "^(cells|registers|area|worst slack)" $(BANK_DIR)/synth/results.rpt
 
 # BANK OUTLINE
 BANK_OUTLINE := $(BANK_DIR)/outline.mk
 include $(BANK_FLOW_DIR)/floorplan.mk
-$(BANK_OUTLINE): $(BANK_NETLIST) $(BANK_FLOW_DIR)/outline.py $(BANK_FLOW_DIR)/floorplan.mk
+$(BANK_OUTLINE): $(call content,bank_netlist,$(BANK_NETLIST) $(BANK_FLOW_DIR)/outline.py $(BANK_FLOW_DIR)/floorplan.mk)
 	$(PYTHON) $(BANK_FLOW_DIR)/outline.py --netlist $(BANK_NETLIST) \
 	    --lef $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	          $(foreach macro,$(BANK_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) \
@@ -80,8 +96,8 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 bank-place: $(BANK_PLACED_DEF)
 BANK_FLOW_SCRIPTS := $(foreach step,flow_constraints pins scan_swap macros tapcell pdn scan_stitch,$(BANK_FLOW_DIR)/$(step).tcl)
-$(BANK_PLACED_DB): $(BANK_OUTLINE) $(BANK_FAST_MACRO_LIBS) $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT) \
-	    $(BANK_FLOW_SCRIPTS) $(BANK_FLOW_DIR)/config.mk
+$(BANK_PLACED_DB): $(call content,bank_place,$(BANK_NETLIST) $(BANK_OUTLINE) $(BANK_FAST_MACRO_LIBS) $(BANK_SDC_FUNC) \
+	    $(BANK_SDC_SHIFT) $(BANK_FLOW_SCRIPTS) $(BANK_FLOW_DIR)/config.mk)
 	rm -rf $(BANK_DIR)/results $(BANK_DIR)/logs $(BANK_DIR)/reports $(BANK_DIR)/objects
 	mkdir -p $(BANK_RESULTS)
 	cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
@@ -89,7 +105,7 @@ $(BANK_PLACED_DB): $(BANK_OUTLINE) $(BANK_FAST_MACRO_LIBS) $(BANK_SDC_FUNC) $(BA
 	$(BANK_FLOW) place > $(BANK_DIR)/flow.log 2>&1 || { tail -30 $(BANK_DIR)/flow.log; exit 1; }
 
 BANK_PLACEMENT_REPORT := $(BANK_DIR)/placement.rpt
-$(BANK_PLACED_DEF): $(BANK_PLACED_DB) $(BANK_FLOW_DIR)/export.tcl $(BANK_FLOW_DIR)/gate.tcl
+$(BANK_PLACED_DEF): $(BANK_PLACED_DB) $(call content,bank_export,$(BANK_FLOW_DIR)/export.tcl $(BANK_FLOW_DIR)/gate.tcl)
 	for mode in func shift; do \
 	    $(BANK_FLOW) run RUN_SCRIPT=$(BANK_FLOW_DIR)/gate.tcl RUN_LOG_NAME_STEM=gate.$$mode \
 	        BANK_DIR=$(BANK_DIR) BANK_MODE=$$mode > $(BANK_DIR)/gate.$$mode.log 2>&1 \
@@ -153,8 +169,8 @@ BANK_GRT_DB := $(BANK_RESULTS)/5_1_grt.odb
 BANK_ROUTED_DB := $(BANK_RESULTS)/5_route.odb
 
 bank-cts: $(BANK_CTS_DB)
-$(BANK_CTS_DB): $(BANK_PLACED_DB) $(BANK_ROUTE_SETTINGS) $(BANK_SDC_FUNC) \
-	    $(foreach step,clock_tree clock_repair flow_constraints,$(BANK_FLOW_DIR)/$(step).tcl)
+$(BANK_CTS_DB): $(BANK_PLACED_DB) $(call content,bank_cts,$(BANK_ROUTE_SETTINGS) $(BANK_SDC_FUNC) \
+	    $(foreach step,clock_tree clock_repair flow_constraints,$(BANK_FLOW_DIR)/$(step).tcl))
 	$(BANK_FLOW) do-cts > $(BANK_DIR)/cts.log 2>&1 || { tail -30 $(BANK_DIR)/cts.log; exit 1; }
 	cat $(BANK_REPORTS)/clock_tree.rpt
 
@@ -184,7 +200,7 @@ $(BANK_KLAYOUT_TECH): $(PLATFORM_STAMP)
 	grep -q "M5.FILL" $@
 
 bank-gds: $(BANK_FINAL_GDS)
-$(BANK_FINAL_DEF) $(BANK_FINAL_GDS) $(BANK_FINAL_NETLIST) &: $(BANK_ROUTED_DB) $(BANK_FLOW_DIR)/fill.json $(BANK_KLAYOUT_TECH)
+$(BANK_FINAL_DEF) $(BANK_FINAL_GDS) $(BANK_FINAL_NETLIST) &: $(BANK_ROUTED_DB) $(call content,bank_fill,$(BANK_FLOW_DIR)/fill.json $(BANK_KLAYOUT_TECH))
 	$(BANK_FLOW) do-finish > $(BANK_DIR)/finish.log 2>&1 || { tail -30 $(BANK_DIR)/finish.log; exit 1; }
 	$(BANK_FLOW) do-gds KLAYOUT_TECH_FILE=$(BANK_KLAYOUT_TECH) > $(BANK_DIR)/gds.log 2>&1 \
 	    || { tail -30 $(BANK_DIR)/gds.log; exit 1; }
@@ -201,7 +217,7 @@ BANK_VIEWS := $(addprefix $(BANK_VIEWS_DIR)/,dca_bank.lef dca_bank.v \
 	$(foreach label,SS FF TT,dca_bank_$(label).lib dca_bank_$(label).spef))
 
 bank-views: $(BANK_VIEWS)
-$(BANK_VIEWS) &: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/views.tcl $(BANK_SDC_FUNC)
+$(BANK_VIEWS) &: $(BANK_FINAL_DEF) $(call content,bank_views,$(BANK_FLOW_DIR)/views.tcl $(BANK_SDC_FUNC))
 	for view in slow:SS fast:FF typical:TT; do \
 	    $(BANK_FLOW) run RUN_SCRIPT=$(BANK_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views.$${view#*:} \
 	        CORNERS=$${view%:*} BANK_VIEW_LABEL=$${view#*:} BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) \
@@ -258,7 +274,8 @@ TOP_MACROS := fakeregfile_64x64
 TOP_BANK_VIEW := $(wildcard $(BANK_DIR)/views/dca_bank_SS.lib)
 
 top-synth: $(TOP_SYNTH_NETLIST)
-$(TOP_SYNTH_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP) $(PROJECT_DIR)/design.json
+$(TOP_SYNTH_NETLIST): $(call content,top_rtl,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(PROJECT_DIR)/design.json) \
+	    $(PLATFORM_STAMP)
 	export SYNTH_BLACKBOX=dca_bank SYNTH_EXTRA_LIBS='$(TOP_BANK_VIEW)'; \
 	$(call synthesize,dca_top,$(TOP_SYNTH_DIR),$(TOP_SDC_FUNC),$(TOP_MACROS),$(TOP_RTL),$(BANK_DONT_USE))
 	grep -E "^(cells|registers|area|worst slack)" $(TOP_SYNTH_DIR)/results.rpt
