@@ -54,8 +54,7 @@ module dca_arbiter
   output logic        eop_issue,
 
   // RESOURCES
-  input  logic [2:0]  drsp_space,
-  input  logic [3:0]  rsp_ops_in_flight,
+  input  logic        rsp_free,
   input  logic        ddata_busy,
   input  logic        data_op_in_flight,
   input  logic        merge_write_taken,  // a FILL_GOI loads the merge write register two cycles from now
@@ -145,7 +144,6 @@ module dca_arbiter
 
   // HOST CANDIDATES
   logic       data_free;
-  logic       rsp_free;
   logic       c_rsp, c_snoop, c_data, c_eop;
   logic [3:0] rsp_kind, data_kind;
   logic       host_pick_valid;
@@ -157,7 +155,6 @@ module dca_arbiter
   logic [1:0] host_wait;
 
   assign data_free = !ddata_busy && !data_op_in_flight;
-  assign rsp_free = {1'b0, drsp_space} > rsp_ops_in_flight;
 
   always_comb begin
     case (hrsp_class)

@@ -69,6 +69,7 @@ module dca_cxl_port
 
   // D2H response queue
   output logic [2:0]   drsp_space,
+  output logic [2:0]   drsp_space_next,
   input  logic         drsp_push,
   input  logic [4:0]   drsp_opcode,
   input  logic [11:0]  drsp_uqid,
@@ -219,8 +220,10 @@ module dca_cxl_port
     end
   end
 
+  // The register follows the table's candidate while it is empty, so the table's load decision
+  // drives only the valid flop. The fields change only while cxl_d2h_req_valid is low.
   always_ff @(posedge clk) begin
-    if (dreq_load) begin
+    if (!dreq_valid_q) begin
       cxl_d2h_req_opcode <= dreq_opcode;
       cxl_d2h_req_cqid <= dreq_cqid;
       cxl_d2h_req_addr <= dreq_addr;
@@ -257,6 +260,13 @@ module dca_cxl_port
   assign rq_store = drsp_push && !rq_bypass;
   assign drsp_space = 3'(RSP_PLACES) - rq_count + {2'd0, !rq_out_valid};
 
+  logic [2:0] rq_count_next;
+  logic       rq_out_valid_next;
+
+  assign rq_count_next = rq_count + {2'd0, rq_store} - {2'd0, rq_move};
+  assign rq_out_valid_next = rq_out_free ? rq_move || rq_bypass : rq_out_valid;
+  assign drsp_space_next = 3'(RSP_PLACES) - rq_count_next + {2'd0, !rq_out_valid_next};
+
   function automatic logic [2:0] rq_next(input logic [2:0] index);
     return index == 3'(RSP_PLACES - 1) ? 3'd0 : index + 3'd1;
   endfunction
@@ -274,10 +284,8 @@ module dca_cxl_port
       if (rq_store) begin
         rq_write <= rq_next(rq_write);
       end
-      rq_count <= rq_count + {2'd0, rq_store} - {2'd0, rq_move};
-      if (rq_out_free) begin
-        rq_out_valid <= rq_move || rq_bypass;
-      end
+      rq_count <= rq_count_next;
+      rq_out_valid <= rq_out_valid_next;
     end
   end
 

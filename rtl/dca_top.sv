@@ -208,7 +208,7 @@ module dca_top
   logic [4:0]   dreq_opcode;
   logic [5:0]   dreq_cqid;
   logic [39:0]  dreq_addr;
-  logic [2:0]   drsp_space;
+  logic [2:0]   drsp_space, drsp_space_next;
   logic         drsp_push, drsp_notify, drsp_done;
   logic [4:0]   drsp_opcode, drsp_entry;
   logic [31:0]  drsp_done_select;
@@ -275,6 +275,7 @@ module dca_top
     .dreq_cqid          (dreq_cqid),
     .dreq_addr          (dreq_addr),
     .drsp_space         (drsp_space),
+    .drsp_space_next    (drsp_space_next),
     .drsp_push          (drsp_push),
     .drsp_opcode        (drsp_opcode),
     .drsp_uqid          (drsp_uqid),
@@ -541,7 +542,6 @@ module dca_top
   logic [3:0]   host_kind;
   logic [1:0]   host_bank;
   logic [2:0]   fresh_in_flight;
-  logic [3:0]   rsp_ops_in_flight;
   logic         data_op_in_flight;
   logic         merge_write_taken;
   logic         w_hold;
@@ -565,14 +565,43 @@ module dca_top
 
   always_comb begin
     fresh_in_flight = 3'd0;
-    rsp_ops_in_flight = {3'd0, hr_valid && (hr_kind == HOP_SNOOP || hr_kind == HOP_FWD)};
     data_op_in_flight = 1'b0;
     for (int s = 1; s <= STAGES; s++) begin
       fresh_in_flight = fresh_in_flight + {2'd0, n_valid[s] && n_fresh[s]};
-      rsp_ops_in_flight = rsp_ops_in_flight + {3'd0, h_valid[s] && (h_kind[s] == HOP_SNOOP || h_kind[s] == HOP_FWD)};
       if (h_valid[s] && (h_kind[s] == HOP_VPULL || h_kind[s] == HOP_MPULL || h_kind[s] == HOP_FWD)) begin
         data_op_in_flight = 1'b1;
       end
+    end
+  end
+
+  // RESPONSE ROOM
+  // The places left in the D2H response queue, less the snoop and forward operations from the second
+  // stage to the result register, are registered a cycle ahead. The host pipeline always advances,
+  // so only the first stage is added late, and the arbiter never waits on the queue's count.
+  logic [3:0] rsp_ops_ahead;
+  logic [4:0] rsp_room;
+  logic       rsp_op_first;
+  logic       rsp_free;
+
+  always_comb begin
+    rsp_ops_ahead = 4'd0;
+    for (int s = 1; s <= STAGES; s++) begin
+      rsp_ops_ahead = rsp_ops_ahead + {3'd0, h_valid[s] && (h_kind[s] == HOP_SNOOP || h_kind[s] == HOP_FWD)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_room <= {2'd0, drsp_space_next} - {1'b0, rsp_ops_ahead};
+  end
+
+  assign rsp_op_first = h_valid[1] && (h_kind[1] == HOP_SNOOP || h_kind[1] == HOP_FWD);
+  assign rsp_free = $signed(rsp_room) > $signed({4'd0, rsp_op_first});
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (rsp_free == ({2'd0, drsp_space} > {1'b0, rsp_ops_ahead}
+                                                + {4'd0, hr_valid && (hr_kind == HOP_SNOOP || hr_kind == HOP_FWD)}))
+        else $error("response room differs from the queue's free places");
     end
   end
 
@@ -624,8 +653,7 @@ module dca_top
     .snp_issue         (snp_issue),
     .hdata_issue       (hdata_issue),
     .eop_issue         (eop_issue),
-    .drsp_space        (drsp_space),
-    .rsp_ops_in_flight (rsp_ops_in_flight),
+    .rsp_free          (rsp_free),
     .ddata_busy        (ddata_busy),
     .data_op_in_flight (data_op_in_flight),
     .merge_write_taken (merge_write_taken),
