@@ -24,7 +24,9 @@ export FOOTPRINT_TCL     = $(TOP_FLOW_DIR)/floorplan.tcl
 export CHANNEL_WIDTH     = 10.8
 # A trial global route after detailed placement left 940 gcell edges short of tracks with the band
 # at 40% and none at 35%, because the band carries the crossbar, table and CXL buses east and west.
-export BAND_UTILIZATION  = 0.35
+# With scan, the placement repair and the clock tree in, the flow's global route at 35% left 29,785
+# gcell edges short on M2 to M7 (14% of the die over capacity), so the band is sized at 24%.
+export BAND_UTILIZATION  = 0.24
 export MERGE_CHANNEL     = 6.0
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -37,7 +39,7 @@ export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export MIN_CLK_ROUTING_LAYER    = M4
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTING_LAYER_ADJUSTMENT = 0.15
 export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # POWER GRID
@@ -46,10 +48,23 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export BUMP_PITCH   = 40
 export BUMP_PAD     = 16
 
+# SCAN
+# The bank's swap serves the top unchanged. The chains are stitched after global placement.
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/dca_bank/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_STRIP        = 5.4
+export TOP_LOCKUP_LATCH      = DLLx1_ASAP7_75t_R
+export TOP_PORT_BUFFER       = BUFx2_ASAP7_75t_R
+export TOP_BANK_CHAINS      ?= $(PROJECT_DIR)/build/dca_bank/reports/asap7/dca_bank/base/scan_chains.rpt
+
 # PLACEMENT
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every functional port is registered at the edge, and its pin stands over a partition where no
 # buffer can go, so port buffers would only be pulled into the band beside the port register.
 export DONT_BUFFER_PORTS      = 1
+
+# CLOCK TREE, ROUTING AND FINISHING
+# These settings sit apart so that a change to them restarts the flow after placement.
+include $(TOP_FLOW_DIR)/route.mk

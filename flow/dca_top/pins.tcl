@@ -82,7 +82,10 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
 set lane_bits [concat {*}$lanes]
 set axi_control [other_bits axi_* $lane_bits]
 set axi_order [concat {*}[lrange $lanes 0 3] $axi_control {*}[lrange $lanes 4 7]]
-place_group $axi_order M7 north [expr { $die_width / 2.0 }] 2
+# Every fourth track spreads the 1,200 pins over most of the edge: on every second one, the wires
+# came down over the north partitions so densely that global routing overflowed where they reach
+# the band.
+place_group $axi_order M7 north [expr { $die_width / 2.0 }] 4
 
 # CXL
 # Host and device data interleave bit by bit, the lower half south of the band's middle, the upper

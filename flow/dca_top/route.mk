@@ -1,0 +1,42 @@
+# CORNERS
+# The merge SRAMs have a typical view only, which both corners use under their own names.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_MACRO_LIB) $(BANK_FAST_LIB)
+
+# CLOCK TREE
+# The register tree is built with a bound on skew. The SRAMs join it afterwards and the partitions
+# get a trunk of their own, balanced against their insertion delay, in the hook after the tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
+export TOP_CLOCK_SKEW = 30
+export CTS_ARGS = -max_skew $(TOP_CLOCK_SKEW) -no_inverters -apply_ndr half -buf_list {$(TOP_TREE_BUFFERS)} -root_buf $(TOP_CLOCK_BUFFER) -sink_clustering_size 30 -sink_clustering_max_diameter 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_DIR)/constraints/dca_top.func.sdc
+export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export TOP_TRUNK_STEP = 90
+# The partition's mean register arrival behind its clock pin at the slow corner, from its tree report.
+export TOP_PARTITION_INSERTION = 282
+export TOP_TRUNK_TOLERANCE = 15
+
+# REPAIR MARGINS (ps)
+export HOLD_SLACK_MARGIN = 10
+export TOP_MACRO_HOLD_UNCERTAINTY = 28
+
+# GLOBAL ROUTING
+# Global routing ends with some gcell edges over capacity at the band's east half, which detailed
+# routing is left to resolve; its violations are counted at the end of the route.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FINISHING
+# The merge SRAMs have no layout, and the partitions' GDS is merged in.
+export USE_FILL = 1
+export FILL_CONFIG = $(PROJECT_DIR)/flow/dca_bank/fill.json
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS = $(BANK_GDS)
