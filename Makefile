@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 12
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/levels.mk
 include model/model.mk
 
 .PHONY: ci bench early-top lock

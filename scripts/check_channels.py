@@ -5,18 +5,54 @@ import sys
 
 # Orientation that turns the abstract's north pin edge toward the band
 FACING_BAND = {"south": "N", "north": "FS"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLANNED_UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 1.0
+# Above this share of the core, placement lost timing in legalization on this kit.
+MAX_LAYOUT_UTILIZATION = 65.0
+ROW_HEIGHT = 0.27
 
 
-def lef_sizes(paths, names):
+def lef_sizes(paths, names=None):
     sizes = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
         for match in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
-            if match.group(1) in names:
+            if names is None or match.group(1) in names:
                 size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def make_variables(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def components(text, units):
+    """Yields (name, master, x, y) of every placed component of a DEF."""
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section is None:
+        sys.exit("check_channels: no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            yield match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units
+        elif entry.strip():
+            sys.exit(f"check_channels: unplaced or unread component: {entry.strip()[:80]}")
+
+
+def area_of(masters, sizes):
+    missing = sorted({master for master in masters if master not in sizes})
+    if missing:
+        sys.exit(f"check_channels: no LEF size for {', '.join(missing[:5])}")
+    return sum(sizes[master][0] * sizes[master][1] for master in masters)
 
 
 def main():
@@ -29,14 +65,20 @@ def main():
     parser.add_argument("--partition", default="dca_bank")
     parser.add_argument("--count", type=int, default=4)
     parser.add_argument("--max-channel", type=float, default=12.0)
+    parser.add_argument("--partition-def", help="the partition's placed or final DEF; with it, the partition's and "
+                        "the band's utilization are checked too, and every --lef of the cells is needed")
+    parser.add_argument("--partition-outline", help="the partition's derived outline (outline.mk)")
+    parser.add_argument("--planned-utilization", type=float, default=PLANNED_UTILIZATION)
+    parser.add_argument("--max-utilization", type=float, default=MAX_LAYOUT_UTILIZATION)
     args = parser.parse_args()
+    sizes = lef_sizes(args.lef)
 
     with open(args.def_file) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    size = lef_sizes(args.lef, {args.partition}).get(args.partition)
+    size = sizes.get(args.partition)
     if size is None:
         sys.exit(f"check_channels: no LEF macro {args.partition}")
 
@@ -50,7 +92,8 @@ def main():
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
-        rows.append((x / units, y / units, (x + count_x * step_x) / units, (y + count_y * max(step_y, 1)) / units))
+        height = count_y * step_y if count_y > 1 else ROW_HEIGHT * units
+        rows.append((x / units, y / units, (x + count_x * step_x) / units, (y + height) / units))
 
     failures = []
 
@@ -92,7 +135,46 @@ def main():
             check(not crowded, f"channel between {name} and {other} is plain",
                   f"{len(crowded)} placement rows in it")
 
-    print(f"{len(failures)} failed")
+    if args.partition_def:
+        if not args.partition_outline:
+            sys.exit("check_channels: --partition-def needs --partition-outline")
+        # PARTITION UTILIZATION
+        # The outline may be larger than the planned utilization asks where the macro stack sets its
+        # height, but never smaller.
+        outline = make_variables(args.partition_outline)
+        core = [float(v) for v in outline["CORE_AREA"].split()]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        start = 100.0 * (float(outline["BANK_CELL_AREA"]) + float(outline["BANK_MACRO_AREA"])) / core_area
+        check(start <= args.planned_utilization + UTILIZATION_TOLERANCE, "partition utilization at the outline",
+              f"{start:.1f}% from the synthesized cells and macros, planned {args.planned_utilization:.0f}%")
+        with open(args.partition_def) as handle:
+            partition_text = handle.read()
+        partition_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", partition_text).group(1))
+        masters = [master for _, master, _, _ in components(partition_text, partition_units)
+                   if not PHYSICAL.match(master)]
+        used = 100.0 * area_of(masters, sizes) / core_area
+        check(used <= args.max_utilization, "partition utilization in the layout",
+              f"{used:.1f}% of {len(masters)} cells and macros in {args.partition_def}, limit {args.max_utilization:.0f}%")
+
+        # BAND UTILIZATION
+        # The band lies between the partition rows across the whole die, and its rows stop at the merge
+        # macros, so the band's cells are set against its row area.
+        south = [box for _, _, box in partitions if (box[1] + box[3]) / 2 < middle]
+        north = [box for _, _, box in partitions if (box[1] + box[3]) / 2 >= middle]
+        if south and north:
+            band = (die[0], max(box[3] for box in south), die[2], min(box[1] for box in north))
+            row_area = sum((min(row[2], band[2]) - max(row[0], band[0])) * (min(row[3], band[3]) - max(row[1], band[1]))
+                           for row in rows if row[0] < band[2] and band[0] < row[2] and row[1] < band[3] and band[1] < row[3])
+            band_masters = [master for _, master, x, y in components(text, units)
+                            if band[1] <= y < band[3] and "_ASAP7_75t_" in master and not PHYSICAL.match(master)]
+            band_used = 100.0 * area_of(band_masters, sizes) / row_area if row_area else 100.0
+            check(band_used <= args.max_utilization, "band utilization",
+                  f"{band_used:.1f}% of {row_area:.0f} um2 of rows by {len(band_masters)} cells, "
+                  f"band {band[3] - band[1]:.2f} um high, limit {args.max_utilization:.0f}%")
+        else:
+            check(False, "band utilization", "no partition row on one side of the band")
+
+    print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} failed")
     sys.exit(1 if failures else 0)
 
 

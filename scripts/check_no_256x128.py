@@ -2,16 +2,10 @@
 import argparse
 import gzip
 import re
-import struct
 import sys
 from pathlib import Path
 
 WITHDRAWN = re.compile(r"256x128")
-
-# GDSII record types that carry a structure name
-GDS_STRNAME = 0x06
-GDS_SNAME = 0x12
-GDS_ASCII = 0x06
 
 
 def open_bytes(path):
@@ -26,18 +20,15 @@ def is_gds(path):
 
 
 def gds_names(path):
-    """Yields (kind, name) for every structure definition and reference in a GDSII stream."""
-    with open_bytes(path) as stream:
-        data = stream.read()
-    offset = 0
-    while offset + 4 <= len(data):
-        length, record, datatype = struct.unpack(">HBB", data[offset:offset + 4])
-        if length < 4:
-            break
-        if datatype == GDS_ASCII and record in (GDS_STRNAME, GDS_SNAME):
-            name = data[offset + 4:offset + length].rstrip(b"\0").decode("ascii", "replace")
-            yield ("structure" if record == GDS_STRNAME else "reference"), name
-        offset += length
+    """Yields (kind, name) for every cell of a GDSII stream, defined or only referenced."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(str(path))
+    if not layout.cells():
+        raise RuntimeError("no cell in the stream")
+    for cell in layout.each_cell():
+        yield ("reference" if cell.is_ghost_cell() else "structure"), cell.name
 
 
 def text_hits(path):
@@ -70,6 +61,8 @@ def find(paths):
         path = Path(given)
         if path.is_dir():
             files = sorted(p for p in path.rglob("*") if p.is_file() and not p.is_symlink())
+            if not files:
+                problems.append(f"{path}: no file in the folder")
         elif path.is_file():
             files = [path]
         else:
@@ -78,7 +71,7 @@ def find(paths):
         for file in files:
             try:
                 hits.extend(find_in_file(file))
-            except (OSError, EOFError, gzip.BadGzipFile) as error:
+            except (OSError, EOFError, RuntimeError, gzip.BadGzipFile) as error:
                 problems.append(f"{file}: can't be read ({error})")
     return hits, problems
 
@@ -89,7 +82,15 @@ def main():
     parser.add_argument("paths", nargs="+", help="netlists, DEF, LEF, Liberty, GDS, or folders of them")
     args = parser.parse_args()
 
-    hits, problems = find(args.paths)
+    hits = []
+    problems = []
+    for given in args.paths:
+        found, unread = find([given])
+        kind = "folder" if Path(given).is_dir() else "file" if Path(given).exists() else "missing"
+        verdict = "FAIL" if found or unread else "ok"
+        print(f"{given} ({kind}): {len(found)} reference(s), {len(unread)} unreadable {verdict}")
+        hits.extend(found)
+        problems.extend(unread)
     for line in hits + problems:
         print(line)
     if hits or problems:

@@ -87,6 +87,7 @@ def main():
         for flavour, number in flavours.items():
             chip[flavour] += number * int(copies or 1)
         rows.append((f"{name} x{int(copies or 1)}", flavours))
+        print(f"{name}: {path}")
     rows.append(("all levels", chip))
 
     print(f"{'level':<16} {'cells':>8} {'LVT':>8} {'RVT':>8} {'SLVT':>8} {'SLVT %':>7}")

@@ -1,0 +1,108 @@
+.PHONY: vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state levels-force
+
+# LEVEL INPUTS
+# Each check takes a level's final files where they exist and its placed ones otherwise. The checks
+# judge the files as they stand, so none of them starts a build of another level.
+LEVELS_DIR := $(BUILD_DIR)/levels
+LEVELS_FLOW_DIR := $(PROJECT_DIR)/flow/levels
+LEVELS_THREADS ?= 4
+LEVELS_TOP_FINAL_DIR := $(BUILD_DIR)/dca_top/final
+LEVELS_TOP_FINAL_NETLIST := $(LEVELS_TOP_FINAL_DIR)/dca_top.v
+LEVELS_TOP_FINAL_DEF := $(LEVELS_TOP_FINAL_DIR)/dca_top.def
+LEVELS_TOP_FINAL_GDS := $(LEVELS_TOP_FINAL_DIR)/dca_top.gds
+LEVELS_TOP_CELLS = $(firstword $(wildcard $(LEVELS_TOP_FINAL_NETLIST)) $(TOP_PLACED_DEF))
+LEVELS_TOP_DEF = $(firstword $(wildcard $(LEVELS_TOP_FINAL_DEF)) $(TOP_PLACED_DEF))
+LEVELS_BANK_CELLS = $(firstword $(wildcard $(BANK_FINAL_NETLIST)) $(BANK_PLACED_NETLIST))
+LEVELS_BANK_DEF = $(firstword $(wildcard $(BANK_FINAL_DEF)) $(BANK_PLACED_DEF))
+
+# CELLS AND THRESHOLD VOLTAGES
+# The top stands once in the block and the partition four times.
+vt-all:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/count_vt.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4
+
+cells-all:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cells.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4
+
+# WITHDRAWN SRAM SHAPE
+LEVELS_LAYOUT_FILES = $(BANK_NETLIST) $(BANK_PLACED_NETLIST) $(BANK_PLACED_DEF) \
+	$(BANK_FINAL_NETLIST) $(BANK_FINAL_DEF) $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR) \
+	$(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF) \
+	$(LEVELS_TOP_FINAL_NETLIST) $(LEVELS_TOP_FINAL_DEF) $(LEVELS_TOP_FINAL_GDS) \
+	$(foreach label,SS FF,$(TOP_VIEWS_DIR)/dca_top_$(label).spef)
+
+no-256x128:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/check_no_256x128.py $(LEVELS_LAYOUT_FILES)
+
+# UTILIZATION AND CHANNELS
+LEVELS_LEFS = $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(BANK_MACROS) $(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) $(TOP_BANK_LEF)
+
+channels-all:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/check_channels.py --def $(LEVELS_TOP_DEF) $(addprefix --lef ,$(LEVELS_LEFS)) \
+	    --partition-def $(LEVELS_BANK_DEF) --partition-outline $(BANK_OUTLINE)
+
+# FLAT TIMING ACROSS THE LEVELS
+# One session for each mode and corner, on the final netlists and parasitics of both levels. Only one
+# corner is loaded in a session, so the SRAMs' typical view serves both corners under its own name.
+LEVELS_SESSIONS := func.slow func.fast shift.slow shift.fast
+LEVELS_MACROS = $(BANK_MACROS) $(TOP_MACROS)
+levels_libs = $(foreach vt,R L SL,$(addprefix $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
+	$(foreach macro,$(LEVELS_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)
+levels_mode = $(word 1,$(subst ., ,$(1)))
+levels_label = $(if $(filter slow,$(word 2,$(subst ., ,$(1)))),SS,FF)
+
+levels-force:
+
+$(LEVELS_DIR)/flat.%.rpt: $(LEVELS_FLOW_DIR)/flat_timing.tcl levels-force
+	@mkdir -p $(LEVELS_DIR)
+	@rm -f $@
+	@for file in $(LEVELS_TOP_FINAL_NETLIST) $(TOP_VIEWS_DIR)/dca_top_$(call levels_label,$*).spef \
+	        $(BANK_FINAL_NETLIST) $(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef; do \
+	    test -s $$file || { echo "FAIL: flat timing $*, no $$file"; exit 1; }; \
+	done
+	@FLAT_MODE=$(call levels_mode,$*) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	    FLAT_LIBS='$(call levels_libs,$(call levels_label,$*))' \
+	    FLAT_TOP_NETLIST=$(LEVELS_TOP_FINAL_NETLIST) \
+	    FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/dca_top_$(call levels_label,$*).spef \
+	    FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) FLAT_BANK_SPEF=$(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef \
+	    FLAT_SDC=$(PROJECT_DIR)/constraints/dca_top.$(call levels_mode,$*).sdc \
+	    FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 FLAT_REPORT=$@ FLAT_PATHS=$(LEVELS_DIR)/flat.$*.paths \
+	    $(PNR_EXE) -exit -no_init -threads $(LEVELS_THREADS) $(LEVELS_FLOW_DIR)/flat_timing.tcl \
+	    > $(LEVELS_DIR)/flat.$*.log 2>&1 \
+	    || { grep -E "Error|ERROR" $(LEVELS_DIR)/flat.$*.log | tail -3; echo "FAIL: flat timing $*, the session stopped"; exit 1; }
+	@test -s $@ || { echo "FAIL: flat timing $*, no summary"; exit 1; }
+
+# Every session gives one setup and one hold line, and each functional session one insertion and one
+# skew line for each of clk and ring_clk. A missing line fails like a failing figure.
+flat-timing: $(foreach session,$(LEVELS_SESSIONS),$(LEVELS_DIR)/flat.$(session).rpt)
+	@grep -hE "^[a-z]+ [a-z]+ (parasitics|setup|hold):" $^
+	@echo "worst paths in $(LEVELS_DIR)/flat.MODE.CORNER.paths.max and .min"
+	@test $$(grep -hE "^[a-z]+ [a-z]+ (setup|hold):.* PASS$$" $^ | wc -l) -eq 8 \
+	    && echo "PASS: flat timing, setup and hold in both modes at both corners" \
+	    || { echo "FAIL: flat timing, setup and hold in both modes at both corners"; exit 1; }
+
+clock-skew: $(LEVELS_DIR)/flat.func.slow.rpt $(LEVELS_DIR)/flat.func.fast.rpt
+	@grep -hE "^func [a-z]+ [a-z_]+ (insertion|skew):" $^
+	@test $$(grep -hE "^func [a-z]+ [a-z_]+ (insertion|skew):.* PASS$$" $^ | wc -l) -eq 8 \
+	    && echo "PASS: clock insertion and skew over all five instances at both corners" \
+	    || { echo "FAIL: clock insertion and skew over all five instances at both corners"; exit 1; }
+
+# FOUR-STATE RESET CHECK
+# The top's RTL with the partitions' RTL and the SRAM models, and the kit's model of the clock-gate
+# cell. LEVELS_RESET_RTL can name another copy of the RTL.
+LEVELS_RESET_RTL ?= $(TOP_RTL)
+LEVELS_RESET_DIR := $(LEVELS_DIR)/reset
+LEVELS_GATE_MODEL := $(PLATFORM_COPY)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+four-state:
+	@mkdir -p $(LEVELS_RESET_DIR)
+	@printf '%s\n' "-v $(LEVELS_GATE_MODEL)" $(LEVELS_RESET_RTL) $(wildcard $(PROJECT_DIR)/models/*.sv) \
+	    $(PROJECT_DIR)/tests/reset/reset_tb.sv > $(LEVELS_RESET_DIR)/files.f
+	@cd $(LEVELS_RESET_DIR) && \
+	    $(subst {files},files.f,$(subst {top},reset_tb,$(SIM_NETLIST))) > sim.log 2>&1; \
+	    status=$$?; \
+	    grep -hE "^(ERROR|Error|error|core control|ring output|[0-9]+ faults|PASS|FAIL)" sim.log | head -20; \
+	    test $$status -eq 0 && grep -q "^PASS: four-state" sim.log \
+	    || { echo "FAIL: four-state reset check, see $(LEVELS_RESET_DIR)/sim.log"; exit 1; }

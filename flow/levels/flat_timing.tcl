@@ -1,0 +1,82 @@
+# LIBRARIES, ONE CORNER
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+}
+
+# NETLISTS AND PARASITICS
+# The top's parasitics hold the partitions as macros, and each copy gets the partition's own
+# parasitics under its instance name.
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_BANK_NETLIST)
+link_design dca_top
+read_spef $::env(FLAT_TOP_SPEF)
+set banks [lsort [lmap cell [get_cells -filter "ref_name == dca_bank" *] { get_full_name $cell }]]
+if {[llength $banks] != 4} {
+    error "flat timing: [llength $banks] copies of dca_bank, 4 expected"
+}
+foreach bank $banks {
+    read_spef -path $bank $::env(FLAT_BANK_SPEF)
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+# The top's constraints derate only the top's own SRAMs. The partitions' SRAMs have a typical view
+# alone too, so they get the same 10% that the partition's constraints give them.
+set bank_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $bank_srams
+set_timing_derate -late -cell_delay 1.10 $bank_srams
+
+# ANNOTATION
+# A driver left without parasitics is timed with no wire at all. They are counted for the reader,
+# because the partition alone leaves some (tie cells and open outputs) and the count is no verdict.
+set lines {}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat timing: no annotation report"
+}
+lappend lines "$mode $corner parasitics: $unannotated drivers without parasitics"
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+lappend lines [format "%s %s setup: WNS %.1f ps, TNS %.1f ps %s" $mode $corner \
+    $setup [total_negative_slack -max] [expr {$setup >= 0 ? "PASS" : "FAIL"}]]
+lappend lines [format "%s %s hold: WNS %.1f ps, TNS %.1f ps %s" $mode $corner \
+    $hold [total_negative_slack -min] [expr {$hold >= 0 ? "PASS" : "FAIL"}]]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $::env(FLAT_PATHS).max
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $::env(FLAT_PATHS).min
+
+# CLOCK INSERTION AND SKEW
+# Taken in functional mode only, because scan_en held high stops every edge at the clock gates. The
+# late arrival at each register and SRAM clock pin counts, from the clock port.
+if {$mode eq "func"} {
+    set max_insertion $::env(FLAT_MAX_INSERTION)
+    set max_skew $::env(FLAT_MAX_SKEW)
+    foreach clock {clk ring_clk} {
+        set arrivals {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {![llength $arrivals]} {
+            lappend lines "$mode $corner $clock insertion: no register clock pin found FAIL"
+            continue
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set skew [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+        lappend lines [format "%s %s %s insertion: %.1f ps over %d pins, limit %.0f ps %s" $mode $corner $clock \
+            $latest [llength $arrivals] $max_insertion [expr {$latest <= $max_insertion ? "PASS" : "FAIL"}]]
+        lappend lines [format "%s %s %s skew: %.1f ps, limit %.0f ps %s" $mode $corner $clock \
+            $skew $max_skew [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]]
+    }
+}
+
+# SUMMARY
+# The summary is written last, so that a session that stops early leaves none.
+set summary [open $::env(FLAT_REPORT) w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
