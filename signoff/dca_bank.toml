@@ -6,6 +6,14 @@ synth = "build/dca_bank/synth/dca_bank.v"
 def = "build/dca_bank/final/dca_bank.def"
 gds = "build/dca_bank/final/dca_bank.gds"
 
+# The partition's own bench drives it alone, so that what the top never reads of its outputs is
+# checked too.
+[[extra_bench]]
+top = "dca_bank_tb"
+files = ["tb/dca_bank_tb.sv"]
+plusargs = ["+test=bank +seed=1"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"
