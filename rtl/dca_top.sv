@@ -597,13 +597,20 @@ module dca_top
   assign rsp_op_first = h_valid[1] && (h_kind[1] == HOP_SNOOP || h_kind[1] == HOP_FWD);
   assign rsp_free = $signed(rsp_room) > $signed({4'd0, rsp_op_first});
 
+`ifndef SYNTHESIS
+  // The check starts after the first reset, since the state before it is arbitrary.
+  bit room_checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      room_checked <= 1'b1;
+    end else if (room_checked) begin
       assert (rsp_free == ({2'd0, drsp_space} > {1'b0, rsp_ops_ahead}
                                                 + {4'd0, hr_valid && (hr_kind == HOP_SNOOP || hr_kind == HOP_FWD)}))
         else $error("response room differs from the queue's free places");
     end
   end
+`endif
 
   // A FILL_GOI issued five cycles ago loads the merge write register in the crossbar stage of a W beat
   // issued now.
