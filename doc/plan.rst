@@ -452,8 +452,13 @@ rules were changed as follows.
        reads the set word in TRD, pushes the new word at TCM and writes the
        data macros in its own DRD cycle.
 
-The testbench has no directed case under the ids MP-1 to MP-4 and PL-1 to
-PL-4 yet.
+Each finding has a directed case in the testbench: ``mp1_snoop_before_nodata_go``,
+``mp2_read_after_goi_core_write``, ``mp3_rdown_after_forward`` and
+``mp4_snoop_after_writepull`` in the races run, and ``pl1_credit_return``,
+``pl2_snoop_beside_replays``, ``pl3_tag_write_run`` and
+``pl4_install_either_order`` in the second_review run. MP-1, MP-3 and MP-4
+were faults of the host rules, so their cases run the counterexample's
+scenario with a host that keeps the rules and check the agent's answer.
 
 Register ring
 =============
@@ -946,6 +951,29 @@ the band follow the synthesized area from here on.
    * - Top, 24 entries
      - 16,000
      - 52,295
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``f2f7460``. From there on an RTL change needs a
+reason from a report, a review or a failing test. The two changes made just
+before the freeze came from the top's placement report: the D2H response
+room is registered a cycle ahead of the arbiter, and the D2H request
+register follows the table's candidate while it is empty.
+
+The outline follows from the partitions and the band:
+
+- The partition is 181.332 x 106.110 um. At 54% its cells would fit a lower
+  core, but the macro stack (103.9 um) sets the height, so it stands at
+  49.3% at the outline and 52.7% routed.
+- The die width is two partitions and a plain channel of 10.8 um: 373.464 um.
+- The band is sized from the synthesized cell area at 24% utilization,
+  93.96 um. At 35% (68 um) the routed top's global route left 29,785 gcell
+  edges short of tracks, because the top holds three times the planned
+  logic and all AXI, CXL and partition buses end in the band.
+- The die is 373.464 x 306.180 um, 114,347 um2, at 1.22 to 1 with the wide
+  side north. This misses the planned 1.4 to 1 and 98,000 um2. The outline
+  is not enlarged from here on.
 
 Port budgets of the top
 -----------------------

@@ -251,12 +251,12 @@ bank-scan-sim: $(BANK_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(
 	$(BANK_SCAN_SIM) --work $(BANK_DIR)/scan_sim_cut --cut
 
 # BANK IR FEED POINTS
-# The top's M8 straps (1.6 um wide, VDD and VSS 4 um apart, 8 um pitch, from y = 2 um) land on the
+# The top's M8 straps (1.6 um wide, VDD and VSS 4 um apart, 8 um pitch, from y = 2.3 um) land on the
 # partition's M5 strap pins, so the partition's drop is judged with its supply fed only there. The
 # sites are taken in the partition's own frame.
 bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
 	$(PYTHON) $(BANK_FLOW_DIR)/via_sites.py --def $(BANK_FINAL_DEF) --layer M5 --pitch 8.0 \
-	    --first VDD=2.8 VSS=6.8 --config $(PROJECT_DIR)/signoff/dca_bank.toml
+	    --first VDD=3.1 VSS=7.1 --config $(PROJECT_DIR)/signoff/dca_bank.toml
 
 # BANK SIGN-OFF
 # A whole run takes about 20 minutes. Run one at a time on the machine.

@@ -143,7 +143,7 @@ $(TOP_GRT_DB): $(TOP_CTS_DB)
 	grep -E "^Total +[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
 
 top-route: $(TOP_ROUTED_DB)
-$(TOP_ROUTED_DB): $(TOP_GRT_DB)
+$(TOP_ROUTED_DB): $(TOP_GRT_DB) $(call content,top_route,$(TOP_FLOW_DIR)/route_repair.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/route.log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/route.log; exit 1; }
 	grep -E "violations|antenna" $(TOP_LOGS)/5_2_route.log | tail -3

@@ -81,891 +81,891 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # drop along its own straps counts in its share. Written by flow/dca_bank/via_sites.py.
 [power.sources]
 VDD = [
-    ["M5", 1.788, 2.8],
-    ["M5", 1.788, 10.8],
-    ["M5", 1.788, 18.8],
-    ["M5", 1.788, 26.8],
-    ["M5", 1.788, 34.8],
-    ["M5", 1.788, 42.8],
-    ["M5", 1.788, 50.8],
-    ["M5", 1.788, 58.8],
-    ["M5", 1.788, 66.8],
-    ["M5", 1.788, 74.8],
-    ["M5", 1.788, 82.8],
-    ["M5", 1.788, 90.8],
-    ["M5", 1.788, 98.8],
-    ["M5", 7.188, 2.8],
-    ["M5", 7.188, 10.8],
-    ["M5", 7.188, 18.8],
-    ["M5", 7.188, 26.8],
-    ["M5", 7.188, 34.8],
-    ["M5", 7.188, 42.8],
-    ["M5", 7.188, 50.8],
-    ["M5", 7.188, 58.8],
-    ["M5", 7.188, 66.8],
-    ["M5", 7.188, 74.8],
-    ["M5", 7.188, 82.8],
-    ["M5", 7.188, 90.8],
-    ["M5", 7.188, 98.8],
-    ["M5", 12.588, 2.8],
-    ["M5", 12.588, 10.8],
-    ["M5", 12.588, 18.8],
-    ["M5", 12.588, 26.8],
-    ["M5", 12.588, 34.8],
-    ["M5", 12.588, 42.8],
-    ["M5", 12.588, 50.8],
-    ["M5", 12.588, 58.8],
-    ["M5", 12.588, 66.8],
-    ["M5", 12.588, 74.8],
-    ["M5", 12.588, 82.8],
-    ["M5", 12.588, 90.8],
-    ["M5", 12.588, 98.8],
-    ["M5", 17.988, 2.8],
-    ["M5", 17.988, 10.8],
-    ["M5", 17.988, 18.8],
-    ["M5", 17.988, 26.8],
-    ["M5", 17.988, 34.8],
-    ["M5", 17.988, 42.8],
-    ["M5", 17.988, 50.8],
-    ["M5", 17.988, 58.8],
-    ["M5", 17.988, 66.8],
-    ["M5", 17.988, 74.8],
-    ["M5", 17.988, 82.8],
-    ["M5", 17.988, 90.8],
-    ["M5", 17.988, 98.8],
-    ["M5", 23.388, 2.8],
-    ["M5", 23.388, 10.8],
-    ["M5", 23.388, 18.8],
-    ["M5", 23.388, 26.8],
-    ["M5", 23.388, 34.8],
-    ["M5", 23.388, 42.8],
-    ["M5", 23.388, 50.8],
-    ["M5", 23.388, 58.8],
-    ["M5", 23.388, 66.8],
-    ["M5", 23.388, 74.8],
-    ["M5", 23.388, 82.8],
-    ["M5", 23.388, 90.8],
-    ["M5", 23.388, 98.8],
-    ["M5", 28.788, 2.8],
-    ["M5", 28.788, 10.8],
-    ["M5", 28.788, 18.8],
-    ["M5", 28.788, 26.8],
-    ["M5", 28.788, 34.8],
-    ["M5", 28.788, 42.8],
-    ["M5", 28.788, 50.8],
-    ["M5", 28.788, 58.8],
-    ["M5", 28.788, 66.8],
-    ["M5", 28.788, 74.8],
-    ["M5", 28.788, 82.8],
-    ["M5", 28.788, 90.8],
-    ["M5", 28.788, 98.8],
-    ["M5", 34.188, 2.8],
-    ["M5", 34.188, 10.8],
-    ["M5", 34.188, 18.8],
-    ["M5", 34.188, 26.8],
-    ["M5", 34.188, 34.8],
-    ["M5", 34.188, 42.8],
-    ["M5", 34.188, 50.8],
-    ["M5", 34.188, 58.8],
-    ["M5", 34.188, 66.8],
-    ["M5", 34.188, 74.8],
-    ["M5", 34.188, 82.8],
-    ["M5", 34.188, 90.8],
-    ["M5", 34.188, 98.8],
-    ["M5", 39.588, 2.8],
-    ["M5", 39.588, 10.8],
-    ["M5", 39.588, 18.8],
-    ["M5", 39.588, 26.8],
-    ["M5", 39.588, 34.8],
-    ["M5", 39.588, 42.8],
-    ["M5", 39.588, 50.8],
-    ["M5", 39.588, 58.8],
-    ["M5", 39.588, 66.8],
-    ["M5", 39.588, 74.8],
-    ["M5", 39.588, 82.8],
-    ["M5", 39.588, 90.8],
-    ["M5", 39.588, 98.8],
-    ["M5", 44.988, 2.8],
-    ["M5", 44.988, 10.8],
-    ["M5", 44.988, 18.8],
-    ["M5", 44.988, 26.8],
-    ["M5", 44.988, 34.8],
-    ["M5", 44.988, 42.8],
-    ["M5", 44.988, 50.8],
-    ["M5", 44.988, 58.8],
-    ["M5", 44.988, 66.8],
-    ["M5", 44.988, 74.8],
-    ["M5", 44.988, 82.8],
-    ["M5", 44.988, 90.8],
-    ["M5", 44.988, 98.8],
-    ["M5", 50.388, 2.8],
-    ["M5", 50.388, 10.8],
-    ["M5", 50.388, 18.8],
-    ["M5", 50.388, 26.8],
-    ["M5", 50.388, 34.8],
-    ["M5", 50.388, 42.8],
-    ["M5", 50.388, 50.8],
-    ["M5", 50.388, 58.8],
-    ["M5", 50.388, 66.8],
-    ["M5", 50.388, 74.8],
-    ["M5", 50.388, 82.8],
-    ["M5", 50.388, 90.8],
-    ["M5", 50.388, 98.8],
-    ["M5", 55.788, 2.8],
-    ["M5", 55.788, 10.8],
-    ["M5", 55.788, 18.8],
-    ["M5", 55.788, 26.8],
-    ["M5", 55.788, 34.8],
-    ["M5", 55.788, 42.8],
-    ["M5", 55.788, 50.8],
-    ["M5", 55.788, 58.8],
-    ["M5", 55.788, 66.8],
-    ["M5", 55.788, 74.8],
-    ["M5", 55.788, 82.8],
-    ["M5", 55.788, 90.8],
-    ["M5", 55.788, 98.8],
-    ["M5", 61.188, 2.8],
-    ["M5", 61.188, 10.8],
-    ["M5", 61.188, 18.8],
-    ["M5", 61.188, 26.8],
-    ["M5", 61.188, 34.8],
-    ["M5", 61.188, 42.8],
-    ["M5", 61.188, 50.8],
-    ["M5", 61.188, 58.8],
-    ["M5", 61.188, 66.8],
-    ["M5", 61.188, 74.8],
-    ["M5", 61.188, 82.8],
-    ["M5", 61.188, 90.8],
-    ["M5", 61.188, 98.8],
-    ["M5", 66.588, 2.8],
-    ["M5", 66.588, 10.8],
-    ["M5", 66.588, 18.8],
-    ["M5", 66.588, 26.8],
-    ["M5", 66.588, 34.8],
-    ["M5", 66.588, 42.8],
-    ["M5", 66.588, 50.8],
-    ["M5", 66.588, 58.8],
-    ["M5", 66.588, 66.8],
-    ["M5", 66.588, 74.8],
-    ["M5", 66.588, 82.8],
-    ["M5", 66.588, 90.8],
-    ["M5", 66.588, 98.8],
-    ["M5", 71.988, 2.8],
-    ["M5", 71.988, 10.8],
-    ["M5", 71.988, 18.8],
-    ["M5", 71.988, 26.8],
-    ["M5", 71.988, 34.8],
-    ["M5", 71.988, 42.8],
-    ["M5", 71.988, 50.8],
-    ["M5", 71.988, 58.8],
-    ["M5", 71.988, 66.8],
-    ["M5", 71.988, 74.8],
-    ["M5", 71.988, 82.8],
-    ["M5", 71.988, 90.8],
-    ["M5", 71.988, 98.8],
-    ["M5", 77.388, 2.8],
-    ["M5", 77.388, 10.8],
-    ["M5", 77.388, 18.8],
-    ["M5", 77.388, 26.8],
-    ["M5", 77.388, 34.8],
-    ["M5", 77.388, 42.8],
-    ["M5", 77.388, 50.8],
-    ["M5", 77.388, 58.8],
-    ["M5", 77.388, 66.8],
-    ["M5", 77.388, 74.8],
-    ["M5", 77.388, 82.8],
-    ["M5", 77.388, 90.8],
-    ["M5", 77.388, 98.8],
-    ["M5", 82.788, 2.8],
-    ["M5", 82.788, 10.8],
-    ["M5", 82.788, 18.8],
-    ["M5", 82.788, 26.8],
-    ["M5", 82.788, 34.8],
-    ["M5", 82.788, 42.8],
-    ["M5", 82.788, 50.8],
-    ["M5", 82.788, 58.8],
-    ["M5", 82.788, 66.8],
-    ["M5", 82.788, 74.8],
-    ["M5", 82.788, 82.8],
-    ["M5", 82.788, 90.8],
-    ["M5", 82.788, 98.8],
-    ["M5", 88.188, 2.8],
-    ["M5", 88.188, 10.8],
-    ["M5", 88.188, 18.8],
-    ["M5", 88.188, 26.8],
-    ["M5", 88.188, 34.8],
-    ["M5", 88.188, 42.8],
-    ["M5", 88.188, 50.8],
-    ["M5", 88.188, 58.8],
-    ["M5", 88.188, 66.8],
-    ["M5", 88.188, 74.8],
-    ["M5", 88.188, 82.8],
-    ["M5", 88.188, 90.8],
-    ["M5", 88.188, 98.8],
-    ["M5", 93.588, 2.8],
-    ["M5", 93.588, 10.8],
-    ["M5", 93.588, 18.8],
-    ["M5", 93.588, 26.8],
-    ["M5", 93.588, 34.8],
-    ["M5", 93.588, 42.8],
-    ["M5", 93.588, 50.8],
-    ["M5", 93.588, 58.8],
-    ["M5", 93.588, 66.8],
-    ["M5", 93.588, 74.8],
-    ["M5", 93.588, 82.8],
-    ["M5", 93.588, 90.8],
-    ["M5", 93.588, 98.8],
-    ["M5", 98.988, 2.8],
-    ["M5", 98.988, 10.8],
-    ["M5", 98.988, 18.8],
-    ["M5", 98.988, 26.8],
-    ["M5", 98.988, 34.8],
-    ["M5", 98.988, 42.8],
-    ["M5", 98.988, 50.8],
-    ["M5", 98.988, 58.8],
-    ["M5", 98.988, 66.8],
-    ["M5", 98.988, 74.8],
-    ["M5", 98.988, 82.8],
-    ["M5", 98.988, 90.8],
-    ["M5", 98.988, 98.8],
-    ["M5", 104.388, 2.8],
-    ["M5", 104.388, 10.8],
-    ["M5", 104.388, 18.8],
-    ["M5", 104.388, 26.8],
-    ["M5", 104.388, 34.8],
-    ["M5", 104.388, 42.8],
-    ["M5", 104.388, 50.8],
-    ["M5", 104.388, 58.8],
-    ["M5", 104.388, 66.8],
-    ["M5", 104.388, 74.8],
-    ["M5", 104.388, 82.8],
-    ["M5", 104.388, 90.8],
-    ["M5", 104.388, 98.8],
-    ["M5", 109.788, 2.8],
-    ["M5", 109.788, 10.8],
-    ["M5", 109.788, 18.8],
-    ["M5", 109.788, 26.8],
-    ["M5", 109.788, 34.8],
-    ["M5", 109.788, 42.8],
-    ["M5", 109.788, 50.8],
-    ["M5", 109.788, 58.8],
-    ["M5", 109.788, 66.8],
-    ["M5", 109.788, 74.8],
-    ["M5", 109.788, 82.8],
-    ["M5", 109.788, 90.8],
-    ["M5", 109.788, 98.8],
-    ["M5", 115.188, 2.8],
-    ["M5", 115.188, 10.8],
-    ["M5", 115.188, 18.8],
-    ["M5", 115.188, 26.8],
-    ["M5", 115.188, 34.8],
-    ["M5", 115.188, 42.8],
-    ["M5", 115.188, 50.8],
-    ["M5", 115.188, 58.8],
-    ["M5", 115.188, 66.8],
-    ["M5", 115.188, 74.8],
-    ["M5", 115.188, 82.8],
-    ["M5", 115.188, 90.8],
-    ["M5", 115.188, 98.8],
-    ["M5", 120.588, 2.8],
-    ["M5", 120.588, 10.8],
-    ["M5", 120.588, 18.8],
-    ["M5", 120.588, 26.8],
-    ["M5", 120.588, 34.8],
-    ["M5", 120.588, 42.8],
-    ["M5", 120.588, 50.8],
-    ["M5", 120.588, 58.8],
-    ["M5", 120.588, 66.8],
-    ["M5", 120.588, 74.8],
-    ["M5", 120.588, 82.8],
-    ["M5", 120.588, 90.8],
-    ["M5", 120.588, 98.8],
-    ["M5", 125.988, 2.8],
-    ["M5", 125.988, 10.8],
-    ["M5", 125.988, 18.8],
-    ["M5", 125.988, 26.8],
-    ["M5", 125.988, 34.8],
-    ["M5", 125.988, 42.8],
-    ["M5", 125.988, 50.8],
-    ["M5", 125.988, 58.8],
-    ["M5", 125.988, 66.8],
-    ["M5", 125.988, 74.8],
-    ["M5", 125.988, 82.8],
-    ["M5", 125.988, 90.8],
-    ["M5", 125.988, 98.8],
-    ["M5", 131.388, 2.8],
-    ["M5", 131.388, 10.8],
-    ["M5", 131.388, 18.8],
-    ["M5", 131.388, 26.8],
-    ["M5", 131.388, 34.8],
-    ["M5", 131.388, 42.8],
-    ["M5", 131.388, 50.8],
-    ["M5", 131.388, 58.8],
-    ["M5", 131.388, 66.8],
-    ["M5", 131.388, 74.8],
-    ["M5", 131.388, 82.8],
-    ["M5", 131.388, 90.8],
-    ["M5", 131.388, 98.8],
-    ["M5", 136.788, 2.8],
-    ["M5", 136.788, 10.8],
-    ["M5", 136.788, 18.8],
-    ["M5", 136.788, 26.8],
-    ["M5", 136.788, 34.8],
-    ["M5", 136.788, 42.8],
-    ["M5", 136.788, 50.8],
-    ["M5", 136.788, 58.8],
-    ["M5", 136.788, 66.8],
-    ["M5", 136.788, 74.8],
-    ["M5", 136.788, 82.8],
-    ["M5", 136.788, 90.8],
-    ["M5", 136.788, 98.8],
-    ["M5", 142.188, 2.8],
-    ["M5", 142.188, 10.8],
-    ["M5", 142.188, 18.8],
-    ["M5", 142.188, 26.8],
-    ["M5", 142.188, 34.8],
-    ["M5", 142.188, 42.8],
-    ["M5", 142.188, 50.8],
-    ["M5", 142.188, 58.8],
-    ["M5", 142.188, 66.8],
-    ["M5", 142.188, 74.8],
-    ["M5", 142.188, 82.8],
-    ["M5", 142.188, 90.8],
-    ["M5", 142.188, 98.8],
-    ["M5", 147.588, 2.8],
-    ["M5", 147.588, 10.8],
-    ["M5", 147.588, 18.8],
-    ["M5", 147.588, 26.8],
-    ["M5", 147.588, 34.8],
-    ["M5", 147.588, 42.8],
-    ["M5", 147.588, 50.8],
-    ["M5", 147.588, 58.8],
-    ["M5", 147.588, 66.8],
-    ["M5", 147.588, 74.8],
-    ["M5", 147.588, 82.8],
-    ["M5", 147.588, 90.8],
-    ["M5", 147.588, 98.8],
-    ["M5", 152.988, 2.8],
-    ["M5", 152.988, 10.8],
-    ["M5", 152.988, 18.8],
-    ["M5", 152.988, 26.8],
-    ["M5", 152.988, 34.8],
-    ["M5", 152.988, 42.8],
-    ["M5", 152.988, 50.8],
-    ["M5", 152.988, 58.8],
-    ["M5", 152.988, 66.8],
-    ["M5", 152.988, 74.8],
-    ["M5", 152.988, 82.8],
-    ["M5", 152.988, 90.8],
-    ["M5", 152.988, 98.8],
-    ["M5", 158.388, 2.8],
-    ["M5", 158.388, 10.8],
-    ["M5", 158.388, 18.8],
-    ["M5", 158.388, 26.8],
-    ["M5", 158.388, 34.8],
-    ["M5", 158.388, 42.8],
-    ["M5", 158.388, 50.8],
-    ["M5", 158.388, 58.8],
-    ["M5", 158.388, 66.8],
-    ["M5", 158.388, 74.8],
-    ["M5", 158.388, 82.8],
-    ["M5", 158.388, 90.8],
-    ["M5", 158.388, 98.8],
-    ["M5", 163.788, 2.8],
-    ["M5", 163.788, 10.8],
-    ["M5", 163.788, 18.8],
-    ["M5", 163.788, 26.8],
-    ["M5", 163.788, 34.8],
-    ["M5", 163.788, 42.8],
-    ["M5", 163.788, 50.8],
-    ["M5", 163.788, 58.8],
-    ["M5", 163.788, 66.8],
-    ["M5", 163.788, 74.8],
-    ["M5", 163.788, 82.8],
-    ["M5", 163.788, 90.8],
-    ["M5", 163.788, 98.8],
-    ["M5", 169.188, 2.8],
-    ["M5", 169.188, 10.8],
-    ["M5", 169.188, 18.8],
-    ["M5", 169.188, 26.8],
-    ["M5", 169.188, 34.8],
-    ["M5", 169.188, 42.8],
-    ["M5", 169.188, 50.8],
-    ["M5", 169.188, 58.8],
-    ["M5", 169.188, 66.8],
-    ["M5", 169.188, 74.8],
-    ["M5", 169.188, 82.8],
-    ["M5", 169.188, 90.8],
-    ["M5", 169.188, 98.8],
-    ["M5", 174.588, 2.8],
-    ["M5", 174.588, 10.8],
-    ["M5", 174.588, 18.8],
-    ["M5", 174.588, 26.8],
-    ["M5", 174.588, 34.8],
-    ["M5", 174.588, 42.8],
-    ["M5", 174.588, 50.8],
-    ["M5", 174.588, 58.8],
-    ["M5", 174.588, 66.8],
-    ["M5", 174.588, 74.8],
-    ["M5", 174.588, 82.8],
-    ["M5", 174.588, 90.8],
-    ["M5", 174.588, 98.8],
-    ["M5", 179.988, 2.8],
-    ["M5", 179.988, 10.8],
-    ["M5", 179.988, 18.8],
-    ["M5", 179.988, 26.8],
-    ["M5", 179.988, 34.8],
-    ["M5", 179.988, 42.8],
-    ["M5", 179.988, 50.8],
-    ["M5", 179.988, 58.8],
-    ["M5", 179.988, 66.8],
-    ["M5", 179.988, 74.8],
-    ["M5", 179.988, 82.8],
-    ["M5", 179.988, 90.8],
-    ["M5", 179.988, 98.8],
+    ["M5", 1.788, 3.1],
+    ["M5", 1.788, 11.1],
+    ["M5", 1.788, 19.1],
+    ["M5", 1.788, 27.1],
+    ["M5", 1.788, 35.1],
+    ["M5", 1.788, 43.1],
+    ["M5", 1.788, 51.1],
+    ["M5", 1.788, 59.1],
+    ["M5", 1.788, 67.1],
+    ["M5", 1.788, 75.1],
+    ["M5", 1.788, 83.1],
+    ["M5", 1.788, 91.1],
+    ["M5", 1.788, 99.1],
+    ["M5", 7.188, 3.1],
+    ["M5", 7.188, 11.1],
+    ["M5", 7.188, 19.1],
+    ["M5", 7.188, 27.1],
+    ["M5", 7.188, 35.1],
+    ["M5", 7.188, 43.1],
+    ["M5", 7.188, 51.1],
+    ["M5", 7.188, 59.1],
+    ["M5", 7.188, 67.1],
+    ["M5", 7.188, 75.1],
+    ["M5", 7.188, 83.1],
+    ["M5", 7.188, 91.1],
+    ["M5", 7.188, 99.1],
+    ["M5", 12.588, 3.1],
+    ["M5", 12.588, 11.1],
+    ["M5", 12.588, 19.1],
+    ["M5", 12.588, 27.1],
+    ["M5", 12.588, 35.1],
+    ["M5", 12.588, 43.1],
+    ["M5", 12.588, 51.1],
+    ["M5", 12.588, 59.1],
+    ["M5", 12.588, 67.1],
+    ["M5", 12.588, 75.1],
+    ["M5", 12.588, 83.1],
+    ["M5", 12.588, 91.1],
+    ["M5", 12.588, 99.1],
+    ["M5", 17.988, 3.1],
+    ["M5", 17.988, 11.1],
+    ["M5", 17.988, 19.1],
+    ["M5", 17.988, 27.1],
+    ["M5", 17.988, 35.1],
+    ["M5", 17.988, 43.1],
+    ["M5", 17.988, 51.1],
+    ["M5", 17.988, 59.1],
+    ["M5", 17.988, 67.1],
+    ["M5", 17.988, 75.1],
+    ["M5", 17.988, 83.1],
+    ["M5", 17.988, 91.1],
+    ["M5", 17.988, 99.1],
+    ["M5", 23.388, 3.1],
+    ["M5", 23.388, 11.1],
+    ["M5", 23.388, 19.1],
+    ["M5", 23.388, 27.1],
+    ["M5", 23.388, 35.1],
+    ["M5", 23.388, 43.1],
+    ["M5", 23.388, 51.1],
+    ["M5", 23.388, 59.1],
+    ["M5", 23.388, 67.1],
+    ["M5", 23.388, 75.1],
+    ["M5", 23.388, 83.1],
+    ["M5", 23.388, 91.1],
+    ["M5", 23.388, 99.1],
+    ["M5", 28.788, 3.1],
+    ["M5", 28.788, 11.1],
+    ["M5", 28.788, 19.1],
+    ["M5", 28.788, 27.1],
+    ["M5", 28.788, 35.1],
+    ["M5", 28.788, 43.1],
+    ["M5", 28.788, 51.1],
+    ["M5", 28.788, 59.1],
+    ["M5", 28.788, 67.1],
+    ["M5", 28.788, 75.1],
+    ["M5", 28.788, 83.1],
+    ["M5", 28.788, 91.1],
+    ["M5", 28.788, 99.1],
+    ["M5", 34.188, 3.1],
+    ["M5", 34.188, 11.1],
+    ["M5", 34.188, 19.1],
+    ["M5", 34.188, 27.1],
+    ["M5", 34.188, 35.1],
+    ["M5", 34.188, 43.1],
+    ["M5", 34.188, 51.1],
+    ["M5", 34.188, 59.1],
+    ["M5", 34.188, 67.1],
+    ["M5", 34.188, 75.1],
+    ["M5", 34.188, 83.1],
+    ["M5", 34.188, 91.1],
+    ["M5", 34.188, 99.1],
+    ["M5", 39.588, 3.1],
+    ["M5", 39.588, 11.1],
+    ["M5", 39.588, 19.1],
+    ["M5", 39.588, 27.1],
+    ["M5", 39.588, 35.1],
+    ["M5", 39.588, 43.1],
+    ["M5", 39.588, 51.1],
+    ["M5", 39.588, 59.1],
+    ["M5", 39.588, 67.1],
+    ["M5", 39.588, 75.1],
+    ["M5", 39.588, 83.1],
+    ["M5", 39.588, 91.1],
+    ["M5", 39.588, 99.1],
+    ["M5", 44.988, 3.1],
+    ["M5", 44.988, 11.1],
+    ["M5", 44.988, 19.1],
+    ["M5", 44.988, 27.1],
+    ["M5", 44.988, 35.1],
+    ["M5", 44.988, 43.1],
+    ["M5", 44.988, 51.1],
+    ["M5", 44.988, 59.1],
+    ["M5", 44.988, 67.1],
+    ["M5", 44.988, 75.1],
+    ["M5", 44.988, 83.1],
+    ["M5", 44.988, 91.1],
+    ["M5", 44.988, 99.1],
+    ["M5", 50.388, 3.1],
+    ["M5", 50.388, 11.1],
+    ["M5", 50.388, 19.1],
+    ["M5", 50.388, 27.1],
+    ["M5", 50.388, 35.1],
+    ["M5", 50.388, 43.1],
+    ["M5", 50.388, 51.1],
+    ["M5", 50.388, 59.1],
+    ["M5", 50.388, 67.1],
+    ["M5", 50.388, 75.1],
+    ["M5", 50.388, 83.1],
+    ["M5", 50.388, 91.1],
+    ["M5", 50.388, 99.1],
+    ["M5", 55.788, 3.1],
+    ["M5", 55.788, 11.1],
+    ["M5", 55.788, 19.1],
+    ["M5", 55.788, 27.1],
+    ["M5", 55.788, 35.1],
+    ["M5", 55.788, 43.1],
+    ["M5", 55.788, 51.1],
+    ["M5", 55.788, 59.1],
+    ["M5", 55.788, 67.1],
+    ["M5", 55.788, 75.1],
+    ["M5", 55.788, 83.1],
+    ["M5", 55.788, 91.1],
+    ["M5", 55.788, 99.1],
+    ["M5", 61.188, 3.1],
+    ["M5", 61.188, 11.1],
+    ["M5", 61.188, 19.1],
+    ["M5", 61.188, 27.1],
+    ["M5", 61.188, 35.1],
+    ["M5", 61.188, 43.1],
+    ["M5", 61.188, 51.1],
+    ["M5", 61.188, 59.1],
+    ["M5", 61.188, 67.1],
+    ["M5", 61.188, 75.1],
+    ["M5", 61.188, 83.1],
+    ["M5", 61.188, 91.1],
+    ["M5", 61.188, 99.1],
+    ["M5", 66.588, 3.1],
+    ["M5", 66.588, 11.1],
+    ["M5", 66.588, 19.1],
+    ["M5", 66.588, 27.1],
+    ["M5", 66.588, 35.1],
+    ["M5", 66.588, 43.1],
+    ["M5", 66.588, 51.1],
+    ["M5", 66.588, 59.1],
+    ["M5", 66.588, 67.1],
+    ["M5", 66.588, 75.1],
+    ["M5", 66.588, 83.1],
+    ["M5", 66.588, 91.1],
+    ["M5", 66.588, 99.1],
+    ["M5", 71.988, 3.1],
+    ["M5", 71.988, 11.1],
+    ["M5", 71.988, 19.1],
+    ["M5", 71.988, 27.1],
+    ["M5", 71.988, 35.1],
+    ["M5", 71.988, 43.1],
+    ["M5", 71.988, 51.1],
+    ["M5", 71.988, 59.1],
+    ["M5", 71.988, 67.1],
+    ["M5", 71.988, 75.1],
+    ["M5", 71.988, 83.1],
+    ["M5", 71.988, 91.1],
+    ["M5", 71.988, 99.1],
+    ["M5", 77.388, 3.1],
+    ["M5", 77.388, 11.1],
+    ["M5", 77.388, 19.1],
+    ["M5", 77.388, 27.1],
+    ["M5", 77.388, 35.1],
+    ["M5", 77.388, 43.1],
+    ["M5", 77.388, 51.1],
+    ["M5", 77.388, 59.1],
+    ["M5", 77.388, 67.1],
+    ["M5", 77.388, 75.1],
+    ["M5", 77.388, 83.1],
+    ["M5", 77.388, 91.1],
+    ["M5", 77.388, 99.1],
+    ["M5", 82.788, 3.1],
+    ["M5", 82.788, 11.1],
+    ["M5", 82.788, 19.1],
+    ["M5", 82.788, 27.1],
+    ["M5", 82.788, 35.1],
+    ["M5", 82.788, 43.1],
+    ["M5", 82.788, 51.1],
+    ["M5", 82.788, 59.1],
+    ["M5", 82.788, 67.1],
+    ["M5", 82.788, 75.1],
+    ["M5", 82.788, 83.1],
+    ["M5", 82.788, 91.1],
+    ["M5", 82.788, 99.1],
+    ["M5", 88.188, 3.1],
+    ["M5", 88.188, 11.1],
+    ["M5", 88.188, 19.1],
+    ["M5", 88.188, 27.1],
+    ["M5", 88.188, 35.1],
+    ["M5", 88.188, 43.1],
+    ["M5", 88.188, 51.1],
+    ["M5", 88.188, 59.1],
+    ["M5", 88.188, 67.1],
+    ["M5", 88.188, 75.1],
+    ["M5", 88.188, 83.1],
+    ["M5", 88.188, 91.1],
+    ["M5", 88.188, 99.1],
+    ["M5", 93.588, 3.1],
+    ["M5", 93.588, 11.1],
+    ["M5", 93.588, 19.1],
+    ["M5", 93.588, 27.1],
+    ["M5", 93.588, 35.1],
+    ["M5", 93.588, 43.1],
+    ["M5", 93.588, 51.1],
+    ["M5", 93.588, 59.1],
+    ["M5", 93.588, 67.1],
+    ["M5", 93.588, 75.1],
+    ["M5", 93.588, 83.1],
+    ["M5", 93.588, 91.1],
+    ["M5", 93.588, 99.1],
+    ["M5", 98.988, 3.1],
+    ["M5", 98.988, 11.1],
+    ["M5", 98.988, 19.1],
+    ["M5", 98.988, 27.1],
+    ["M5", 98.988, 35.1],
+    ["M5", 98.988, 43.1],
+    ["M5", 98.988, 51.1],
+    ["M5", 98.988, 59.1],
+    ["M5", 98.988, 67.1],
+    ["M5", 98.988, 75.1],
+    ["M5", 98.988, 83.1],
+    ["M5", 98.988, 91.1],
+    ["M5", 98.988, 99.1],
+    ["M5", 104.388, 3.1],
+    ["M5", 104.388, 11.1],
+    ["M5", 104.388, 19.1],
+    ["M5", 104.388, 27.1],
+    ["M5", 104.388, 35.1],
+    ["M5", 104.388, 43.1],
+    ["M5", 104.388, 51.1],
+    ["M5", 104.388, 59.1],
+    ["M5", 104.388, 67.1],
+    ["M5", 104.388, 75.1],
+    ["M5", 104.388, 83.1],
+    ["M5", 104.388, 91.1],
+    ["M5", 104.388, 99.1],
+    ["M5", 109.788, 3.1],
+    ["M5", 109.788, 11.1],
+    ["M5", 109.788, 19.1],
+    ["M5", 109.788, 27.1],
+    ["M5", 109.788, 35.1],
+    ["M5", 109.788, 43.1],
+    ["M5", 109.788, 51.1],
+    ["M5", 109.788, 59.1],
+    ["M5", 109.788, 67.1],
+    ["M5", 109.788, 75.1],
+    ["M5", 109.788, 83.1],
+    ["M5", 109.788, 91.1],
+    ["M5", 109.788, 99.1],
+    ["M5", 115.188, 3.1],
+    ["M5", 115.188, 11.1],
+    ["M5", 115.188, 19.1],
+    ["M5", 115.188, 27.1],
+    ["M5", 115.188, 35.1],
+    ["M5", 115.188, 43.1],
+    ["M5", 115.188, 51.1],
+    ["M5", 115.188, 59.1],
+    ["M5", 115.188, 67.1],
+    ["M5", 115.188, 75.1],
+    ["M5", 115.188, 83.1],
+    ["M5", 115.188, 91.1],
+    ["M5", 115.188, 99.1],
+    ["M5", 120.588, 3.1],
+    ["M5", 120.588, 11.1],
+    ["M5", 120.588, 19.1],
+    ["M5", 120.588, 27.1],
+    ["M5", 120.588, 35.1],
+    ["M5", 120.588, 43.1],
+    ["M5", 120.588, 51.1],
+    ["M5", 120.588, 59.1],
+    ["M5", 120.588, 67.1],
+    ["M5", 120.588, 75.1],
+    ["M5", 120.588, 83.1],
+    ["M5", 120.588, 91.1],
+    ["M5", 120.588, 99.1],
+    ["M5", 125.988, 3.1],
+    ["M5", 125.988, 11.1],
+    ["M5", 125.988, 19.1],
+    ["M5", 125.988, 27.1],
+    ["M5", 125.988, 35.1],
+    ["M5", 125.988, 43.1],
+    ["M5", 125.988, 51.1],
+    ["M5", 125.988, 59.1],
+    ["M5", 125.988, 67.1],
+    ["M5", 125.988, 75.1],
+    ["M5", 125.988, 83.1],
+    ["M5", 125.988, 91.1],
+    ["M5", 125.988, 99.1],
+    ["M5", 131.388, 3.1],
+    ["M5", 131.388, 11.1],
+    ["M5", 131.388, 19.1],
+    ["M5", 131.388, 27.1],
+    ["M5", 131.388, 35.1],
+    ["M5", 131.388, 43.1],
+    ["M5", 131.388, 51.1],
+    ["M5", 131.388, 59.1],
+    ["M5", 131.388, 67.1],
+    ["M5", 131.388, 75.1],
+    ["M5", 131.388, 83.1],
+    ["M5", 131.388, 91.1],
+    ["M5", 131.388, 99.1],
+    ["M5", 136.788, 3.1],
+    ["M5", 136.788, 11.1],
+    ["M5", 136.788, 19.1],
+    ["M5", 136.788, 27.1],
+    ["M5", 136.788, 35.1],
+    ["M5", 136.788, 43.1],
+    ["M5", 136.788, 51.1],
+    ["M5", 136.788, 59.1],
+    ["M5", 136.788, 67.1],
+    ["M5", 136.788, 75.1],
+    ["M5", 136.788, 83.1],
+    ["M5", 136.788, 91.1],
+    ["M5", 136.788, 99.1],
+    ["M5", 142.188, 3.1],
+    ["M5", 142.188, 11.1],
+    ["M5", 142.188, 19.1],
+    ["M5", 142.188, 27.1],
+    ["M5", 142.188, 35.1],
+    ["M5", 142.188, 43.1],
+    ["M5", 142.188, 51.1],
+    ["M5", 142.188, 59.1],
+    ["M5", 142.188, 67.1],
+    ["M5", 142.188, 75.1],
+    ["M5", 142.188, 83.1],
+    ["M5", 142.188, 91.1],
+    ["M5", 142.188, 99.1],
+    ["M5", 147.588, 3.1],
+    ["M5", 147.588, 11.1],
+    ["M5", 147.588, 19.1],
+    ["M5", 147.588, 27.1],
+    ["M5", 147.588, 35.1],
+    ["M5", 147.588, 43.1],
+    ["M5", 147.588, 51.1],
+    ["M5", 147.588, 59.1],
+    ["M5", 147.588, 67.1],
+    ["M5", 147.588, 75.1],
+    ["M5", 147.588, 83.1],
+    ["M5", 147.588, 91.1],
+    ["M5", 147.588, 99.1],
+    ["M5", 152.988, 3.1],
+    ["M5", 152.988, 11.1],
+    ["M5", 152.988, 19.1],
+    ["M5", 152.988, 27.1],
+    ["M5", 152.988, 35.1],
+    ["M5", 152.988, 43.1],
+    ["M5", 152.988, 51.1],
+    ["M5", 152.988, 59.1],
+    ["M5", 152.988, 67.1],
+    ["M5", 152.988, 75.1],
+    ["M5", 152.988, 83.1],
+    ["M5", 152.988, 91.1],
+    ["M5", 152.988, 99.1],
+    ["M5", 158.388, 3.1],
+    ["M5", 158.388, 11.1],
+    ["M5", 158.388, 19.1],
+    ["M5", 158.388, 27.1],
+    ["M5", 158.388, 35.1],
+    ["M5", 158.388, 43.1],
+    ["M5", 158.388, 51.1],
+    ["M5", 158.388, 59.1],
+    ["M5", 158.388, 67.1],
+    ["M5", 158.388, 75.1],
+    ["M5", 158.388, 83.1],
+    ["M5", 158.388, 91.1],
+    ["M5", 158.388, 99.1],
+    ["M5", 163.788, 3.1],
+    ["M5", 163.788, 11.1],
+    ["M5", 163.788, 19.1],
+    ["M5", 163.788, 27.1],
+    ["M5", 163.788, 35.1],
+    ["M5", 163.788, 43.1],
+    ["M5", 163.788, 51.1],
+    ["M5", 163.788, 59.1],
+    ["M5", 163.788, 67.1],
+    ["M5", 163.788, 75.1],
+    ["M5", 163.788, 83.1],
+    ["M5", 163.788, 91.1],
+    ["M5", 163.788, 99.1],
+    ["M5", 169.188, 3.1],
+    ["M5", 169.188, 11.1],
+    ["M5", 169.188, 19.1],
+    ["M5", 169.188, 27.1],
+    ["M5", 169.188, 35.1],
+    ["M5", 169.188, 43.1],
+    ["M5", 169.188, 51.1],
+    ["M5", 169.188, 59.1],
+    ["M5", 169.188, 67.1],
+    ["M5", 169.188, 75.1],
+    ["M5", 169.188, 83.1],
+    ["M5", 169.188, 91.1],
+    ["M5", 169.188, 99.1],
+    ["M5", 174.588, 3.1],
+    ["M5", 174.588, 11.1],
+    ["M5", 174.588, 19.1],
+    ["M5", 174.588, 27.1],
+    ["M5", 174.588, 35.1],
+    ["M5", 174.588, 43.1],
+    ["M5", 174.588, 51.1],
+    ["M5", 174.588, 59.1],
+    ["M5", 174.588, 67.1],
+    ["M5", 174.588, 75.1],
+    ["M5", 174.588, 83.1],
+    ["M5", 174.588, 91.1],
+    ["M5", 174.588, 99.1],
+    ["M5", 179.988, 3.1],
+    ["M5", 179.988, 11.1],
+    ["M5", 179.988, 19.1],
+    ["M5", 179.988, 27.1],
+    ["M5", 179.988, 35.1],
+    ["M5", 179.988, 43.1],
+    ["M5", 179.988, 51.1],
+    ["M5", 179.988, 59.1],
+    ["M5", 179.988, 67.1],
+    ["M5", 179.988, 75.1],
+    ["M5", 179.988, 83.1],
+    ["M5", 179.988, 91.1],
+    ["M5", 179.988, 99.1],
 ]
 VSS = [
-    ["M5", 1.38, 6.8],
-    ["M5", 1.38, 14.8],
-    ["M5", 1.38, 22.8],
-    ["M5", 1.38, 30.8],
-    ["M5", 1.38, 38.8],
-    ["M5", 1.38, 46.8],
-    ["M5", 1.38, 54.8],
-    ["M5", 1.38, 62.8],
-    ["M5", 1.38, 70.8],
-    ["M5", 1.38, 78.8],
-    ["M5", 1.38, 86.8],
-    ["M5", 1.38, 94.8],
-    ["M5", 1.38, 102.8],
-    ["M5", 6.78, 6.8],
-    ["M5", 6.78, 14.8],
-    ["M5", 6.78, 22.8],
-    ["M5", 6.78, 30.8],
-    ["M5", 6.78, 38.8],
-    ["M5", 6.78, 46.8],
-    ["M5", 6.78, 54.8],
-    ["M5", 6.78, 62.8],
-    ["M5", 6.78, 70.8],
-    ["M5", 6.78, 78.8],
-    ["M5", 6.78, 86.8],
-    ["M5", 6.78, 94.8],
-    ["M5", 6.78, 102.8],
-    ["M5", 12.18, 6.8],
-    ["M5", 12.18, 14.8],
-    ["M5", 12.18, 22.8],
-    ["M5", 12.18, 30.8],
-    ["M5", 12.18, 38.8],
-    ["M5", 12.18, 46.8],
-    ["M5", 12.18, 54.8],
-    ["M5", 12.18, 62.8],
-    ["M5", 12.18, 70.8],
-    ["M5", 12.18, 78.8],
-    ["M5", 12.18, 86.8],
-    ["M5", 12.18, 94.8],
-    ["M5", 12.18, 102.8],
-    ["M5", 17.58, 6.8],
-    ["M5", 17.58, 14.8],
-    ["M5", 17.58, 22.8],
-    ["M5", 17.58, 30.8],
-    ["M5", 17.58, 38.8],
-    ["M5", 17.58, 46.8],
-    ["M5", 17.58, 54.8],
-    ["M5", 17.58, 62.8],
-    ["M5", 17.58, 70.8],
-    ["M5", 17.58, 78.8],
-    ["M5", 17.58, 86.8],
-    ["M5", 17.58, 94.8],
-    ["M5", 17.58, 102.8],
-    ["M5", 22.98, 6.8],
-    ["M5", 22.98, 14.8],
-    ["M5", 22.98, 22.8],
-    ["M5", 22.98, 30.8],
-    ["M5", 22.98, 38.8],
-    ["M5", 22.98, 46.8],
-    ["M5", 22.98, 54.8],
-    ["M5", 22.98, 62.8],
-    ["M5", 22.98, 70.8],
-    ["M5", 22.98, 78.8],
-    ["M5", 22.98, 86.8],
-    ["M5", 22.98, 94.8],
-    ["M5", 22.98, 102.8],
-    ["M5", 28.38, 6.8],
-    ["M5", 28.38, 14.8],
-    ["M5", 28.38, 22.8],
-    ["M5", 28.38, 30.8],
-    ["M5", 28.38, 38.8],
-    ["M5", 28.38, 46.8],
-    ["M5", 28.38, 54.8],
-    ["M5", 28.38, 62.8],
-    ["M5", 28.38, 70.8],
-    ["M5", 28.38, 78.8],
-    ["M5", 28.38, 86.8],
-    ["M5", 28.38, 94.8],
-    ["M5", 28.38, 102.8],
-    ["M5", 33.78, 6.8],
-    ["M5", 33.78, 14.8],
-    ["M5", 33.78, 22.8],
-    ["M5", 33.78, 30.8],
-    ["M5", 33.78, 38.8],
-    ["M5", 33.78, 46.8],
-    ["M5", 33.78, 54.8],
-    ["M5", 33.78, 62.8],
-    ["M5", 33.78, 70.8],
-    ["M5", 33.78, 78.8],
-    ["M5", 33.78, 86.8],
-    ["M5", 33.78, 94.8],
-    ["M5", 33.78, 102.8],
-    ["M5", 39.18, 6.8],
-    ["M5", 39.18, 14.8],
-    ["M5", 39.18, 22.8],
-    ["M5", 39.18, 30.8],
-    ["M5", 39.18, 38.8],
-    ["M5", 39.18, 46.8],
-    ["M5", 39.18, 54.8],
-    ["M5", 39.18, 62.8],
-    ["M5", 39.18, 70.8],
-    ["M5", 39.18, 78.8],
-    ["M5", 39.18, 86.8],
-    ["M5", 39.18, 94.8],
-    ["M5", 39.18, 102.8],
-    ["M5", 44.58, 6.8],
-    ["M5", 44.58, 14.8],
-    ["M5", 44.58, 22.8],
-    ["M5", 44.58, 30.8],
-    ["M5", 44.58, 38.8],
-    ["M5", 44.58, 46.8],
-    ["M5", 44.58, 54.8],
-    ["M5", 44.58, 62.8],
-    ["M5", 44.58, 70.8],
-    ["M5", 44.58, 78.8],
-    ["M5", 44.58, 86.8],
-    ["M5", 44.58, 94.8],
-    ["M5", 44.58, 102.8],
-    ["M5", 49.98, 6.8],
-    ["M5", 49.98, 14.8],
-    ["M5", 49.98, 22.8],
-    ["M5", 49.98, 30.8],
-    ["M5", 49.98, 38.8],
-    ["M5", 49.98, 46.8],
-    ["M5", 49.98, 54.8],
-    ["M5", 49.98, 62.8],
-    ["M5", 49.98, 70.8],
-    ["M5", 49.98, 78.8],
-    ["M5", 49.98, 86.8],
-    ["M5", 49.98, 94.8],
-    ["M5", 49.98, 102.8],
-    ["M5", 55.38, 6.8],
-    ["M5", 55.38, 14.8],
-    ["M5", 55.38, 22.8],
-    ["M5", 55.38, 30.8],
-    ["M5", 55.38, 38.8],
-    ["M5", 55.38, 46.8],
-    ["M5", 55.38, 54.8],
-    ["M5", 55.38, 62.8],
-    ["M5", 55.38, 70.8],
-    ["M5", 55.38, 78.8],
-    ["M5", 55.38, 86.8],
-    ["M5", 55.38, 94.8],
-    ["M5", 55.38, 102.8],
-    ["M5", 60.78, 6.8],
-    ["M5", 60.78, 14.8],
-    ["M5", 60.78, 22.8],
-    ["M5", 60.78, 30.8],
-    ["M5", 60.78, 38.8],
-    ["M5", 60.78, 46.8],
-    ["M5", 60.78, 54.8],
-    ["M5", 60.78, 62.8],
-    ["M5", 60.78, 70.8],
-    ["M5", 60.78, 78.8],
-    ["M5", 60.78, 86.8],
-    ["M5", 60.78, 94.8],
-    ["M5", 60.78, 102.8],
-    ["M5", 66.18, 6.8],
-    ["M5", 66.18, 14.8],
-    ["M5", 66.18, 22.8],
-    ["M5", 66.18, 30.8],
-    ["M5", 66.18, 38.8],
-    ["M5", 66.18, 46.8],
-    ["M5", 66.18, 54.8],
-    ["M5", 66.18, 62.8],
-    ["M5", 66.18, 70.8],
-    ["M5", 66.18, 78.8],
-    ["M5", 66.18, 86.8],
-    ["M5", 66.18, 94.8],
-    ["M5", 66.18, 102.8],
-    ["M5", 71.58, 6.8],
-    ["M5", 71.58, 14.8],
-    ["M5", 71.58, 22.8],
-    ["M5", 71.58, 30.8],
-    ["M5", 71.58, 38.8],
-    ["M5", 71.58, 46.8],
-    ["M5", 71.58, 54.8],
-    ["M5", 71.58, 62.8],
-    ["M5", 71.58, 70.8],
-    ["M5", 71.58, 78.8],
-    ["M5", 71.58, 86.8],
-    ["M5", 71.58, 94.8],
-    ["M5", 71.58, 102.8],
-    ["M5", 76.98, 6.8],
-    ["M5", 76.98, 14.8],
-    ["M5", 76.98, 22.8],
-    ["M5", 76.98, 30.8],
-    ["M5", 76.98, 38.8],
-    ["M5", 76.98, 46.8],
-    ["M5", 76.98, 54.8],
-    ["M5", 76.98, 62.8],
-    ["M5", 76.98, 70.8],
-    ["M5", 76.98, 78.8],
-    ["M5", 76.98, 86.8],
-    ["M5", 76.98, 94.8],
-    ["M5", 76.98, 102.8],
-    ["M5", 82.38, 6.8],
-    ["M5", 82.38, 14.8],
-    ["M5", 82.38, 22.8],
-    ["M5", 82.38, 30.8],
-    ["M5", 82.38, 38.8],
-    ["M5", 82.38, 46.8],
-    ["M5", 82.38, 54.8],
-    ["M5", 82.38, 62.8],
-    ["M5", 82.38, 70.8],
-    ["M5", 82.38, 78.8],
-    ["M5", 82.38, 86.8],
-    ["M5", 82.38, 94.8],
-    ["M5", 82.38, 102.8],
-    ["M5", 87.78, 6.8],
-    ["M5", 87.78, 14.8],
-    ["M5", 87.78, 22.8],
-    ["M5", 87.78, 30.8],
-    ["M5", 87.78, 38.8],
-    ["M5", 87.78, 46.8],
-    ["M5", 87.78, 54.8],
-    ["M5", 87.78, 62.8],
-    ["M5", 87.78, 70.8],
-    ["M5", 87.78, 78.8],
-    ["M5", 87.78, 86.8],
-    ["M5", 87.78, 94.8],
-    ["M5", 87.78, 102.8],
-    ["M5", 93.18, 6.8],
-    ["M5", 93.18, 14.8],
-    ["M5", 93.18, 22.8],
-    ["M5", 93.18, 30.8],
-    ["M5", 93.18, 38.8],
-    ["M5", 93.18, 46.8],
-    ["M5", 93.18, 54.8],
-    ["M5", 93.18, 62.8],
-    ["M5", 93.18, 70.8],
-    ["M5", 93.18, 78.8],
-    ["M5", 93.18, 86.8],
-    ["M5", 93.18, 94.8],
-    ["M5", 93.18, 102.8],
-    ["M5", 98.58, 6.8],
-    ["M5", 98.58, 14.8],
-    ["M5", 98.58, 22.8],
-    ["M5", 98.58, 30.8],
-    ["M5", 98.58, 38.8],
-    ["M5", 98.58, 46.8],
-    ["M5", 98.58, 54.8],
-    ["M5", 98.58, 62.8],
-    ["M5", 98.58, 70.8],
-    ["M5", 98.58, 78.8],
-    ["M5", 98.58, 86.8],
-    ["M5", 98.58, 94.8],
-    ["M5", 98.58, 102.8],
-    ["M5", 103.98, 6.8],
-    ["M5", 103.98, 14.8],
-    ["M5", 103.98, 22.8],
-    ["M5", 103.98, 30.8],
-    ["M5", 103.98, 38.8],
-    ["M5", 103.98, 46.8],
-    ["M5", 103.98, 54.8],
-    ["M5", 103.98, 62.8],
-    ["M5", 103.98, 70.8],
-    ["M5", 103.98, 78.8],
-    ["M5", 103.98, 86.8],
-    ["M5", 103.98, 94.8],
-    ["M5", 103.98, 102.8],
-    ["M5", 109.38, 6.8],
-    ["M5", 109.38, 14.8],
-    ["M5", 109.38, 22.8],
-    ["M5", 109.38, 30.8],
-    ["M5", 109.38, 38.8],
-    ["M5", 109.38, 46.8],
-    ["M5", 109.38, 54.8],
-    ["M5", 109.38, 62.8],
-    ["M5", 109.38, 70.8],
-    ["M5", 109.38, 78.8],
-    ["M5", 109.38, 86.8],
-    ["M5", 109.38, 94.8],
-    ["M5", 109.38, 102.8],
-    ["M5", 114.78, 6.8],
-    ["M5", 114.78, 14.8],
-    ["M5", 114.78, 22.8],
-    ["M5", 114.78, 30.8],
-    ["M5", 114.78, 38.8],
-    ["M5", 114.78, 46.8],
-    ["M5", 114.78, 54.8],
-    ["M5", 114.78, 62.8],
-    ["M5", 114.78, 70.8],
-    ["M5", 114.78, 78.8],
-    ["M5", 114.78, 86.8],
-    ["M5", 114.78, 94.8],
-    ["M5", 114.78, 102.8],
-    ["M5", 120.18, 6.8],
-    ["M5", 120.18, 14.8],
-    ["M5", 120.18, 22.8],
-    ["M5", 120.18, 30.8],
-    ["M5", 120.18, 38.8],
-    ["M5", 120.18, 46.8],
-    ["M5", 120.18, 54.8],
-    ["M5", 120.18, 62.8],
-    ["M5", 120.18, 70.8],
-    ["M5", 120.18, 78.8],
-    ["M5", 120.18, 86.8],
-    ["M5", 120.18, 94.8],
-    ["M5", 120.18, 102.8],
-    ["M5", 125.58, 6.8],
-    ["M5", 125.58, 14.8],
-    ["M5", 125.58, 22.8],
-    ["M5", 125.58, 30.8],
-    ["M5", 125.58, 38.8],
-    ["M5", 125.58, 46.8],
-    ["M5", 125.58, 54.8],
-    ["M5", 125.58, 62.8],
-    ["M5", 125.58, 70.8],
-    ["M5", 125.58, 78.8],
-    ["M5", 125.58, 86.8],
-    ["M5", 125.58, 94.8],
-    ["M5", 125.58, 102.8],
-    ["M5", 130.98, 6.8],
-    ["M5", 130.98, 14.8],
-    ["M5", 130.98, 22.8],
-    ["M5", 130.98, 30.8],
-    ["M5", 130.98, 38.8],
-    ["M5", 130.98, 46.8],
-    ["M5", 130.98, 54.8],
-    ["M5", 130.98, 62.8],
-    ["M5", 130.98, 70.8],
-    ["M5", 130.98, 78.8],
-    ["M5", 130.98, 86.8],
-    ["M5", 130.98, 94.8],
-    ["M5", 130.98, 102.8],
-    ["M5", 136.38, 6.8],
-    ["M5", 136.38, 14.8],
-    ["M5", 136.38, 22.8],
-    ["M5", 136.38, 30.8],
-    ["M5", 136.38, 38.8],
-    ["M5", 136.38, 46.8],
-    ["M5", 136.38, 54.8],
-    ["M5", 136.38, 62.8],
-    ["M5", 136.38, 70.8],
-    ["M5", 136.38, 78.8],
-    ["M5", 136.38, 86.8],
-    ["M5", 136.38, 94.8],
-    ["M5", 136.38, 102.8],
-    ["M5", 141.78, 6.8],
-    ["M5", 141.78, 14.8],
-    ["M5", 141.78, 22.8],
-    ["M5", 141.78, 30.8],
-    ["M5", 141.78, 38.8],
-    ["M5", 141.78, 46.8],
-    ["M5", 141.78, 54.8],
-    ["M5", 141.78, 62.8],
-    ["M5", 141.78, 70.8],
-    ["M5", 141.78, 78.8],
-    ["M5", 141.78, 86.8],
-    ["M5", 141.78, 94.8],
-    ["M5", 141.78, 102.8],
-    ["M5", 147.18, 6.8],
-    ["M5", 147.18, 14.8],
-    ["M5", 147.18, 22.8],
-    ["M5", 147.18, 30.8],
-    ["M5", 147.18, 38.8],
-    ["M5", 147.18, 46.8],
-    ["M5", 147.18, 54.8],
-    ["M5", 147.18, 62.8],
-    ["M5", 147.18, 70.8],
-    ["M5", 147.18, 78.8],
-    ["M5", 147.18, 86.8],
-    ["M5", 147.18, 94.8],
-    ["M5", 147.18, 102.8],
-    ["M5", 152.58, 6.8],
-    ["M5", 152.58, 14.8],
-    ["M5", 152.58, 22.8],
-    ["M5", 152.58, 30.8],
-    ["M5", 152.58, 38.8],
-    ["M5", 152.58, 46.8],
-    ["M5", 152.58, 54.8],
-    ["M5", 152.58, 62.8],
-    ["M5", 152.58, 70.8],
-    ["M5", 152.58, 78.8],
-    ["M5", 152.58, 86.8],
-    ["M5", 152.58, 94.8],
-    ["M5", 152.58, 102.8],
-    ["M5", 157.98, 6.8],
-    ["M5", 157.98, 14.8],
-    ["M5", 157.98, 22.8],
-    ["M5", 157.98, 30.8],
-    ["M5", 157.98, 38.8],
-    ["M5", 157.98, 46.8],
-    ["M5", 157.98, 54.8],
-    ["M5", 157.98, 62.8],
-    ["M5", 157.98, 70.8],
-    ["M5", 157.98, 78.8],
-    ["M5", 157.98, 86.8],
-    ["M5", 157.98, 94.8],
-    ["M5", 157.98, 102.8],
-    ["M5", 163.38, 6.8],
-    ["M5", 163.38, 14.8],
-    ["M5", 163.38, 22.8],
-    ["M5", 163.38, 30.8],
-    ["M5", 163.38, 38.8],
-    ["M5", 163.38, 46.8],
-    ["M5", 163.38, 54.8],
-    ["M5", 163.38, 62.8],
-    ["M5", 163.38, 70.8],
-    ["M5", 163.38, 78.8],
-    ["M5", 163.38, 86.8],
-    ["M5", 163.38, 94.8],
-    ["M5", 163.38, 102.8],
-    ["M5", 168.78, 6.8],
-    ["M5", 168.78, 14.8],
-    ["M5", 168.78, 22.8],
-    ["M5", 168.78, 30.8],
-    ["M5", 168.78, 38.8],
-    ["M5", 168.78, 46.8],
-    ["M5", 168.78, 54.8],
-    ["M5", 168.78, 62.8],
-    ["M5", 168.78, 70.8],
-    ["M5", 168.78, 78.8],
-    ["M5", 168.78, 86.8],
-    ["M5", 168.78, 94.8],
-    ["M5", 168.78, 102.8],
-    ["M5", 174.18, 6.8],
-    ["M5", 174.18, 14.8],
-    ["M5", 174.18, 22.8],
-    ["M5", 174.18, 30.8],
-    ["M5", 174.18, 38.8],
-    ["M5", 174.18, 46.8],
-    ["M5", 174.18, 54.8],
-    ["M5", 174.18, 62.8],
-    ["M5", 174.18, 70.8],
-    ["M5", 174.18, 78.8],
-    ["M5", 174.18, 86.8],
-    ["M5", 174.18, 94.8],
-    ["M5", 174.18, 102.8],
-    ["M5", 179.58, 6.8],
-    ["M5", 179.58, 14.8],
-    ["M5", 179.58, 22.8],
-    ["M5", 179.58, 30.8],
-    ["M5", 179.58, 38.8],
-    ["M5", 179.58, 46.8],
-    ["M5", 179.58, 54.8],
-    ["M5", 179.58, 62.8],
-    ["M5", 179.58, 70.8],
-    ["M5", 179.58, 78.8],
-    ["M5", 179.58, 86.8],
-    ["M5", 179.58, 94.8],
-    ["M5", 179.58, 102.8],
+    ["M5", 1.38, 7.1],
+    ["M5", 1.38, 15.1],
+    ["M5", 1.38, 23.1],
+    ["M5", 1.38, 31.1],
+    ["M5", 1.38, 39.1],
+    ["M5", 1.38, 47.1],
+    ["M5", 1.38, 55.1],
+    ["M5", 1.38, 63.1],
+    ["M5", 1.38, 71.1],
+    ["M5", 1.38, 79.1],
+    ["M5", 1.38, 87.1],
+    ["M5", 1.38, 95.1],
+    ["M5", 1.38, 103.1],
+    ["M5", 6.78, 7.1],
+    ["M5", 6.78, 15.1],
+    ["M5", 6.78, 23.1],
+    ["M5", 6.78, 31.1],
+    ["M5", 6.78, 39.1],
+    ["M5", 6.78, 47.1],
+    ["M5", 6.78, 55.1],
+    ["M5", 6.78, 63.1],
+    ["M5", 6.78, 71.1],
+    ["M5", 6.78, 79.1],
+    ["M5", 6.78, 87.1],
+    ["M5", 6.78, 95.1],
+    ["M5", 6.78, 103.1],
+    ["M5", 12.18, 7.1],
+    ["M5", 12.18, 15.1],
+    ["M5", 12.18, 23.1],
+    ["M5", 12.18, 31.1],
+    ["M5", 12.18, 39.1],
+    ["M5", 12.18, 47.1],
+    ["M5", 12.18, 55.1],
+    ["M5", 12.18, 63.1],
+    ["M5", 12.18, 71.1],
+    ["M5", 12.18, 79.1],
+    ["M5", 12.18, 87.1],
+    ["M5", 12.18, 95.1],
+    ["M5", 12.18, 103.1],
+    ["M5", 17.58, 7.1],
+    ["M5", 17.58, 15.1],
+    ["M5", 17.58, 23.1],
+    ["M5", 17.58, 31.1],
+    ["M5", 17.58, 39.1],
+    ["M5", 17.58, 47.1],
+    ["M5", 17.58, 55.1],
+    ["M5", 17.58, 63.1],
+    ["M5", 17.58, 71.1],
+    ["M5", 17.58, 79.1],
+    ["M5", 17.58, 87.1],
+    ["M5", 17.58, 95.1],
+    ["M5", 17.58, 103.1],
+    ["M5", 22.98, 7.1],
+    ["M5", 22.98, 15.1],
+    ["M5", 22.98, 23.1],
+    ["M5", 22.98, 31.1],
+    ["M5", 22.98, 39.1],
+    ["M5", 22.98, 47.1],
+    ["M5", 22.98, 55.1],
+    ["M5", 22.98, 63.1],
+    ["M5", 22.98, 71.1],
+    ["M5", 22.98, 79.1],
+    ["M5", 22.98, 87.1],
+    ["M5", 22.98, 95.1],
+    ["M5", 22.98, 103.1],
+    ["M5", 28.38, 7.1],
+    ["M5", 28.38, 15.1],
+    ["M5", 28.38, 23.1],
+    ["M5", 28.38, 31.1],
+    ["M5", 28.38, 39.1],
+    ["M5", 28.38, 47.1],
+    ["M5", 28.38, 55.1],
+    ["M5", 28.38, 63.1],
+    ["M5", 28.38, 71.1],
+    ["M5", 28.38, 79.1],
+    ["M5", 28.38, 87.1],
+    ["M5", 28.38, 95.1],
+    ["M5", 28.38, 103.1],
+    ["M5", 33.78, 7.1],
+    ["M5", 33.78, 15.1],
+    ["M5", 33.78, 23.1],
+    ["M5", 33.78, 31.1],
+    ["M5", 33.78, 39.1],
+    ["M5", 33.78, 47.1],
+    ["M5", 33.78, 55.1],
+    ["M5", 33.78, 63.1],
+    ["M5", 33.78, 71.1],
+    ["M5", 33.78, 79.1],
+    ["M5", 33.78, 87.1],
+    ["M5", 33.78, 95.1],
+    ["M5", 33.78, 103.1],
+    ["M5", 39.18, 7.1],
+    ["M5", 39.18, 15.1],
+    ["M5", 39.18, 23.1],
+    ["M5", 39.18, 31.1],
+    ["M5", 39.18, 39.1],
+    ["M5", 39.18, 47.1],
+    ["M5", 39.18, 55.1],
+    ["M5", 39.18, 63.1],
+    ["M5", 39.18, 71.1],
+    ["M5", 39.18, 79.1],
+    ["M5", 39.18, 87.1],
+    ["M5", 39.18, 95.1],
+    ["M5", 39.18, 103.1],
+    ["M5", 44.58, 7.1],
+    ["M5", 44.58, 15.1],
+    ["M5", 44.58, 23.1],
+    ["M5", 44.58, 31.1],
+    ["M5", 44.58, 39.1],
+    ["M5", 44.58, 47.1],
+    ["M5", 44.58, 55.1],
+    ["M5", 44.58, 63.1],
+    ["M5", 44.58, 71.1],
+    ["M5", 44.58, 79.1],
+    ["M5", 44.58, 87.1],
+    ["M5", 44.58, 95.1],
+    ["M5", 44.58, 103.1],
+    ["M5", 49.98, 7.1],
+    ["M5", 49.98, 15.1],
+    ["M5", 49.98, 23.1],
+    ["M5", 49.98, 31.1],
+    ["M5", 49.98, 39.1],
+    ["M5", 49.98, 47.1],
+    ["M5", 49.98, 55.1],
+    ["M5", 49.98, 63.1],
+    ["M5", 49.98, 71.1],
+    ["M5", 49.98, 79.1],
+    ["M5", 49.98, 87.1],
+    ["M5", 49.98, 95.1],
+    ["M5", 49.98, 103.1],
+    ["M5", 55.38, 7.1],
+    ["M5", 55.38, 15.1],
+    ["M5", 55.38, 23.1],
+    ["M5", 55.38, 31.1],
+    ["M5", 55.38, 39.1],
+    ["M5", 55.38, 47.1],
+    ["M5", 55.38, 55.1],
+    ["M5", 55.38, 63.1],
+    ["M5", 55.38, 71.1],
+    ["M5", 55.38, 79.1],
+    ["M5", 55.38, 87.1],
+    ["M5", 55.38, 95.1],
+    ["M5", 55.38, 103.1],
+    ["M5", 60.78, 7.1],
+    ["M5", 60.78, 15.1],
+    ["M5", 60.78, 23.1],
+    ["M5", 60.78, 31.1],
+    ["M5", 60.78, 39.1],
+    ["M5", 60.78, 47.1],
+    ["M5", 60.78, 55.1],
+    ["M5", 60.78, 63.1],
+    ["M5", 60.78, 71.1],
+    ["M5", 60.78, 79.1],
+    ["M5", 60.78, 87.1],
+    ["M5", 60.78, 95.1],
+    ["M5", 60.78, 103.1],
+    ["M5", 66.18, 7.1],
+    ["M5", 66.18, 15.1],
+    ["M5", 66.18, 23.1],
+    ["M5", 66.18, 31.1],
+    ["M5", 66.18, 39.1],
+    ["M5", 66.18, 47.1],
+    ["M5", 66.18, 55.1],
+    ["M5", 66.18, 63.1],
+    ["M5", 66.18, 71.1],
+    ["M5", 66.18, 79.1],
+    ["M5", 66.18, 87.1],
+    ["M5", 66.18, 95.1],
+    ["M5", 66.18, 103.1],
+    ["M5", 71.58, 7.1],
+    ["M5", 71.58, 15.1],
+    ["M5", 71.58, 23.1],
+    ["M5", 71.58, 31.1],
+    ["M5", 71.58, 39.1],
+    ["M5", 71.58, 47.1],
+    ["M5", 71.58, 55.1],
+    ["M5", 71.58, 63.1],
+    ["M5", 71.58, 71.1],
+    ["M5", 71.58, 79.1],
+    ["M5", 71.58, 87.1],
+    ["M5", 71.58, 95.1],
+    ["M5", 71.58, 103.1],
+    ["M5", 76.98, 7.1],
+    ["M5", 76.98, 15.1],
+    ["M5", 76.98, 23.1],
+    ["M5", 76.98, 31.1],
+    ["M5", 76.98, 39.1],
+    ["M5", 76.98, 47.1],
+    ["M5", 76.98, 55.1],
+    ["M5", 76.98, 63.1],
+    ["M5", 76.98, 71.1],
+    ["M5", 76.98, 79.1],
+    ["M5", 76.98, 87.1],
+    ["M5", 76.98, 95.1],
+    ["M5", 76.98, 103.1],
+    ["M5", 82.38, 7.1],
+    ["M5", 82.38, 15.1],
+    ["M5", 82.38, 23.1],
+    ["M5", 82.38, 31.1],
+    ["M5", 82.38, 39.1],
+    ["M5", 82.38, 47.1],
+    ["M5", 82.38, 55.1],
+    ["M5", 82.38, 63.1],
+    ["M5", 82.38, 71.1],
+    ["M5", 82.38, 79.1],
+    ["M5", 82.38, 87.1],
+    ["M5", 82.38, 95.1],
+    ["M5", 82.38, 103.1],
+    ["M5", 87.78, 7.1],
+    ["M5", 87.78, 15.1],
+    ["M5", 87.78, 23.1],
+    ["M5", 87.78, 31.1],
+    ["M5", 87.78, 39.1],
+    ["M5", 87.78, 47.1],
+    ["M5", 87.78, 55.1],
+    ["M5", 87.78, 63.1],
+    ["M5", 87.78, 71.1],
+    ["M5", 87.78, 79.1],
+    ["M5", 87.78, 87.1],
+    ["M5", 87.78, 95.1],
+    ["M5", 87.78, 103.1],
+    ["M5", 93.18, 7.1],
+    ["M5", 93.18, 15.1],
+    ["M5", 93.18, 23.1],
+    ["M5", 93.18, 31.1],
+    ["M5", 93.18, 39.1],
+    ["M5", 93.18, 47.1],
+    ["M5", 93.18, 55.1],
+    ["M5", 93.18, 63.1],
+    ["M5", 93.18, 71.1],
+    ["M5", 93.18, 79.1],
+    ["M5", 93.18, 87.1],
+    ["M5", 93.18, 95.1],
+    ["M5", 93.18, 103.1],
+    ["M5", 98.58, 7.1],
+    ["M5", 98.58, 15.1],
+    ["M5", 98.58, 23.1],
+    ["M5", 98.58, 31.1],
+    ["M5", 98.58, 39.1],
+    ["M5", 98.58, 47.1],
+    ["M5", 98.58, 55.1],
+    ["M5", 98.58, 63.1],
+    ["M5", 98.58, 71.1],
+    ["M5", 98.58, 79.1],
+    ["M5", 98.58, 87.1],
+    ["M5", 98.58, 95.1],
+    ["M5", 98.58, 103.1],
+    ["M5", 103.98, 7.1],
+    ["M5", 103.98, 15.1],
+    ["M5", 103.98, 23.1],
+    ["M5", 103.98, 31.1],
+    ["M5", 103.98, 39.1],
+    ["M5", 103.98, 47.1],
+    ["M5", 103.98, 55.1],
+    ["M5", 103.98, 63.1],
+    ["M5", 103.98, 71.1],
+    ["M5", 103.98, 79.1],
+    ["M5", 103.98, 87.1],
+    ["M5", 103.98, 95.1],
+    ["M5", 103.98, 103.1],
+    ["M5", 109.38, 7.1],
+    ["M5", 109.38, 15.1],
+    ["M5", 109.38, 23.1],
+    ["M5", 109.38, 31.1],
+    ["M5", 109.38, 39.1],
+    ["M5", 109.38, 47.1],
+    ["M5", 109.38, 55.1],
+    ["M5", 109.38, 63.1],
+    ["M5", 109.38, 71.1],
+    ["M5", 109.38, 79.1],
+    ["M5", 109.38, 87.1],
+    ["M5", 109.38, 95.1],
+    ["M5", 109.38, 103.1],
+    ["M5", 114.78, 7.1],
+    ["M5", 114.78, 15.1],
+    ["M5", 114.78, 23.1],
+    ["M5", 114.78, 31.1],
+    ["M5", 114.78, 39.1],
+    ["M5", 114.78, 47.1],
+    ["M5", 114.78, 55.1],
+    ["M5", 114.78, 63.1],
+    ["M5", 114.78, 71.1],
+    ["M5", 114.78, 79.1],
+    ["M5", 114.78, 87.1],
+    ["M5", 114.78, 95.1],
+    ["M5", 114.78, 103.1],
+    ["M5", 120.18, 7.1],
+    ["M5", 120.18, 15.1],
+    ["M5", 120.18, 23.1],
+    ["M5", 120.18, 31.1],
+    ["M5", 120.18, 39.1],
+    ["M5", 120.18, 47.1],
+    ["M5", 120.18, 55.1],
+    ["M5", 120.18, 63.1],
+    ["M5", 120.18, 71.1],
+    ["M5", 120.18, 79.1],
+    ["M5", 120.18, 87.1],
+    ["M5", 120.18, 95.1],
+    ["M5", 120.18, 103.1],
+    ["M5", 125.58, 7.1],
+    ["M5", 125.58, 15.1],
+    ["M5", 125.58, 23.1],
+    ["M5", 125.58, 31.1],
+    ["M5", 125.58, 39.1],
+    ["M5", 125.58, 47.1],
+    ["M5", 125.58, 55.1],
+    ["M5", 125.58, 63.1],
+    ["M5", 125.58, 71.1],
+    ["M5", 125.58, 79.1],
+    ["M5", 125.58, 87.1],
+    ["M5", 125.58, 95.1],
+    ["M5", 125.58, 103.1],
+    ["M5", 130.98, 7.1],
+    ["M5", 130.98, 15.1],
+    ["M5", 130.98, 23.1],
+    ["M5", 130.98, 31.1],
+    ["M5", 130.98, 39.1],
+    ["M5", 130.98, 47.1],
+    ["M5", 130.98, 55.1],
+    ["M5", 130.98, 63.1],
+    ["M5", 130.98, 71.1],
+    ["M5", 130.98, 79.1],
+    ["M5", 130.98, 87.1],
+    ["M5", 130.98, 95.1],
+    ["M5", 130.98, 103.1],
+    ["M5", 136.38, 7.1],
+    ["M5", 136.38, 15.1],
+    ["M5", 136.38, 23.1],
+    ["M5", 136.38, 31.1],
+    ["M5", 136.38, 39.1],
+    ["M5", 136.38, 47.1],
+    ["M5", 136.38, 55.1],
+    ["M5", 136.38, 63.1],
+    ["M5", 136.38, 71.1],
+    ["M5", 136.38, 79.1],
+    ["M5", 136.38, 87.1],
+    ["M5", 136.38, 95.1],
+    ["M5", 136.38, 103.1],
+    ["M5", 141.78, 7.1],
+    ["M5", 141.78, 15.1],
+    ["M5", 141.78, 23.1],
+    ["M5", 141.78, 31.1],
+    ["M5", 141.78, 39.1],
+    ["M5", 141.78, 47.1],
+    ["M5", 141.78, 55.1],
+    ["M5", 141.78, 63.1],
+    ["M5", 141.78, 71.1],
+    ["M5", 141.78, 79.1],
+    ["M5", 141.78, 87.1],
+    ["M5", 141.78, 95.1],
+    ["M5", 141.78, 103.1],
+    ["M5", 147.18, 7.1],
+    ["M5", 147.18, 15.1],
+    ["M5", 147.18, 23.1],
+    ["M5", 147.18, 31.1],
+    ["M5", 147.18, 39.1],
+    ["M5", 147.18, 47.1],
+    ["M5", 147.18, 55.1],
+    ["M5", 147.18, 63.1],
+    ["M5", 147.18, 71.1],
+    ["M5", 147.18, 79.1],
+    ["M5", 147.18, 87.1],
+    ["M5", 147.18, 95.1],
+    ["M5", 147.18, 103.1],
+    ["M5", 152.58, 7.1],
+    ["M5", 152.58, 15.1],
+    ["M5", 152.58, 23.1],
+    ["M5", 152.58, 31.1],
+    ["M5", 152.58, 39.1],
+    ["M5", 152.58, 47.1],
+    ["M5", 152.58, 55.1],
+    ["M5", 152.58, 63.1],
+    ["M5", 152.58, 71.1],
+    ["M5", 152.58, 79.1],
+    ["M5", 152.58, 87.1],
+    ["M5", 152.58, 95.1],
+    ["M5", 152.58, 103.1],
+    ["M5", 157.98, 7.1],
+    ["M5", 157.98, 15.1],
+    ["M5", 157.98, 23.1],
+    ["M5", 157.98, 31.1],
+    ["M5", 157.98, 39.1],
+    ["M5", 157.98, 47.1],
+    ["M5", 157.98, 55.1],
+    ["M5", 157.98, 63.1],
+    ["M5", 157.98, 71.1],
+    ["M5", 157.98, 79.1],
+    ["M5", 157.98, 87.1],
+    ["M5", 157.98, 95.1],
+    ["M5", 157.98, 103.1],
+    ["M5", 163.38, 7.1],
+    ["M5", 163.38, 15.1],
+    ["M5", 163.38, 23.1],
+    ["M5", 163.38, 31.1],
+    ["M5", 163.38, 39.1],
+    ["M5", 163.38, 47.1],
+    ["M5", 163.38, 55.1],
+    ["M5", 163.38, 63.1],
+    ["M5", 163.38, 71.1],
+    ["M5", 163.38, 79.1],
+    ["M5", 163.38, 87.1],
+    ["M5", 163.38, 95.1],
+    ["M5", 163.38, 103.1],
+    ["M5", 168.78, 7.1],
+    ["M5", 168.78, 15.1],
+    ["M5", 168.78, 23.1],
+    ["M5", 168.78, 31.1],
+    ["M5", 168.78, 39.1],
+    ["M5", 168.78, 47.1],
+    ["M5", 168.78, 55.1],
+    ["M5", 168.78, 63.1],
+    ["M5", 168.78, 71.1],
+    ["M5", 168.78, 79.1],
+    ["M5", 168.78, 87.1],
+    ["M5", 168.78, 95.1],
+    ["M5", 168.78, 103.1],
+    ["M5", 174.18, 7.1],
+    ["M5", 174.18, 15.1],
+    ["M5", 174.18, 23.1],
+    ["M5", 174.18, 31.1],
+    ["M5", 174.18, 39.1],
+    ["M5", 174.18, 47.1],
+    ["M5", 174.18, 55.1],
+    ["M5", 174.18, 63.1],
+    ["M5", 174.18, 71.1],
+    ["M5", 174.18, 79.1],
+    ["M5", 174.18, 87.1],
+    ["M5", 174.18, 95.1],
+    ["M5", 174.18, 103.1],
+    ["M5", 179.58, 7.1],
+    ["M5", 179.58, 15.1],
+    ["M5", 179.58, 23.1],
+    ["M5", 179.58, 31.1],
+    ["M5", 179.58, 39.1],
+    ["M5", 179.58, 47.1],
+    ["M5", 179.58, 55.1],
+    ["M5", 179.58, 63.1],
+    ["M5", 179.58, 71.1],
+    ["M5", 179.58, 79.1],
+    ["M5", 179.58, 87.1],
+    ["M5", 179.58, 95.1],
+    ["M5", 179.58, 103.1],
 ]
 # END OF POWER FEED

@@ -37,6 +37,13 @@ lef = "build/dca_bank/views/dca_bank.lef"
 gds = "build/dca_bank/final/dca_bank.gds"
 lib = { slow = "build/dca_bank/views/dca_bank_SS.lib", typical = "build/dca_bank/views/dca_bank_TT.lib", fast = "build/dca_bank/views/dca_bank_FF.lib" }
 
+# POWER
+# The bumps' feed points on the M9 straps, 40 um apart in a checkerboard of VDD and VSS. Generated
+# by flow/dca_top/bumps.tcl at the floorplan (dca_top.bumps.toml) and copied here.
+[power]
+sources.VDD = [["M9", 30.300, 33.090], ["M9", 22.300, 33.090], ["M9", 110.300, 33.090], ["M9", 102.300, 33.090], ["M9", 190.300, 33.090], ["M9", 182.300, 33.090], ["M9", 270.300, 33.090], ["M9", 262.300, 33.090], ["M9", 350.300, 33.090], ["M9", 342.300, 33.090], ["M9", 70.300, 73.090], ["M9", 62.300, 73.090], ["M9", 150.300, 73.090], ["M9", 142.300, 73.090], ["M9", 230.300, 73.090], ["M9", 222.300, 73.090], ["M9", 310.300, 73.090], ["M9", 302.300, 73.090], ["M9", 30.300, 113.090], ["M9", 22.300, 113.090], ["M9", 110.300, 113.090], ["M9", 102.300, 113.090], ["M9", 190.300, 113.090], ["M9", 182.300, 113.090], ["M9", 270.300, 113.090], ["M9", 262.300, 113.090], ["M9", 350.300, 113.090], ["M9", 342.300, 113.090], ["M9", 70.300, 153.090], ["M9", 62.300, 153.090], ["M9", 150.300, 153.090], ["M9", 142.300, 153.090], ["M9", 230.300, 153.090], ["M9", 222.300, 153.090], ["M9", 310.300, 153.090], ["M9", 302.300, 153.090], ["M9", 30.300, 193.090], ["M9", 22.300, 193.090], ["M9", 110.300, 193.090], ["M9", 102.300, 193.090], ["M9", 190.300, 193.090], ["M9", 182.300, 193.090], ["M9", 270.300, 193.090], ["M9", 262.300, 193.090], ["M9", 350.300, 193.090], ["M9", 342.300, 193.090], ["M9", 70.300, 233.090], ["M9", 62.300, 233.090], ["M9", 150.300, 233.090], ["M9", 142.300, 233.090], ["M9", 230.300, 233.090], ["M9", 222.300, 233.090], ["M9", 310.300, 233.090], ["M9", 302.300, 233.090], ["M9", 30.300, 273.090], ["M9", 22.300, 273.090], ["M9", 110.300, 273.090], ["M9", 102.300, 273.090], ["M9", 190.300, 273.090], ["M9", 182.300, 273.090], ["M9", 270.300, 273.090], ["M9", 262.300, 273.090], ["M9", 350.300, 273.090], ["M9", 342.300, 273.090]]
+sources.VSS = [["M9", 74.300, 33.090], ["M9", 66.300, 33.090], ["M9", 154.300, 33.090], ["M9", 146.300, 33.090], ["M9", 234.300, 33.090], ["M9", 226.300, 33.090], ["M9", 314.300, 33.090], ["M9", 306.300, 33.090], ["M9", 34.300, 73.090], ["M9", 26.300, 73.090], ["M9", 114.300, 73.090], ["M9", 106.300, 73.090], ["M9", 194.300, 73.090], ["M9", 186.300, 73.090], ["M9", 274.300, 73.090], ["M9", 266.300, 73.090], ["M9", 354.300, 73.090], ["M9", 346.300, 73.090], ["M9", 74.300, 113.090], ["M9", 66.300, 113.090], ["M9", 154.300, 113.090], ["M9", 146.300, 113.090], ["M9", 234.300, 113.090], ["M9", 226.300, 113.090], ["M9", 314.300, 113.090], ["M9", 306.300, 113.090], ["M9", 34.300, 153.090], ["M9", 26.300, 153.090], ["M9", 114.300, 153.090], ["M9", 106.300, 153.090], ["M9", 194.300, 153.090], ["M9", 186.300, 153.090], ["M9", 274.300, 153.090], ["M9", 266.300, 153.090], ["M9", 354.300, 153.090], ["M9", 346.300, 153.090], ["M9", 74.300, 193.090], ["M9", 66.300, 193.090], ["M9", 154.300, 193.090], ["M9", 146.300, 193.090], ["M9", 234.300, 193.090], ["M9", 226.300, 193.090], ["M9", 314.300, 193.090], ["M9", 306.300, 193.090], ["M9", 34.300, 233.090], ["M9", 26.300, 233.090], ["M9", 114.300, 233.090], ["M9", 106.300, 233.090], ["M9", 194.300, 233.090], ["M9", 186.300, 233.090], ["M9", 274.300, 233.090], ["M9", 266.300, 233.090], ["M9", 354.300, 233.090], ["M9", 346.300, 233.090], ["M9", 74.300, 273.090], ["M9", 66.300, 273.090], ["M9", 154.300, 273.090], ["M9", 146.300, 273.090], ["M9", 234.300, 273.090], ["M9", 226.300, 273.090], ["M9", 314.300, 273.090], ["M9", 306.300, 273.090]]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -31,12 +31,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTING
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINISHING
-# The merge SRAMs have no layout, and the partitions' GDS is merged in.
+# The SRAMs of both levels have no layout, and the partitions' GDS is merged in.
 export USE_FILL = 1
 export FILL_CONFIG = $(PROJECT_DIR)/flow/dca_bank/fill.json
-export GDS_ALLOW_EMPTY = fakeregfile.*
+export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(BANK_GDS)
