@@ -955,11 +955,14 @@ the band follow the synthesized area from here on.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``f2f7460``. From there on an RTL change needs a
+The RTL is frozen at commit ``6d32be0``. From there on an RTL change needs a
 reason from a report, a review or a failing test. The two changes made just
 before the freeze came from the top's placement report: the D2H response
 room is registered a cycle ahead of the arbiter, and the D2H request
-register follows the table's candidate while it is empty.
+register follows the table's candidate while it is empty. The freeze commit
+itself starts the check of the first change after the first reset, because
+gate simulation from an all-ones start failed it before any reset; the
+synthesized netlist is unchanged by that.
 
 The outline follows from the partitions and the band:
 

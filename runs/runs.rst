@@ -88,3 +88,43 @@ The commit is the one whose sources the run used.
      - 15 tracks (GRT)
      - 0
      - die 19,241 um2, 18,206 cells
+   * - `r08 <r08_top_back_end.rst>`_
+     - dca_top
+     - 521ecc5 (RTL of 38c5e7c)
+     - global placement, scan stitched
+     - -193
+     - -137,374
+     - not run
+     - 0.100 (GPL)
+     - not run
+     - die 104,667 um2
+   * - `r09 <r08_top_back_end.rst>`_
+     - dca_top
+     - 521ecc5
+     - placement with timing repair
+     - +73.2 (GP -228.3)
+     - 0
+     - not run
+     - 0.099 (GPL)
+     - not run
+     - die 114,347 um2, 68,272 cells
+   * - `r10 <r08_top_back_end.rst>`_
+     - dca_top
+     - 521ecc5
+     - detailed route (stopped)
+     - not run
+     - not run
+     - not run
+     - 13,501 (GRT)
+     - 1,508, 25 open nets
+     - die 114,347 um2
+   * - `r11 <r08_top_back_end.rst>`_
+     - dca_top
+     - ec45bb5
+     - routed, GDS, whole sign-off
+     - see r11
+     - see r11
+     - see r11
+     - 491 (GRT)
+     - 43 (3 shorts)
+     - die 114,347 um2

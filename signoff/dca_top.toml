@@ -47,9 +47,9 @@ sources.VSS = [["M9", 74.300, 33.090], ["M9", 66.300, 33.090], ["M9", 154.300, 3
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the partitions' chains are entered through lockup latches"
 
 # A chain enters and leaves each partition through a lockup latch, since the partition clocks its
 # registers later than the top's.
@@ -57,3 +57,36 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
+
+# The slave counts each burst's beats from axi_awlen, as the interface specification states, so
+# WLAST carries nothing that it needs.
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "W beats are counted from axi_awlen; a burst whose WLAST is misplaced is outside the interface specification"
+
+# CROSSINGS
+# The ring node and the core meet through a four-phase handshake: the request and the acknowledge
+# each pass a two-flop synchronizer, and the command and the answer are held stable while they are
+# taken.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.u_regs.acknowledge"]
+reason = "the ring-to-core request and the core-to-ring acknowledge of the handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core's reset state reaches the ring side only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_write", "u_ring.access_index", "u_ring.access_data"]
+to = ["u_ring.u_regs.command_write", "u_ring.u_regs.command_index", "u_ring.u_regs.command_data"]
+reason = "the command is held while the request is high and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.read_data"]
+to = ["u_ring.answer_word"]
+reason = "the register value is held until the acknowledge and taken under the synchronized acknowledge"

@@ -7,7 +7,8 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
 read_def $::env(TOP_DEF)
 
 # The supply grid covers the whole die and would hide the partitions and the band's cells.
-save_image -resolution 0.12 \
+set resolution [expr {[info exists ::env(TOP_IMAGE_RESOLUTION)] ? $::env(TOP_IMAGE_RESOLUTION) : 0.12}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(TOP_IMAGE)

@@ -7,7 +7,7 @@ data. The block is built in ASAP7 at 800 MHz as a top level (`dca_top`) and four
 partitions (`dca_bank`, 16 KB of 4-way data each), with 45 SRAM macros: eight fakeram_256x64 and
 one fakeram7_64x256 in each bank and nine fakeregfile_64x64 at the top. No fakeram_256x128 is used.
 
-![dca_top after global placement](runs/dca_top_placed.png)
+![dca_top routed](runs/dca_top_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the design review in
@@ -15,39 +15,45 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the design 
 
 ## Status
 
-The design is not signed off. The figures below come from the runs named beside them, on the
-commits named in [runs/runs.rst](runs/runs.rst); the bench figures come from the bench on the RTL
-of the commit that adds this README.
+The design is not signed off. The RTL is frozen at commit `6d32be0`, and the outline at
+373.464 x 306.180 um (114,347 um2, 1.22 to 1, wide side north). The figures below come from the
+runs named beside them; [runs/runs.rst](runs/runs.rst) gives each run's commit. The layout figures
+of the top come from commit `ec45bb5` (run r11), those of the partition from run r07, whose layout
+the current sources rebuild unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps routed; top -207 ps at global placement | r07, r06 |
-| Hold at SS and FF | slack >= 0 | bank +17.6 ps (SS), +8.3 ps (FF) routed; top not routed | r02, r07 |
-| SLVT share | at most 35% of cells | bank 0.1% at placement; top not counted yet | r01 |
-| Core clock insertion | at most 600 ps | bank's own 270 ps at SS; top tree not built | r02 |
-| Core clock skew | at most 100 ps | bank 19 ps; top tree not built | r02 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.209% on VDD and VSS; top not run | r02 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps routed; top +73.2 ps placed (ideal clocks), routed: see below | r07, r09, r11 |
+| Hold at SS and FF | slack >= 0 | bank +8.3 ps (FF) routed; top: see below | r07, r11 |
+| SLVT share | at most 35% of cells | top 5.2%, bank 0.1%, all levels 2.6% (placed top) | vt-all, r09 |
+| Core clock insertion | at most 600 ps | flow estimate: top and partition registers at 521 ps mean (SS); flat measurement open | r11 |
+| Core clock skew | at most 100 ps | bank's own 19 ps; over all levels unmeasured | r07 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.209%; top: see below | r07, r11 |
 | Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
 | Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
-| No fakeram_256x128 | none in any netlist or layout | none in the bank's netlists and DEF | CI, bank-no-256x128 |
-| Placed cells | about 112,000 | 140,728: bank 18,206 routed (x4), top 67,904 at global placement | r02, r06 |
+| No fakeram_256x128 | none in any netlist or layout | none | no-256x128 |
+| Placed cells | about 112,000 | 141,204: top 68,380 placed, bank 18,206 routed (x4) | cells-all, r09 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.5%, bank 100% / 100% | CI bench step |
+| Mutants | 85% (70% in control logic) | top 29 of 30, bank 26 of 30 | bench step |
 
 Closed:
 
-- The bank partition reaches GDS. Its whole sign-off (run r07) passes 26 checks, among them every
-  layout, timing, power, DRC, LVS, coverage and gate-simulation check; only its mutant draw (22 of
-  30) is open. Its figures are recorded in runs/signoff.csv.
-- The RTL of both levels, the reference model, both Murphi models, the testbench and the flows
-  through placement exist at full size.
+- The bank partition reaches GDS and passes its whole sign-off but for the items listed below
+  (run r07; gate simulation and mutants run again with the new bench).
+- The top reaches a routed database and a merged GDS with the four partitions inside (run r11),
+  with its scan chains stitched through the partitions and flushed in simulation, its clock trunk
+  balanced against the partitions' insertion delay, and timing met at placement.
+- The RTL of both levels, the reference model, both Murphi models, the bench (with a directed case
+  for each model finding) and the project's own checks across the levels.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- The top misses setup at global placement by 207 ps (run r06). The placer spreads the band's
-  control logic away from the macros and the CXL port, and the scan ports are timed in functional
-  mode across the die; a placement region for the table, arbiter and crossbar comes next.
-- The top's synthesized size is 51,767 cells against the 16,000 planned (24 table entries).
-- The top has no clock tree, routing or GDS yet, and no whole sign-off.
-- Bench runs that fail, and the bank's coverage and mutants, are listed in signoff/pending.
+- The top's detailed route ends with 43 violations, three of them shorts, at the south partitions'
+  pin edge beside their M5 supply pins. The flow's extraction refuses the shorts, so the top's
+  hand-off views and the flat timing, insertion and skew across the levels are not produced.
+- The top synthesizes to 51,701 logic cells against at most 48,000, and the placed total is 26%
+  over the planned 112,000.
+- The outline misses the planned 1.4 to 1.
 
 ## Building and testing
 
@@ -55,17 +61,23 @@ The test command is
 
     make ci
 
-It runs the bench on the RTL through the sign-off command, the bank's synthesis and flow through
-placement with its early sign-off, equivalence and floorplan check, and the top's synthesis with
-its early sign-off, and it prints one line a step and the count. Other targets:
+It runs the bench, coverage and mutants on the RTL through the sign-off command, the bank's
+synthesis and flow through placement with its early sign-off, equivalence and floorplan check,
+and the top's synthesis with its early sign-off, and prints one line a step and the count. Stages
+restart when their inputs' content changes. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | lock, design and bench checks of the top |
+| `make bench` | lock, design, bench, coverage and mutant checks of the top |
 | `make bank-ci`, `make top-ci` | each level's flow through placement and its checks |
-| `make bank-route bank-gds bank-views` | the bank to routing, GDS and hand-off views |
-| `make bank-signoff` | the bank's whole sign-off |
-| `make bank-scan-sim` | flushes a pattern through both scan chains of the routed bank |
+| `make bank-gds bank-views`, `make top-gds top-views` | each level to GDS and its views |
+| `make bank-signoff`, `make top-signoff` | each level's whole sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off and the own checks |
+| `make handoff` | the top's GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints |
+| `make bank-scan-sim`, `make top-scan-sim` | flush every scan chain of the routed netlists |
+| `make vt-all cells-all no-256x128 channels-all` | own target checks over all levels |
+| `make flat-timing clock-skew` | timing, insertion and skew across both levels |
+| `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make model` | the reference model's self-test and the two Murphi models (outside CI) |
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD-flow-scripts at
