@@ -66,7 +66,7 @@ proc other_bits { pattern taken } {
 
 # AXI
 # Byte lanes of W and R data run west to east in the order of the merge macros, with each lane's
-# strobes in its middle, and the address, ID and handshake bits stand between lanes 3 and 4.
+# strobes in its middle.
 set lanes {}
 for { set lane 0 } { $lane < 8 } { incr lane } {
   set bits {}
@@ -81,10 +81,12 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
 }
 set lane_bits [concat {*}$lanes]
 set axi_control [other_bits axi_* $lane_bits]
-set axi_order [concat {*}[lrange $lanes 0 3] $axi_control {*}[lrange $lanes 4 7]]
-# Every fourth track spreads the 1,200 pins over most of the edge: on every second one, the wires
-# came down over the north partitions so densely that global routing overflowed where they reach
-# the band.
+# The address, ID and handshake bits stand west of the lanes, over no partition pin group: at the
+# centre, the buffers and hold cells of their inputs met the north-west partition's pins and the
+# channel, and detailed routing left some 1,400 violations there. Every fourth track spreads the
+# 1,250 pins over most of the edge: on every second one, the wires came down over the north
+# partitions so densely that global routing overflowed where they reach the band.
+set axi_order [concat $axi_control {*}$lanes]
 place_group $axi_order M7 north [expr { $die_width / 2.0 }] 4
 
 # CXL
