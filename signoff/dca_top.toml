@@ -47,9 +47,9 @@ sources.VSS = [["M9", 74.300, 33.090], ["M9", 66.300, 33.090], ["M9", 154.300, 3
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the partitions' chains are entered through lockup latches"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # A chain enters and leaves each partition through a lockup latch, since the partition clocks its
 # registers later than the top's.
