@@ -194,23 +194,23 @@ Status
 Nothing is signed off yet. This section lists what has and has not been
 run at each level, and is kept current with the README.
 
-- RTL of both levels and the testbench exist. On the RTL all twelve
-  testbench runs pass, and the ``workload`` run gives a read-hit latency of
-  9 cycles and 51.2 GB/s. The top's mutant draw catches 26 of 30 (and 17 of
-  20 in control logic).
-- The protocol model and the cut-down pipeline model pass, and their
-  findings are in the specification. Their counterexamples have no directed
-  bench case yet.
-- Partition: synthesis, placement, clock tree (19 ps of skew, mean clock
-  arrival 270 ps at SS), routing to M5 with no router violation, GDS, LEF and
-  Liberty at each corner. Its IR analysis, fed at the top's via sites, reads
-  0.21% against its 0.5% share. Both of its 1,880-flop chains shift a
-  pattern through the routed netlist. Its whole sign-off passes every
-  layout, timing, DRC, LVS, power, coverage and gate-simulation check; only
-  its mutant draw (22 of 30) fails.
-- Top: synthesis (51,767 cells at 24 table entries) and global placement
-  only. Setup misses by 207 ps at global placement, and the band's cut
-  counts on M4 and M6 exceed their tracks.
-- Clock tree, routing, IR drop, DRC and LVS of the top, flat timing and
-  the top's sign-off have not been run. The top's hand-off views have not
-  been built.
+- The RTL of both levels is frozen (see the plan). All twelve testbench runs
+  pass, with a read-hit latency of 9 cycles and 51.2 GB/s in the
+  ``workload`` run. Every model finding has a directed bench case. The top's
+  mutant draw catches 29 of 30, and its coverage is 99.3% of lines and 98.5%
+  of branches.
+- Partition: routed to M5 and GDS, with LEF and Liberty at each corner. Every
+  sign-off check passes, the last four (bench, gate simulation, IR at the
+  top's via sites, 0.21%, and mutants, 26 of 30 with its own bench) in a
+  second run after the bench gained its cases.
+- Top: placed, scan-stitched through the partitions, clock tree with a
+  partition trunk, routed to M7 and streamed with the partitions' GDS. Its
+  first whole sign-off passes timing in both modes at every corner (setup
+  +13.2 ps at SS, hold +5.0 ps at FF) and fails size, LVS (three shorts at
+  the south partitions' pin edge), equivalence (the partitions' rewired scan
+  inputs) and electrical (one slew, unbuffered AXI inputs). Its DRC and the
+  remaining checks had not finished. All twelve scan chains shift a pattern
+  through the routed netlist with the partitions inside.
+- The top's hand-off views, the flat timing across the levels and the clock
+  insertion and skew over all five instances wait for a route without
+  shorts, which the flow's extraction needs.

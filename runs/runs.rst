@@ -128,3 +128,13 @@ The commit is the one whose sources the run used.
      - 491 (GRT)
      - 43 (3 shorts)
      - die 114,347 um2
+   * - `r12 <r11_top_signoff.rst>`_
+     - dca_bank
+     - e47dd98
+     - bench, gate simulation, IR and mutants again
+     - (r07)
+     - (r07)
+     - (r07)
+     - (r07)
+     - (r07)
+     - IR 0.209%, mutants 26 of 30
