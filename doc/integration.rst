@@ -211,6 +211,8 @@ run at each level, and is kept current with the README.
   inputs) and electrical (one slew, unbuffered AXI inputs). Its DRC and the
   remaining checks had not finished. All twelve scan chains shift a pattern
   through the routed netlist with the partitions inside.
-- The top's hand-off views, the flat timing across the levels and the clock
-  insertion and skew over all five instances wait for a route without
+- Flat timing across both levels, on the sign-off's extraction of the top,
+  passes in both modes at SS and FF. Over all five instances the clock
+  insertion is 572 ps at SS and the skew 266 ps, because six merge SRAM read
+  clocks arrive early. The top's hand-off views wait for a route without
   shorts, which the flow's extraction needs.

@@ -51,6 +51,11 @@ levels_libs = $(foreach vt,R L SL,$(addprefix $(PLATFORM_COPY)/lib/NLDM/asap7sc7
 	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
 	$(foreach macro,$(LEVELS_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)
 levels_mode = $(word 1,$(subst ., ,$(1)))
+# The top's parasitics come from its views; LEVELS_TOP_SPEF_DIR and LEVELS_TOP_SPEF_NAME can point at
+# another extraction of the same layout, such as the sign-off's (NAME with % for SS or FF).
+LEVELS_TOP_SPEF_DIR ?= $(TOP_VIEWS_DIR)
+LEVELS_TOP_SPEF_NAME ?= dca_top_%.spef
+levels_top_spef = $(LEVELS_TOP_SPEF_DIR)/$(subst %,$(1),$(LEVELS_TOP_SPEF_NAME))
 levels_label = $(if $(filter slow,$(word 2,$(subst ., ,$(1)))),SS,FF)
 
 levels-force:
@@ -58,14 +63,14 @@ levels-force:
 $(LEVELS_DIR)/flat.%.rpt: $(LEVELS_FLOW_DIR)/flat_timing.tcl levels-force
 	@mkdir -p $(LEVELS_DIR)
 	@rm -f $@
-	@for file in $(LEVELS_TOP_FINAL_NETLIST) $(TOP_VIEWS_DIR)/dca_top_$(call levels_label,$*).spef \
+	@for file in $(LEVELS_TOP_FINAL_NETLIST) $(call levels_top_spef,$(call levels_label,$*)) \
 	        $(BANK_FINAL_NETLIST) $(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef; do \
 	    test -s $$file || { echo "FAIL: flat timing $*, no $$file"; exit 1; }; \
 	done
 	@FLAT_MODE=$(call levels_mode,$*) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
 	    FLAT_LIBS='$(call levels_libs,$(call levels_label,$*))' \
 	    FLAT_TOP_NETLIST=$(LEVELS_TOP_FINAL_NETLIST) \
-	    FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/dca_top_$(call levels_label,$*).spef \
+	    FLAT_TOP_SPEF=$(call levels_top_spef,$(call levels_label,$*)) \
 	    FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) FLAT_BANK_SPEF=$(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef \
 	    FLAT_SDC=$(PROJECT_DIR)/constraints/dca_top.$(call levels_mode,$*).sdc \
 	    FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 FLAT_REPORT=$@ FLAT_PATHS=$(LEVELS_DIR)/flat.$*.paths \

@@ -26,8 +26,8 @@ the current sources rebuild unchanged.
 | Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps, top +13.2 ps, both routed (func; shift +4.24 ns) | r07, r11 |
 | Hold at SS and FF | slack >= 0 | bank +8.3 ps, top +5.0 ps at FF, both routed | r07, r11 |
 | SLVT share | at most 35% of cells | top 5.2%, bank 0.1%, all levels 2.6% (placed top) | vt-all, r09 |
-| Core clock insertion | at most 600 ps | flow estimate: top and partition registers at 521 ps mean (SS); flat measurement open | r11 |
-| Core clock skew | at most 100 ps | bank's own 19 ps; over all levels unmeasured | r07 |
+| Core clock insertion | at most 600 ps | 572.1 ps at SS, 342.0 ps at FF, over all five instances | clock-skew, r11 |
+| Core clock skew | at most 100 ps | 265.8 ps at SS, 114.7 ps at FF: six merge SRAM read clocks 114 to 214 ps early; 83 ps without them | clock-skew, r11 |
 | Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.208% and 0.209% fed at the top's via sites; top not judged yet | r12, r11 |
 | Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
 | Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
@@ -58,7 +58,9 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   most of them via enclosure and spacing (V5.M6.AUX.2, M4.S.5, V4.M5.AUX.2, M5.S.5).
 - The top's detailed route ends with 43 violations, three of them shorts, at the south partitions'
   pin edge beside their M5 supply pins. The flow's extraction refuses the shorts, so the top's
-  hand-off views and the flat timing, insertion and skew across the levels are not produced.
+  hand-off views are not produced. Flat timing across the levels ran on the sign-off's extraction
+  of the same layout (setup +13.2 ps at SS, hold +5.0 ps at FF, both modes pass); the clock skew
+  over all levels misses, as the table shows.
 - The top synthesizes to 51,642 logic cells against at most 48,000, and the placed total is 26%
   over the planned 112,000.
 - The outline misses the planned 1.4 to 1.
