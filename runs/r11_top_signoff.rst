@@ -65,3 +65,21 @@ and 0.209% (VSS) fed at the 442 via sites under the top's straps, and 26 of 30 m
 (19 of 20 in control logic) with the partition's own bench. The same layout's whole run before the
 bench change had passed every other check; its gate simulation then failed on an assertion of the
 top's RTL that fired before the first reset, which commit 6d32be0 mended.
+
+Flat timing across both levels (``make flat-timing clock-skew`` with the sign-off's SPEF of the
+top, ``LEVELS_TOP_SPEF_DIR=build/signoff/dca_top/parasitics LEVELS_TOP_SPEF_NAME=%.spef``):
+
+::
+
+    func slow setup: WNS 13.2 ps, TNS 0.0 ps PASS
+    func fast hold: WNS 5.0 ps, TNS 0.0 ps PASS
+    shift slow setup: WNS 4218.1 ps, TNS 0.0 ps PASS
+    func slow clk insertion: 572.1 ps over 26663 pins, limit 600 ps PASS
+    func slow clk skew: 265.8 ps, limit 100 ps FAIL
+    func fast clk insertion: 342.0 ps over 26663 pins, limit 600 ps PASS
+    func fast clk skew: 114.7 ps, limit 100 ps FAIL
+
+The earliest pins are six merge SRAM read clocks (306 to 458 ps at SS); every register lies
+between 489 and 572 ps. The SRAMs' buffers were hung at the tree level nearest the registers'
+mean by placement estimates, which the routed tree does not bear out; the next clock tree hangs
+them against the routed arrival or by an ECO on the routed database.
