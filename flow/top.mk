@@ -44,7 +44,7 @@ $(TOP_FAST_MACRO_LIB): $(PLATFORM_STAMP)
 TOP_FLOORPLAN_DB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_FLOORPLAN_DEF := $(TOP_DIR)/dca_top.floorplan.def
 top-floorplan: $(TOP_FLOORPLAN_DEF)
-TOP_PLACE_SCRIPTS := $(foreach step,outline floorplan partitions pins macros tapcell pdn bumps fastroute scan_stitch,$(TOP_FLOW_DIR)/$(step).tcl)
+TOP_PLACE_SCRIPTS := $(foreach step,outline floorplan partitions pins macros tapcell pdn bumps fastroute port_buffers scan_stitch,$(TOP_FLOW_DIR)/$(step).tcl)
 $(TOP_FLOORPLAN_DB): $(call content,top_place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
 		$(TOP_BANK_CHAINS) $(TOP_FAST_MACRO_LIB) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_DIR)/config.mk \
 		$(PROJECT_DIR)/flow/dca_bank/scan_swap.tcl) $(PLATFORM_STAMP)
@@ -157,8 +157,10 @@ TOP_FINAL_GDS := $(TOP_FINAL_DIR)/dca_top.gds
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/dca_top.v
 
 top-gds: $(TOP_FINAL_GDS)
-$(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) &: $(TOP_ROUTED_DB) $(TOP_BANK_GDS) $(BANK_KLAYOUT_TECH)
-	$(TOP_FLOW) do-finish > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
+$(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) &: $(TOP_ROUTED_DB) $(TOP_BANK_GDS) $(BANK_KLAYOUT_TECH) \
+		$(TOP_FLOW_DIR)/final_report.tcl
+	$(TOP_FLOW) do-finish PRE_FINAL_REPORT_TCL=$(TOP_FLOW_DIR)/final_report.tcl \
+	    > $(TOP_DIR)/finish.log 2>&1 || { tail -30 $(TOP_DIR)/finish.log; exit 1; }
 	$(TOP_FLOW) do-gds KLAYOUT_TECH_FILE=$(BANK_KLAYOUT_TECH) > $(TOP_DIR)/gds.log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/gds.log; exit 1; }
 	mkdir -p $(TOP_FINAL_DIR)

@@ -1,12 +1,14 @@
 # BUMP SITES
-# Bumps stand on a square grid over the die, VDD and VSS in a checkerboard. Each feeds the M9 straps
-# of its net under its pad, one point a strap at the bump's centre, so that IR analysis sees the
-# supply enter at the bumps and run along the mesh between them.
+# Bumps stand on a square grid over the die, VDD and VSS in a checkerboard. A pad joins each M9 strap
+# of its net that it covers along the whole chord over that strap, so the feed points follow the
+# strap under the pad every 1.6 um. One point a strap at the bump's centre read the spreading
+# resistance of a pin-prick rather than of the pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch [expr { round($::env(BUMP_PITCH) * $dbu) }]
 set half_pad [expr { round($::env(BUMP_PAD) * $dbu / 2.0) }]
+set step [expr { round(1.6 * $dbu) }]
 
 foreach net_name {VDD VSS} {
   set straps($net_name) {}
@@ -35,9 +37,17 @@ for { set row 0 } { $row < $rows } { incr row } {
     set points 0
     foreach strap $straps($net_name) {
       lassign $strap strap_x strap_low strap_high
-      if { abs($strap_x - $x) <= $half_pad && $strap_low <= $y && $y <= $strap_high } {
+      set offset [expr { abs($strap_x - $x) }]
+      if { $offset > $half_pad } {
+        continue
+      }
+      set chord [expr { sqrt(double($half_pad) * $half_pad - double($offset) * $offset) - $step / 2 }]
+      for { set y_point [expr { $y - $chord }] } { $y_point <= $y + $chord } { set y_point [expr { $y_point + $step }] } {
+        if { $y_point < $strap_low || $y_point > $strap_high } {
+          continue
+        }
         lappend sources($net_name) [format {["M9", %.3f, %.3f]} \
-          [expr { $strap_x / double($dbu) }] [expr { $y / double($dbu) }]]
+          [expr { $strap_x / double($dbu) }] [expr { $y_point / double($dbu) }]]
         incr points
       }
     }

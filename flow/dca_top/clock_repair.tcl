@@ -63,10 +63,9 @@ while {[llength $nets]} {
 set tree_roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
 
 # MERGE SRAM CLOCKS
-# Each clock pin joins the leaf net whose driver stands nearest, through a buffer of its own that
-# climbs the tree to the level whose arrival comes nearest the registers' mean at the slow corner.
-set register_arrival [mean_clock_arrival clk slow]
-set number 0
+# Each clock pin joins the leaf net whose driver stands nearest, as one more sink beside that leaf's
+# registers. A buffer of its own, climbed up the tree to meet the registers' mean by the placement
+# estimate, came out up to 200 ps early once routed and extracted (run r11).
 foreach pin $::top_macro_clocks {
     set inst [$pin getInst]
     set name "[$inst getName]/[[$pin getMTerm] getName]"
@@ -80,35 +79,10 @@ foreach pin $::top_macro_clocks {
             set leaf_distance $distance
         }
     }
-    set feed [[[driver_of $leaf] findITerm A] getNet]
-    $pin connect $feed
-    set buffer [insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [get_pins $name] \
-        -buffer_name sram_clock_$number -net_name sram_clock_$number]
-    set buffer [$block findInst [get_full_name $buffer]]
-    set input [$buffer findITerm A]
-
-    set best {}
-    while {1} {
-        set driver [driver_of $feed]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
-        $input connect $feed
-        estimate_parasitics -placement
-        set miss [expr {abs([arrival [get_pins $name] slow] - $register_arrival)}]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-            set best [list $miss $feed $x $y]
-        }
-        set feed [[$driver findITerm A] getNet]
-    }
-    lassign $best miss feed x y
-    $buffer setLocation $x $y
-    $input connect $feed
-    puts [format "clock tree: %s from %s, %.1f ps off the registers' mean" $name [$feed getName] $miss]
-    incr number
+    $pin connect $leaf
+    puts [format "clock tree: %s on %s, %.1f um from its driver" $name [$leaf getName] [lindex [microns $leaf_distance] 0]]
 }
+estimate_parasitics -placement
 
 # PARTITION TRUNK
 # The partitions' clock pins are fed by a trunk of their own from the clock port, along the band's

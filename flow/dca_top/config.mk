@@ -61,9 +61,14 @@ export TOP_BANK_CHAINS      ?= $(PROJECT_DIR)/build/dca_bank/reports/asap7/dca_b
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Repair leaves room under the 320 ps slew limit for what extraction adds to the placement estimate:
+# with none, one long net came out at 336 ps once routed (run r11).
+export SLEW_MARGIN            = 20
 # Every functional port is registered at the edge, and its pin stands over a partition where no
-# buffer can go, so port buffers would only be pulled into the band beside the port register.
+# buffer can go, so port buffers would only be pulled into the band beside the port register. Only
+# the inputs that meet logic get one (PRE_GLOBAL_PLACE_TCL).
 export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/port_buffers.tcl
 
 # CLOCK TREE, ROUTING AND FINISHING
 # These settings sit apart so that a change to them restarts the flow after placement.

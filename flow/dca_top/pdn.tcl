@@ -11,11 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The offset keeps every M8 strap clear of the partitions' pin edges (y = 106.11 and 200.07 um), by
-# about 0.18 um: at an offset of 2.0 a strap lay across the south edge, its via stacks met the pins
-# there, and detailed routing left 43 violations and three shorts on M6 along that edge.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.3
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.3
+# M8 and M9 are as thin as the lower layers (0.4 ohm a square), so the drop between bumps is set by
+# how much of them the straps cover. At 2.0 um, the widest the layers take, and 1.0 um apart, the
+# limit for straps this long, each net covers a third of both layers. At 1.6 um every 8 um the
+# band's centre dropped 5.3% (run r11).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.3
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.3
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -27,13 +28,20 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Each partition's M5 strap pins join the M8 straps above them.
-define_pdn_grid -name partition -macro -cells dca_bank -voltage_domains CORE
+# Each partition's M5 strap pins join the M8 straps above them. The band's M5 straps stop a row
+# halo short of the partitions: ending at the pin edge, they sat over the partitions' M5 pins, whose
+# wires then had to turn on M6 inside the pin strip (43 violations and three shorts there).
+define_pdn_grid -name partition -macro -cells dca_bank -voltage_domains CORE \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # MERGE MACROS
-# Their M4 supply pins join the band's M5 straps that pass over them.
+# Their M4 supply pins join M5 straps of their own, which reach up to M8.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 define_pdn_grid -name merge -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
+# An SRAM draws its 1.5 mW through 0.1 um M4 pins, which one strap crossing their middle left
+# 15 mV short of the band around it. Straps every 1.08 um over the macro end that.
+add_pdn_stripe -grid merge -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid merge -layers {M4 M5}
+add_pdn_connect -grid merge -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
