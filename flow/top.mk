@@ -181,6 +181,7 @@ $(TOP_VIEWS) &: $(TOP_FINAL_DEF) $(call content,top_views,$(TOP_FLOW_DIR)/views.
 	for view in slow:SS fast:FF typical:TT; do \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views.$${view#*:} \
 	        CORNERS=$${view%:*} TOP_VIEW_LABEL=$${view#*:} TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) TOP_SDC=$(TOP_SDC) \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_64x64.lib $(BANK_VIEWS_DIR)/dca_bank_TT.lib' \
 	        > $(TOP_DIR)/views.$${view#*:}.log 2>&1 || { tail -20 $(TOP_DIR)/views.$${view#*:}.log; exit 1; }; \
 	done
 	ls -l $(TOP_VIEWS)

@@ -63,9 +63,11 @@ while {[llength $nets]} {
 set tree_roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
 
 # MERGE SRAM CLOCKS
-# Each clock pin joins the leaf net whose driver stands nearest, as one more sink beside that leaf's
-# registers. A buffer of its own, climbed up the tree to meet the registers' mean by the placement
-# estimate, came out up to 200 ps early once routed and extracted (run r11).
+# Each clock pin gets a buffer of its own beside the driver of the nearest leaf net, of the same
+# cell and fed from the same net, so that it sees that leaf's arrival. A buffer climbed up the tree
+# to meet the registers' mean by the placement estimate came out up to 200 ps early once routed
+# (run r11), and pins hung on the leaf nets themselves slowed those leaves by up to 150 ps (run r13).
+set number 0
 foreach pin $::top_macro_clocks {
     set inst [$pin getInst]
     set name "[$inst getName]/[[$pin getMTerm] getName]"
@@ -79,9 +81,20 @@ foreach pin $::top_macro_clocks {
             set leaf_distance $distance
         }
     }
-    $pin connect $leaf
-    puts [format "clock tree: %s on %s, %.1f um from its driver" $name [$leaf getName] [lindex [microns $leaf_distance] 0]]
+    set driver [driver_of $leaf]
+    set feed [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_$number]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block sram_clock_$number]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "clock tree: %s beside %s, %.1f um from it" $name [$driver getName] [lindex [microns $leaf_distance] 0]]
+    incr number
 }
+detailed_placement
 estimate_parasitics -placement
 
 # PARTITION TRUNK
