@@ -1,4 +1,4 @@
-.PHONY: top-floorplan top-place top-cuts top-channels top-picture top-routability top-ci
+.PHONY: top-floorplan top-place top-cuts top-channels top-picture top-routed-picture top-routability top-ci
 
 # TOP INPUTS
 # The top is laid out around the partition's abstract, and its netlist holds dca_bank as a black box.
@@ -167,6 +167,12 @@ $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) &: $(TOP_ROUTED_DB) $(TOP
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL_NETLIST)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+
+# The routed picture, at a resolution that keeps it small enough to commit.
+top-routed-picture: $(TOP_DIR)/dca_top.routed.png
+$(TOP_DIR)/dca_top.routed.png: export TOP_IMAGE_RESOLUTION = 0.4
+$(TOP_DIR)/dca_top.routed.def: $(TOP_FINAL_DEF)
+	cp $< $@
 
 # TOP HAND-OFF VIEWS
 # LEF abstract, Liberty and SPEF at each corner, each corner in a session of its own, the netlist and

@@ -87,7 +87,7 @@ foreach pin $::top_macro_clocks {
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set net [odb::dbNet_create $block sram_clock_$number]
+    set net [odb::dbNet_create $block sram_clock_${number}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
