@@ -33,8 +33,8 @@ under Status.
        supply pins
    * - Liberty
      - top, partition
-     - One file for each corner (SS and FF), each written in a session with
-       that corner alone
+     - One file for each corner (SS, TT and FF), each written in a session
+       with that corner alone
    * - Netlist
      - top, partition
      - Routed Verilog netlist, with the scan chains stitched
@@ -204,15 +204,17 @@ run at each level, and is kept current with the README.
   top's via sites, 0.21%, and mutants, 26 of 30 with its own bench) in a
   second run after the bench gained its cases.
 - Top: placed, scan-stitched through the partitions, clock tree with a
-  partition trunk, routed to M7 and streamed with the partitions' GDS. Its
-  first whole sign-off passes timing in both modes at every corner (setup
-  +13.2 ps at SS, hold +5.0 ps at FF) and fails size, LVS (three shorts at
-  the south partitions' pin edge), equivalence (the partitions' rewired scan
-  inputs) and electrical (one slew, unbuffered AXI inputs). Its DRC and the
-  remaining checks had not finished. All twelve scan chains shift a pattern
-  through the routed netlist with the partitions inside.
-- Flat timing across both levels, on the sign-off's extraction of the top,
-  passes in both modes at SS and FF. Over all five instances the clock
-  insertion is 572 ps at SS and the skew 266 ps, because six merge SRAM read
-  clocks arrive early. The top's hand-off views wait for a route without
-  shorts, which the flow's extraction needs.
+  partition trunk, routed to M7 with no violation and streamed with the
+  partitions' GDS (run r15). Its whole sign-off passes timing in both modes
+  at every corner (setup +33.2 ps at SS, hold +9.4 ps at FF), LVS, routing,
+  electrical and static drop (1.35% on VDD, 1.33% on VSS, fed at the bumps).
+  It fails size (51,642 logic cells against 48,000) and the comparison of
+  the partitions' eight rewired scan inputs with the RTL and the
+  synthesized netlist. All twelve scan chains shift a pattern through the
+  routed netlist with the partitions inside.
+- The top's views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and
+  constraints) are written by ``make handoff``.
+- Flat timing across both levels, on the flow's extraction of the top,
+  passes hold in both modes and misses setup at SS by 0.3 ps on one path of
+  slew buffers from a partition to the CXL data register. Over all five
+  instances the clock insertion is 591 ps at SS and the skew 75 ps.

@@ -138,3 +138,33 @@ The commit is the one whose sources the run used.
      - (r07)
      - (r07)
      - IR 0.209%, mutants 26 of 30
+   * - `r13 <r13_top_clean_route.rst>`_
+     - dca_top
+     - 3048cb0
+     - routed, GDS, sign-off stopped
+     - (r15)
+     - (r15)
+     - (r15)
+     - 518 (GRT)
+     - 0
+     - IR 1.35%, skew 182 ps (flat)
+   * - `r14 <r13_top_clean_route.rst>`_
+     - dca_top
+     - 91d628c
+     - routed, GDS, sign-off stopped
+     - -0.3 (flat)
+     - -0.3 (flat)
+     - +5.0 (flat)
+     - (r15)
+     - 0
+     - skew 74.5 ps (flat)
+   * - `r15 <r13_top_clean_route.rst>`_
+     - dca_top
+     - e548925
+     - routed, GDS, whole sign-off
+     - +33.2
+     - 0
+     - +9.4
+     - 410 (GRT)
+     - 0 (router), DRC pass
+     - die 114,347 um2, 96,874 cells, IR 1.35%

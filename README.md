@@ -18,52 +18,49 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the design 
 The design is not signed off. The RTL is frozen at commit `6d32be0`, and the outline at
 373.464 x 306.180 um (114,347 um2, 1.22 to 1, wide side north). The figures below come from the
 runs named beside them; [runs/runs.rst](runs/runs.rst) gives each run's commit. The layout figures
-of the top come from commit `ec45bb5` (run r11), those of the partition from run r07, whose layout
+of the top come from commit `e548925` (run r15), those of the partition from run r07, whose layout
 the current sources rebuild unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps, top +13.2 ps, both routed (func; shift +4.24 ns) | r07, r11 |
-| Hold at SS and FF | slack >= 0 | bank +8.3 ps, top +5.0 ps at FF, both routed | r07, r11 |
-| SLVT share | at most 35% of cells | top 5.2%, bank 0.1%, all levels 2.6% (placed top) | vt-all, r09 |
-| Core clock insertion | at most 600 ps | 572.1 ps at SS, 342.0 ps at FF, over all five instances | clock-skew, r11 |
-| Core clock skew | at most 100 ps | 265.8 ps at SS, 114.7 ps at FF: six merge SRAM read clocks 114 to 214 ps early; 83 ps without them | clock-skew, r11 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.208% and 0.209% fed at the top's via sites; top not judged yet | r12, r11 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps, top +33.2 ps, both routed (func; shift +4.29 ns) | r07, r15 |
+| Hold at SS and FF | slack >= 0 | bank +8.3 ps, top +9.4 ps at FF, both routed | r07, r15 |
+| Flat timing over both levels | slack >= 0 | setup -0.3 ps at SS (func), hold +5.0 ps at FF, on the flow's extraction | flat-timing, r15 |
+| SLVT share | at most 35% of cells | top 7.1%, bank 0.1%, all levels 4.1% (routed) | vt-all, r15 |
+| Core clock insertion | at most 600 ps | 590.9 ps at SS, 352.2 ps at FF, over all five instances | clock-skew, r15 |
+| Core clock skew | at most 100 ps | 74.5 ps at SS, 41.8 ps at FF | clock-skew, r15 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.18% and 0.18% fed at the top's via sites; top 1.35% (VDD) and 1.33% (VSS) at the bumps | r15 |
 | Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
 | Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
 | No fakeram_256x128 | none in any netlist or layout | none | no-256x128 |
-| Placed cells | about 112,000 | 141,204: top 68,380 placed, bank 18,206 routed (x4) | cells-all, r09 |
+| Placed cells | about 112,000 | 169,698: top 96,874 routed, bank 18,206 routed (x4) | cells-all, r15 |
 | Coverage | 90% of lines and branches | top 99.3% / 98.5%, bank 100% / 100% | CI bench step |
 | Mutants | 85% (70% in control logic) | top 29 of 30, bank 26 of 30 (with its own bench) | CI, r12 |
 
 Closed:
 
-- The bank partition reaches GDS, and every one of its sign-off checks passes: all but four in the
-  whole run of this layout, and bench, gate simulation, IR drop (fed at the top's new via sites)
-  and mutants (26 of 30 with its own bench) in run r12, after the bench gained its new cases.
-  Sign-off notes that at a release the bank's mutants count by the top's bench alone (76.7%).
-- The top reaches a routed database and a merged GDS with the four partitions inside (run r11),
-  with its scan chains stitched through the partitions and flushed in simulation, its clock trunk
-  balanced against the partitions' insertion delay, and timing met at placement.
+- Both levels reach GDS with a clean route and a whole sign-off. Every check of the bank
+  partition passes (whole run of its layout, and bench, gate simulation, IR drop at the top's
+  via sites and mutants rerun since). The top's whole run (r15) passes timing in both modes at
+  every corner, LVS, routing, IR drop, electrical, gate simulation, bench, coverage, clocks,
+  crossings and constraints; what it leaves open is listed below.
+- The top's scan chains are stitched through the partitions and flushed in simulation on the
+  routed netlist, its clock trunk is balanced against the partitions' insertion delay, and
+  insertion and skew over all five instances meet their limits at both corners.
+- The top's hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at SS, TT and FF, each
+  corner written in a session of its own, netlist and constraints.
 - The RTL of both levels, the reference model, both Murphi models, the bench (with a directed case
   for each model finding) and the project's own checks across the levels.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- The top's first whole sign-off (run r11) passes timing in both modes at every corner, placement,
-  grid, parasitics and design, and fails size, LVS (three shorts), equivalence (the partitions'
-  rewired scan inputs), and electrical (one slew, 20 unbuffered AXI inputs). Its DRC, bench,
-  mutants, gate simulation, power, IR and clock checks had not finished when these figures were
-  taken: the DRC of the merged layout had reported 23,663 markers in its first 15 of 236 windows,
-  most of them via enclosure and spacing (V5.M6.AUX.2, M4.S.5, V4.M5.AUX.2, M5.S.5).
-- The top's detailed route ends with 43 violations, three of them shorts, at the south partitions'
-  pin edge beside their M5 supply pins. The flow's extraction refuses the shorts, so the top's
-  hand-off views are not produced. Flat timing across the levels ran on the sign-off's extraction
-  of the same layout (setup +13.2 ps at SS, hold +5.0 ps at FF, both modes pass); the clock skew
-  over all levels misses, as the table shows.
-- The top synthesizes to 51,642 logic cells against at most 48,000, and the placed total is 26%
-  over the planned 112,000.
-- The outline misses the planned 1.4 to 1.
+- The top synthesizes to 51,642 logic cells against at most 48,000, and the placed total over all
+  levels is 52% over the planned 112,000. The 20% slew margin of the top's repair added 21,526
+  buffers, and one path through eight of them misses flat timing by 0.3 ps at SS.
+- Equivalence of the top with its RTL and its synthesized netlist stops at the partitions' eight
+  scan inputs, which the scan stitch rewires and [[inserted]] cannot name (a 'tool:' item): the
+  eight inputs differ, and 2,092 registers are left undecided against the RTL.
+- The outline misses the planned 1.4 to 1, and the east partitions' pin groups face the die edge.
 
 ## Building and testing
 
@@ -86,6 +83,7 @@ restart when their inputs' content changes. Other targets:
 | `make handoff` | the top's GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints |
 | `make bank-scan-sim`, `make top-scan-sim` | flush every scan chain of the routed netlists |
 | `make vt-all cells-all no-256x128 channels-all` | own target checks over all levels |
+| `make top-routed-picture` | the picture of the routed top in build/ |
 | `make flat-timing clock-skew` | timing, insertion and skew across both levels |
 | `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make model` | the reference model's self-test and the two Murphi models (outside CI) |
