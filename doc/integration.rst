@@ -214,7 +214,8 @@ run at each level, and is kept current with the README.
   routed netlist with the partitions inside.
 - The top's views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and
   constraints) are written by ``make handoff``.
-- Flat timing across both levels, on the flow's extraction of the top,
-  passes hold in both modes and misses setup at SS by 0.3 ps on one path of
-  slew buffers from a partition to the CXL data register. Over all five
-  instances the clock insertion is 591 ps at SS and the skew 75 ps.
+- Flat timing across both levels passes in both modes at SS and FF on the
+  sign-off's extraction of the top (setup +24.9 ps at SS, hold +9.4 ps at
+  FF). On the flow's own extraction one path of slew buffers from a
+  partition to the CXL data register misses setup at SS by 0.3 ps. Over all
+  five instances the clock insertion is 594 ps at SS and the skew 74 ps.

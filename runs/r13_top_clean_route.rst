@@ -45,6 +45,9 @@ on the nearest leaf nets instead, and those leaves slowed by up to 150 ps (inser
 from the same net, so it sees that leaf's arrival. r15 only renames those buffers' nets, since a
 netlist cannot hold a cell and a wire of one name (sign-off's netlist reader stopped on it in r14).
 
+Flat timing and the clock figures above are read on sign-off's extraction of r15
+(``LEVELS_TOP_SPEF_DIR=build/signoff/dca_top/parasitics LEVELS_TOP_SPEF_NAME=%.spef``).
+
 Other changes: inputs that meet logic other than a register, buffer or inverter get a buffer of
 their own (291), and repair keeps a 20% margin under the slew limit.
 
@@ -71,30 +74,30 @@ Results
      - 0.18% / 0.18%
    * - Clock insertion over all five instances, SS / FF
      - 572.1 / 342.0 ps
-     - 590.9 / 352.2 ps (limit 600)
+     - 593.6 / 357.2 ps (limit 600)
    * - Clock skew over all five instances, SS / FF
      - 265.8 / 114.7 ps
-     - 74.5 / 41.8 ps (limit 100)
+     - 73.6 / 41.8 ps (limit 100)
    * - Slew over the limit
      - 1 pin (0.336 ns)
      - none
    * - Inputs meeting logic unbuffered
      - 20
      - 0
-   * - Flat setup at SS / hold at FF
+   * - Flat setup at SS / hold at FF, sign-off's extraction
      - +13.2 / +5.0 ps
-     - -0.3 / +5.0 ps (flow's extraction)
+     - +24.9 / +9.4 ps (flow's extraction: -0.3 / +5.0 ps)
    * - Top cells in the routed netlist
      - not counted
      - 96,874
 
 The drop's worst points are still the merge SRAMs (u_merge4 at 265.0, 153.0 um on VDD, u_merge2
-on VSS), with 0.15 points of margin. The insertion delay has 9 ps of margin at SS.
+on VSS), with 0.15 points of margin. The insertion delay has 6 ps of margin at SS.
 
 The cost is in the cell count. The 20% slew margin made repair add 21,526 load_slew buffers, and
 one path of eight of them, from a partition's lane register to u_cxl.cxl_d2h_data_data[5], misses
-setup in flat timing by 0.3 ps at SS. Sign-off times the top against the partitions' Liberty views
-and passes every corner. The next layout trades the margin for a resize ECO on the few slow pins.
+setup in flat timing by 0.3 ps at SS on the flow's extraction, and passes by 24.9 ps on
+sign-off's. Sign-off times the top against the partitions' Liberty views and passes every corner. The next layout trades the margin for a resize ECO on the few slow pins.
 
 The whole sign-off of r15 is excerpted in `signoff/dca_top.txt <signoff/dca_top.txt>`_. What is
 still open stands in the pending list: the top's size, the partitions' rewired scan inputs in

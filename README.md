@@ -25,10 +25,10 @@ the current sources rebuild unchanged.
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps, top +33.2 ps, both routed (func; shift +4.29 ns) | r07, r15 |
 | Hold at SS and FF | slack >= 0 | bank +8.3 ps, top +9.4 ps at FF, both routed | r07, r15 |
-| Flat timing over both levels | slack >= 0 | setup -0.3 ps at SS (func), hold +5.0 ps at FF, on the flow's extraction | flat-timing, r15 |
+| Flat timing over both levels | slack >= 0 | on sign-off's extraction setup +24.9 ps at SS, hold +9.4 ps at FF; on the flow's, setup -0.3 ps at SS | flat-timing, r15 |
 | SLVT share | at most 35% of cells | top 7.1%, bank 0.1%, all levels 4.1% (routed) | vt-all, r15 |
-| Core clock insertion | at most 600 ps | 590.9 ps at SS, 352.2 ps at FF, over all five instances | clock-skew, r15 |
-| Core clock skew | at most 100 ps | 74.5 ps at SS, 41.8 ps at FF | clock-skew, r15 |
+| Core clock insertion | at most 600 ps | 593.6 ps at SS, 357.2 ps at FF, over all five instances (sign-off's extraction) | clock-skew, r15 |
+| Core clock skew | at most 100 ps | 73.6 ps at SS, 41.8 ps at FF (sign-off's extraction) | clock-skew, r15 |
 | Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.18% and 0.18% fed at the top's via sites; top 1.35% (VDD) and 1.33% (VSS) at the bumps | r15 |
 | Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
 | Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
@@ -56,7 +56,8 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
 - The top synthesizes to 51,642 logic cells against at most 48,000, and the placed total over all
   levels is 52% over the planned 112,000. The 20% slew margin of the top's repair added 21,526
-  buffers, and one path through eight of them misses flat timing by 0.3 ps at SS.
+  buffers, and one path through eight of them misses flat timing by 0.3 ps at SS on the flow's
+  extraction (it passes by 24.9 ps on sign-off's).
 - Equivalence of the top with its RTL and its synthesized netlist stops at the partitions' eight
   scan inputs, which the scan stitch rewires and [[inserted]] cannot name (a 'tool:' item): the
   eight inputs differ, and 2,092 registers are left undecided against the RTL.
