@@ -191,7 +191,7 @@ their LEF pins.
 Status
 ======
 
-Nothing is signed off yet. This section lists what has and has not been
+The partition is signed off, the top is not. This section lists what has and has not been
 run at each level, and is kept current with the README.
 
 - The RTL of both levels is frozen (see the plan). All twelve testbench runs
@@ -199,10 +199,9 @@ run at each level, and is kept current with the README.
   ``workload`` run. Every model finding has a directed bench case. The top's
   mutant draw catches 29 of 30, and its coverage is 99.3% of lines and 98.5%
   of branches.
-- Partition: routed to M5 and GDS, with LEF and Liberty at each corner. Every
-  sign-off check passes, the last four (bench, gate simulation, IR at the
-  top's via sites, 0.21%, and mutants, 26 of 30 with its own bench) in a
-  second run after the bench gained its cases.
+- Partition: routed to M5 and GDS, with LEF and Liberty at each corner. Its
+  whole sign-off (run r16) passes every check, with its drop (0.18%) fed at
+  the top's via sites and 26 of 30 mutants caught with its own bench.
 - Top: placed, scan-stitched through the partitions, clock tree with a
   partition trunk, routed to M7 with no violation and streamed with the
   partitions' GDS (run r15). Its whole sign-off passes timing in both modes

@@ -99,6 +99,11 @@ one path of eight of them, from a partition's lane register to u_cxl.cxl_d2h_dat
 setup in flat timing by 0.3 ps at SS on the flow's extraction, and passes by 24.9 ps on
 sign-off's. Sign-off times the top against the partitions' Liberty views and passes every corner. The next layout trades the margin for a resize ECO on the few slow pins.
 
+Run r16 repeated the partition's whole sign-off on its unchanged GDS with the via sites at the new
+M8 pitch: SIGNOFF PASS, drop 0.18% on both rails, 26 of 30 mutants (19 of 20 in control logic).
+The top's r15 could not count it at the levels check, because no whole run of the partition stood
+in the build folder when r15 ran.
+
 The whole sign-off of r15 is excerpted in `signoff/dca_top.txt <signoff/dca_top.txt>`_. What is
 still open stands in the pending list: the top's size, the partitions' rewired scan inputs in
 equivalence (a 'tool:' item, tried again with signoff 1.6d), the outline and the placed cell

@@ -168,3 +168,13 @@ The commit is the one whose sources the run used.
      - 410 (GRT)
      - 0 (router), DRC pass
      - die 114,347 um2, 96,874 cells, IR 1.35%
+   * - `r16 <r13_top_clean_route.rst>`_
+     - dca_bank
+     - 2f78185
+     - whole sign-off, SIGNOFF PASS
+     - (r07)
+     - (r07)
+     - (r07)
+     - (r07)
+     - 0, DRC pass
+     - IR 0.18%, mutants 26 of 30

@@ -18,8 +18,8 @@ the integration notes in [doc/integration.rst](doc/integration.rst), the design 
 The design is not signed off. The RTL is frozen at commit `6d32be0`, and the outline at
 373.464 x 306.180 um (114,347 um2, 1.22 to 1, wide side north). The figures below come from the
 runs named beside them; [runs/runs.rst](runs/runs.rst) gives each run's commit. The layout figures
-of the top come from commit `e548925` (run r15), those of the partition from run r07, whose layout
-the current sources rebuild unchanged.
+of the top come from commit `e548925` (run r15), those of the partition from runs r07 (layout) and r16 (whole
+sign-off), whose layout the current sources rebuild unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,19 +29,18 @@ the current sources rebuild unchanged.
 | SLVT share | at most 35% of cells | top 7.1%, bank 0.1%, all levels 4.1% (routed) | vt-all, r15 |
 | Core clock insertion | at most 600 ps | 593.6 ps at SS, 357.2 ps at FF, over all five instances (sign-off's extraction) | clock-skew, r15 |
 | Core clock skew | at most 100 ps | 73.6 ps at SS, 41.8 ps at FF (sign-off's extraction) | clock-skew, r15 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.18% and 0.18% fed at the top's via sites; top 1.35% (VDD) and 1.33% (VSS) at the bumps | r15 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.18% and 0.18% fed at the top's via sites; top 1.35% (VDD) and 1.33% (VSS) at the bumps | r16, r15 |
 | Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
 | Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
 | No fakeram_256x128 | none in any netlist or layout | none | no-256x128 |
 | Placed cells | about 112,000 | 169,698: top 96,874 routed, bank 18,206 routed (x4) | cells-all, r15 |
 | Coverage | 90% of lines and branches | top 99.3% / 98.5%, bank 100% / 100% | CI bench step |
-| Mutants | 85% (70% in control logic) | top 29 of 30, bank 26 of 30 (with its own bench) | CI, r12 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, bank 26 of 30 (with its own bench) | CI, r16 |
 
 Closed:
 
-- Both levels reach GDS with a clean route and a whole sign-off. Every check of the bank
-  partition passes (whole run of its layout, and bench, gate simulation, IR drop at the top's
-  via sites and mutants rerun since). The top's whole run (r15) passes timing in both modes at
+- Both levels reach GDS with a clean route and a whole sign-off. The bank partition is signed
+  off: its whole run r16 ends SIGNOFF PASS, with its drop fed at the top's via sites. The top's whole run (r15) passes timing in both modes at
   every corner, LVS, routing, IR drop, electrical, gate simulation, bench, coverage, clocks,
   crossings and constraints; what it leaves open is listed below.
 - The top's scan chains are stitched through the partitions and flushed in simulation on the
