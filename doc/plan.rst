@@ -739,19 +739,25 @@ Power
   their supply pins. The straps are 0.312 um wide on a 5.4 um pitch, set
   from the drop along a strap over a data macro.
 - The top has M1 and M2 rails and M5 straps in the band, and M8 and M9
-  straps (1.6 um wide, 8 um pitch) over the whole die. The M9 straps are
-  the top's supply pins, where the bumps land. Via stacks join the M8 straps
-  to the partitions' M5 pins and to the band's M5 straps.
-- The merge macros' M4 supply pins join the band's M5 straps that pass over
-  them, and the partition macros' M4 pins join the partition's M5 straps.
+  straps over the whole die, 2.0 um wide (the layers' widest) on a 6 um
+  pitch for each net, since M8 and M9 have the same 0.4 ohm a square as
+  the lower layers. The M9 straps are the top's supply pins, where the
+  bumps land. Via stacks join the M8 straps to the partitions' M5 pins and
+  to the band's M5 straps, which stop 2 um short of the partitions so that
+  they never stand over the partitions' M5 signal pins.
+- The merge macros' M4 supply pins join M5 straps of their own, 1.08 um
+  apart over each macro, and the partition macros' M4 pins join the
+  partition's M5 straps.
 - Static IR drop is at most 2% of the supply on each rail over both levels,
   since their drops add. We give each partition 0.5% and the top 1.5%
   (3.5 mV and 10.5 mV of the 0.7 V typical supply).
 - The top's analysis is fed at bump sites on a regular pitch over M9, never
-  over every strap.
+  over every strap. Bumps stand on a 40 um grid in a VDD and VSS
+  checkerboard, and each 16 um pad feeds the straps of its net that it
+  covers along the whole chord over them. The top reads 1.35% (run r15).
 - A partition's analysis is fed only at the top's via sites on its M5 pins,
   so that the drop along its straps counts in its own share. The routed
-  partition reads 0.21% there.
+  partition reads 0.18% there (run r16).
 
 .. list-table:: Power for IR analysis
    :header-rows: 1
