@@ -104,7 +104,10 @@ M8 pitch: SIGNOFF PASS, drop 0.18% on both rails, 26 of 30 mutants (19 of 20 in 
 The top's r15 could not count it at the levels check, because no whole run of the partition stood
 in the build folder when r15 ran.
 
-The whole sign-off of r15 is excerpted in `signoff/dca_top.txt <signoff/dca_top.txt>`_. What is
+r17 ran the whole sign-off of r15's layout again with ``--record``, after r16: 25 checks pass,
+levels among them, and size, equiv and rtl stay open on their pending rows (levels and record
+failed only on pending rows that the run cleared, since removed). Its report is excerpted in
+`signoff/dca_top.txt <signoff/dca_top.txt>`_. What is
 still open stands in the pending list: the top's size, the partitions' rewired scan inputs in
 equivalence (a 'tool:' item, tried again with signoff 1.6d), the outline and the placed cell
 count. r13's whole run was stopped once r14 replaced its layout, and r14's stopped at the netlist

@@ -178,3 +178,13 @@ The commit is the one whose sources the run used.
      - (r07)
      - 0, DRC pass
      - IR 0.18%, mutants 26 of 30
+   * - `r17 <r13_top_clean_route.rst>`_
+     - dca_top
+     - 9c1bc54
+     - whole sign-off of r15's layout with --record
+     - +33.2
+     - 0
+     - +9.4
+     - (r15)
+     - 0, DRC pass
+     - open: size, equiv, rtl

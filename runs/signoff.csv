@@ -13,3 +13,18 @@ dca_bank,setup_slack_ns,0.119523
 dca_bank,synth_cells,10708
 dca_bank,timed_endpoints,17704
 dca_bank,wire_length_um,229177
+dca_top,bench_hit_throughput_gbps,51.2
+dca_top,bench_read_hit_latency_cycles,9
+dca_top,cell_area_um2,12174.2
+dca_top,core_area_um2,33477.3
+dca_top,die_area_um2,114347
+dca_top,excepted_endpoints,224
+dca_top,exceptions,10
+dca_top,hold_slack_ns,0.009406
+dca_top,max_delays_ns,11.25
+dca_top,period_ns,1.25
+dca_top,power_mw,255.503
+dca_top,setup_slack_ns,0.033205
+dca_top,synth_cells,51711
+dca_top,timed_endpoints,56778
+dca_top,wire_length_um,1.63556e+06

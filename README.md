@@ -40,9 +40,10 @@ sign-off), whose layout the current sources rebuild unchanged.
 Closed:
 
 - Both levels reach GDS with a clean route and a whole sign-off. The bank partition is signed
-  off: its whole run r16 ends SIGNOFF PASS, with its drop fed at the top's via sites. The top's whole run (r15) passes timing in both modes at
-  every corner, LVS, routing, IR drop, electrical, gate simulation, bench, coverage, clocks,
-  crossings and constraints; what it leaves open is listed below.
+  off: its whole run r16 ends SIGNOFF PASS, with its drop fed at the top's via sites. The top's whole run (r15, repeated with its figures recorded as r17) passes timing in both modes at
+  every corner, LVS, DRC, routing, IR drop, electrical, gate simulation, bench, coverage,
+  mutants, clocks, crossings, constraints and levels; it ends OPEN on size and on the
+  comparison of the partitions' rewired scan inputs, listed below.
 - The top's scan chains are stitched through the partitions and flushed in simulation on the
   routed netlist, its clock trunk is balanced against the partitions' insertion delay, and
   insertion and skew over all five instances meet their limits at both corners.
