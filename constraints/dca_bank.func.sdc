@@ -33,8 +33,14 @@ set_output_delay {*}$outside -max 650 $response
 set_output_delay {*}$outside -min 0 $response
 
 # RESET AND SCAN
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set control_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 625 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+
+# The top drives scan_in straight from its scan-in ports and takes scan_out to a lockup latch, and
+# those wires cross the die in functional mode as well. The chain's end flops stand beside these
+# pins, so the partition keeps 250 ps of the cycle and leaves the rest to the top.
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -20,8 +20,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_MACRO_LIBS)
 # FLOORPLAN
 include $(BANK_FLOW_DIR)/floorplan.mk
 include $(BANK_OUTLINE)
-export BANK_PIN_TRACKS = 2
+export BANK_PIN_LAYER = M3
+export BANK_PIN_TRACKS = 1
 export BANK_PIN_CORNER_GAP = 2.0
+export BANK_PIN_ROOM_DEPTH = 8.1
+export BANK_PIN_ROOM_WEST = 10.0
+export BANK_PIN_ROOM_DENSITY = 25
 export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl

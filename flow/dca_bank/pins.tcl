@@ -1,8 +1,10 @@
 # PIN ORDER
-# Every pin but the clock lies on the north edge at its east end, next to the crossbar, on M3 and
-# M5 tracks in turn. Control pins come first from the east corner. The data buses follow with
-# request and response bits interleaved and the highest bits eastmost, in the order of the data
-# macros along the row below, so that the byte lanes do not cross.
+# Every pin lies on the north edge, on M3 tracks, the clock at the middle and the rest at the east
+# end next to the crossbar. All pins use one vertical layer so that a copy mirrored about its
+# vertical axis still has every pin on a top track: the top turns the east column's copies that way
+# to bring their groups to the crossbar too. Control pins come first from the east corner. The data
+# buses follow with request and response bits interleaved and the highest bits eastmost, in the
+# order of the data macros along the row below, so that the byte lanes do not cross.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set ports {}
@@ -21,14 +23,15 @@ if {[llength $ordered] + 1 != [llength $ports]} {
 }
 
 # TRACK SLOTS
-# A pin on every BANK_PIN_TRACKS-th track of each layer, westward from the east corner.
+# A pin on every BANK_PIN_TRACKS-th track of the pin layer, westward from the east corner.
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($units)}]
 set die_y1 [expr {[$die yMax] / double($units)}]
 set group_x1 [expr {$die_x1 - $::env(BANK_PIN_CORNER_GAP)}]
 set every $::env(BANK_PIN_TRACKS)
+set pin_layer $::env(BANK_PIN_LAYER)
 set slots {}
-foreach layer {M3 M5} {
+foreach layer [list $pin_layer] {
     set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     set index 0
     foreach x [lsort -integer -decreasing [$tracks getGridX]] {
@@ -50,7 +53,19 @@ foreach pin $ordered slot [lrange $slots 0 [expr {[llength $ordered] - 1}]] {
     place_pin -pin_name $pin -layer $layer -location [list $x $die_y1] -force_to_die_boundary
 }
 set group_x0 [lindex $slots [expr {[llength $ordered] - 1}] 0]
-puts "pins: [llength $ordered] signal pins on M3 and M5 from x = [format %.2f $group_x0] to [format %.2f $group_x1] um"
+puts "pins: [llength $ordered] signal pins on $pin_layer from x = [format %.2f $group_x0] to [format %.2f $group_x1] um"
 
 # The clock pin stands at the middle of the pin edge, where the top's tree branches to it.
-place_pin -pin_name $clock_pin -layer M5 -location [list [expr {$die_x1 / 2}] $die_y1] -force_to_die_boundary
+place_pin -pin_name $clock_pin -layer $pin_layer -location [list [expr {$die_x1 / 2}] $die_y1] -force_to_die_boundary
+
+# ROOM UNDER THE PIN GROUP
+# Every M3 track under the group carries a pin's wire down, so the port buffers and the wires that
+# turn west from them need the rows below to themselves. Packed in one line under the pins, the
+# buffers left the group's west end at 148% of its horizontal tracks. A partial blockage spreads
+# them over the rows beneath the group and a little way west of it.
+set room_depth [expr {round($::env(BANK_PIN_ROOM_DEPTH) * $units)}]
+set room_west [expr {round(($group_x0 - $::env(BANK_PIN_ROOM_WEST)) * $units)}]
+set blockage [odb::dbBlockage_create $block $room_west [expr {[$die yMax] - $room_depth}] [$die xMax] [$die yMax]]
+$blockage setMaxDensity $::env(BANK_PIN_ROOM_DENSITY)
+$blockage setSoft
+puts "pins: at most $::env(BANK_PIN_ROOM_DENSITY)% of the sites within $::env(BANK_PIN_ROOM_DEPTH) um under the group"

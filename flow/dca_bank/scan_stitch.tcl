@@ -1,6 +1,7 @@
 # SCAN CHAINS
 # Two chains on clk, stitched by location: the flops are taken in horizontal bands from the south
-# edge, alternating direction band by band, and the sequence is cut in two halves. SDFH has only QN,
+# edge, alternating direction band by band, and the sequence is cut in two halves between each
+# chain's end flops. SDFH has only QN,
 # so every stage inverts. The RTL ties scan_out low, and that driver goes.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -17,8 +18,37 @@ foreach inst [$block getInsts] {
     }
 }
 set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] { lindex $entry 3 }]
-if {[llength $flops] < $chain_count} {
+if {[llength $flops] < 2 * $chain_count} {
     utl::error FLW 4 "only [llength $flops] scan flops"
+}
+
+# CHAIN ENDS
+# Each chain starts and ends on the flop nearest its scan pin. The top drives scan_in from its own
+# port and takes scan_out to a lockup latch, and the partition's budget on these pins leaves most of
+# the cycle to that wire.
+proc nearest_flop {pin candidates} {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach inst $candidates {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach end {in out} {
+        set flop [nearest_flop [$block findBTerm "scan_${end}\[$chain\]"] $flops]
+        set end_flop($chain,$end) $flop
+        set flops [lsearch -all -inline -not -exact $flops $flop]
+    }
 }
 
 # Removes a driver that nothing reads any more, and then its own unread inputs.
@@ -46,7 +76,8 @@ proc drop_unread {net} {
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set members [concat [list $end_flop($chain,in)] [lrange $flops [expr {$chain * $length}] \
+        [expr {($chain + 1) * $length - 1}]] [list $end_flop($chain,out)]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set from [$scan_in getNet]
