@@ -21,6 +21,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL     = $(TOP_FLOW_DIR)/floorplan.tcl
+# The die area set at RTL freeze is the ceiling, and the requirements give the aspect.
+export TOP_DIE_AREA      = 114347
+export TOP_DIE_ASPECT    = 1.40
 export CHANNEL_WIDTH     = 10.8
 # A trial global route after detailed placement left 940 gcell edges short of tracks with the band
 # at 40% and none at 35%, because the band carries the crossbar, table and CXL buses east and west.
@@ -61,9 +64,6 @@ export TOP_BANK_CHAINS      ?= $(PROJECT_DIR)/build/dca_bank/reports/asap7/dca_b
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Repair leaves room under the 320 ps slew limit for what extraction adds to the placement estimate:
-# with none, one long net came out at 336 ps once routed (run r11).
-export SLEW_MARGIN            = 20
 # Every functional port is registered at the edge, and its pin stands over a partition where no
 # buffer can go, so port buffers would only be pulled into the band beside the port register. Only
 # the inputs that meet logic get one (PRE_GLOBAL_PLACE_TCL).

@@ -1,9 +1,11 @@
 # MERGE MACRO ROW
 # The nine merge macros stand upright in one row at the middle of the band's height, byte lanes 0 to
 # 3 west of the byte-valid macro and 4 to 7 east of it. Each pair of lanes faces its pins (west edge
-# in R0) across a shared channel, and the byte-valid macro faces west. The row is centred between
-# the partitions' pin groups, which it serves, so that it stands clear of the crossbar in front of
-# each group.
+# in R0) across a shared channel, and the byte-valid macro faces west. The partitions' pin groups
+# and the crossbar in front of them take the band's centre, and the CXL traffic its east half, so
+# the row is centred between the west edge and the westernmost partition pin. East of the groups it
+# took the band's M2 and M4 where the CXL channels and the east crossbar already meet, and global
+# routing crowded the M6 over the north-east partition's pin edge at up to 221% (run r18).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -39,21 +41,18 @@ set sequence [list \
   $merge(4) MY $gap      $merge(5) R0 $channel \
   $merge(6) MY $gap      $merge(7) R0 $channel]
 
-set pin_sum 0.0
-set pin_count 0
+set pin_west [$die xMax]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "dca_bank" } {
     continue
   }
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
-      set box [$iterm getBBox]
-      set pin_sum [expr { $pin_sum + ([$box xMin] + [$box xMax]) / 2.0 }]
-      incr pin_count
+      set pin_west [expr { min($pin_west, [[$iterm getBBox] xMin]) }]
     }
   }
 }
-set row_centre [expr { round($pin_sum / $pin_count) }]
+set row_centre [expr { ([$die xMin] + $pin_west) / 2 }]
 
 set row_width 0
 foreach { inst orient space } $sequence {
@@ -68,5 +67,10 @@ foreach { inst orient space } $sequence {
   $inst setPlacementStatus LOCKED
   incr x $width
 }
+set row_west [expr { $row_centre - $row_width / 2 }]
+set row_east [expr { $row_centre + $row_width / 2 }]
+if { $row_west < [$die xMin] || $row_east > $pin_west } {
+  utl::error FLW 10 "the merge macro row does not fit between the west edge and the partition pins"
+}
 puts [format "merge macro row %.2f um wide at %.2f to %.2f" [expr { $row_width / double($dbu) }] \
-  [expr { ($row_centre - $row_width / 2) / double($dbu) }] [expr { ($row_centre + $row_width / 2) / double($dbu) }]]
+  [expr { $row_west / double($dbu) }] [expr { $row_east / double($dbu) }]]

@@ -1,10 +1,12 @@
 # SCAN CHAINS
 # Chains 0 to 7 pass through a partition and chains 8 to 10 hold top flops only, all on clk; chain 11
-# holds the ring node's flops on ring_clk. Every chain starts and ends on a top flop beside the
-# south-west scan pins, so the ports see a short path in functional mode. The top flops between
-# those two are taken in vertical strips from the west, alternating direction strip by strip, and
-# shared so that all clk chains come out about equally long. A partition's chain is entered and left
-# through a lockup latch beside its pins, because its own tree clocks it later than the top's flops.
+# holds the ring node's flops on ring_clk. A partition's chain keeps the scan-in port that the RTL
+# gives it as its driver, so that equivalence covers every partition input, and leaves through a
+# lockup latch beside its pins, because its own tree clocks it later than the top's flops. Top flops
+# follow the latch. Chains 8 to 10 start on a top flop beside the south-west scan pins, and every
+# chain ends on one there, so the ports see a short path in functional mode. The top flops between
+# are taken in vertical strips from the west, alternating direction strip by strip, and shared so
+# that all clk chains come out about equally long.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -186,8 +188,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # SHARES
-# Each chain's first and last flops are the top flops nearest the pins. The rest follow the strips,
-# chains 8 to 10 first, then the partitions' chains from the west to the east.
+# The chains' end flops are the top flops nearest the pins: a last one for every chain, and a first
+# one for chains 8 to 10. The rest follow the strips, chains 8 to 10 first, then the partitions'
+# chains from the west to the east.
+set end_count [expr {2 * $chain_count - [dict size $bank_chains]}]
 set by_distance {}
 foreach inst $flops(clk) {
     lassign [$inst getLocation] x y
@@ -197,7 +201,7 @@ set by_distance [lmap entry [lsort -integer -index 0 [lsort -index 1 $by_distanc
 set ends {}
 set rest {}
 foreach inst $by_distance {
-    if {[llength $ends] < 2 * $chain_count && ![string match *first_stage* [$inst getName]]} {
+    if {[llength $ends] < $end_count && ![string match *first_stage* [$inst getName]]} {
         lappend ends $inst
     } else {
         lappend rest $inst
@@ -229,7 +233,7 @@ set start 0
 foreach chain $order {
     set share [expr {$target - 2}]
     if {[dict exists $bank_chains $chain]} {
-        set share [expr {$share - [lindex [dict get $bank_chains $chain] 3]}]
+        set share [expr {$target - 1 - [lindex [dict get $bank_chains $chain] 3]}]
     }
     if {$chain eq [lindex $order end]} {
         set share [expr {[llength $rest] - $start}]
@@ -241,9 +245,15 @@ foreach chain $order {
 # STITCHING
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set latches 0
+set next_end 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [lindex $ends [expr {2 * $chain}]]
-    set last [lindex $ends [expr {2 * $chain + 1}]]
+    set first ""
+    if {![dict exists $bank_chains $chain]} {
+        set first [lindex $ends $next_end]
+        incr next_end
+    }
+    set last [lindex $ends $next_end]
+    incr next_end
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set clock_net [[$block findBTerm clk] getNet]
@@ -253,50 +263,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set from [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $from
     }
+    set members 0
+    set through ""
     if {[dict exists $bank_chains $chain]} {
         lassign [dict get $bank_chains $chain] bank in_iterm out_iterm bank_length
-        set buffered [$in_iterm getNet]
-        $in_iterm disconnect
-        drop_unread $buffered
         $out_iterm disconnect
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_out"]
+        $latch setLocation {*}[centre [$out_iterm getBBox]]
+        $latch setPlacementStatus PLACED
+        [$latch findITerm CLK] connect $clock_net
+        set bank_net [odb::dbNet_create $block "[$bank getName]_scan_out_$chain"]
+        $out_iterm connect $bank_net
+        [$latch findITerm D] connect $bank_net
+        set from [output_net $latch Q]
+        incr latches
+        set through "[$bank getName] ($bank_length flops) -> [$latch getName] -> ... "
+    } else {
+        [$first findITerm SI] connect $from
+        set from [output_net $first QN]
+        set members 1
+        set through "[$first getName] ... "
     }
 
-    set head $middle($chain)
-    set tail {}
-    if {[dict exists $bank_chains $chain]} {
-        set half [expr {[llength $head] / 2}]
-        set tail [lrange $head $half end]
-        set head [lrange $head 0 [expr {$half - 1}]]
-    }
-
-    foreach flop [concat [list $first] $head] {
-        [$flop findITerm SI] connect $from
-        set from [output_net $flop QN]
-    }
-    set members [expr {[llength $head] + 1}]
-    set through ""
-
-    if {[dict exists $bank_chains $chain]} {
-        foreach {iterm direction} [list $in_iterm in $out_iterm out] {
-            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$direction"]
-            $latch setLocation {*}[centre [$iterm getBBox]]
-            $latch setPlacementStatus PLACED
-            [$latch findITerm CLK] connect $clock_net
-            if {$direction eq "in"} {
-                [$latch findITerm D] connect $from
-                $iterm connect [output_net $latch Q]
-            } else {
-                set bank_net [odb::dbNet_create $block "[[$iterm getInst] getName]_scan_out_$chain"]
-                $iterm connect $bank_net
-                [$latch findITerm D] connect $bank_net
-                set from [output_net $latch Q]
-            }
-            incr latches
-        }
-        set through " -> [$bank getName] ([lindex [dict get $bank_chains $chain] 3] flops)"
-    }
-
-    set tail [last_not_first_stage [concat $tail [list $last]]]
+    set tail [last_not_first_stage [concat $middle($chain) [list $last]]]
     foreach flop $tail {
         [$flop findITerm SI] connect $from
         set from [output_net $flop QN]
@@ -313,7 +302,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$buffer findITerm Y] connect $from
     }
     release_port $scan_out $from $chain
-    puts $report "chain $chain: clk, $members top flops, scan_in\[$chain\] -> [$first getName]$through ... [[lindex $tail end] getName] -> scan_out\[$chain\]"
+    puts $report "chain $chain: clk, $members top flops, scan_in\[$chain\] -> $through[[lindex $tail end] getName] -> scan_out\[$chain\]"
 }
 
 # RING CHAIN
