@@ -111,3 +111,9 @@ four-state:
 	    grep -hE "^(ERROR|Error|error|core control|ring output|[0-9]+ faults|PASS|FAIL)" sim.log | head -20; \
 	    test $$status -eq 0 && grep -q "^PASS: four-state" sim.log \
 	    || { echo "FAIL: four-state reset check, see $(LEVELS_RESET_DIR)/sim.log"; exit 1; }
+
+# BAD INPUTS OF THE FLOORPLAN AND CELL CHECKS
+# Each case is a small layout or count that one rule must refuse.
+.PHONY: check-cases
+check-cases:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/check_cases.py

@@ -14,6 +14,8 @@ MAX_PLACED_UTILIZATION = 65.0
 UTILIZATION_TOLERANCE = 1.0
 PIN_GROUP_SHARE = 0.4
 CLOCK_PIN_TOLERANCE = 5.0
+# Every pin on one vertical layer, so that a copy mirrored about its vertical axis keeps them on tracks
+PIN_LAYER = "M3"
 ROW_HEIGHT = 0.27
 
 
@@ -192,7 +194,10 @@ def main():
     check.expect(north and signal, "pin side", f"{len(signal)} signal pins on the north edge" if north
                  else "a signal pin is off the north edge")
     layers = {p["layer"] for p in signal}
-    check.expect(layers <= {"M3", "M5"}, "pin layers", f"{sorted(layers)}")
+    setting = config.get("BANK_PIN_LAYER", "unset")
+    check.expect(layers == {PIN_LAYER} and setting == PIN_LAYER, "pin layers",
+                 f"signal pins on {', '.join(sorted(l or 'no layer' for l in layers)) or 'no layer'}, "
+                 f"BANK_PIN_LAYER = {setting}, all on {PIN_LAYER} needed")
     group_start = die[2] - PIN_GROUP_SHARE * (die[2] - die[0])
     grouped = all(p["x"] is not None and p["x"] >= group_start for p in others)
     check.expect(grouped, "pin group", f"request and response pins east of x = {group_start:.1f} um, next to the crossbar"

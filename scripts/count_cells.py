@@ -1,14 +1,57 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 from pathlib import Path
 
 from count_vt import count, masters_of_def, masters_of_verilog
 
-PLANNED_CELLS = 112000
 PLANNED_MACROS = 45
-# The plan's figure is an estimate, held to within a tenth.
+# The plan is an estimate, and each level is held to it within a tenth.
 TOLERANCE_PCT = 10.0
+
+# PLACED-CELL PLAN
+# Each level's placed standard cells are its synthesized cells, its port and scan cells, its
+# repeaters at the slow corner, its clock buffers and its hold buffers. The inputs are counts from
+# synthesis and the floorplan and rates measured on the layouts, as derived in the plan.
+SINKS_PER_LEAF = 20                    # clock sinks a leaf buffer takes, measured on both trees
+TREE_FACTOR = 1.25                     # clock buffers for each leaf buffer, levels above included
+HOLD_PER_ENDPOINT = 0.59               # hold buffers a hold endpoint, measured on the routed partition
+
+LEVELS = {
+    "dca_bank": {
+        "synthesized": 10708,
+        "port_cells": {"port buffers": 1149, "tie cells": 119, "scan-out buffers": 2},
+        "fanout_buffers": 1705,         # trees of 8 loads on the synthesized nets, scan_en included
+        "long_wire_repeaters": 124,     # one for each 150 um of the nets longer than that
+        "clock_sinks": {"clk": 3760},
+        "sram_clock_buffers": 18,
+        "trunk_buffers": 0,
+        "hold_endpoints": {"flop data and scan inputs": 2 * 3760, "SRAM inputs": 8 * 74 + 264},
+    },
+    "dca_top": {
+        "synthesized": 51581,
+        "port_cells": {"input buffers": 290, "lockup latches": 8, "scan-out buffers": 12, "tie cells": 41},
+        "fanout_buffers": 10480,        # trees of 8 loads on the synthesized nets, scan_en included
+        "long_wire_repeaters": 212,     # one for each 150 um of the nets longer than that
+        "clock_sinks": {"clk": 11562, "ring_clk": 269},
+        "sram_clock_buffers": 18,
+        "trunk_buffers": 19,
+        "hold_endpoints": {"flop data and scan inputs": 2 * 11831, "SRAM inputs": 9 * 142},
+    },
+}
+
+
+def plan_of(inputs):
+    """Returns the terms of a level's planned placed cells."""
+    clock = sum(TREE_FACTOR * math.ceil(sinks / SINKS_PER_LEAF) for sinks in inputs["clock_sinks"].values())
+    return {
+        "synthesized": inputs["synthesized"],
+        "port and scan": sum(inputs["port_cells"].values()),
+        "repeaters": inputs["fanout_buffers"] + inputs["long_wire_repeaters"],
+        "clock": round(clock) + inputs["sram_clock_buffers"] + inputs["trunk_buffers"],
+        "hold": round(HOLD_PER_ENDPOINT * sum(inputs["hold_endpoints"].values())),
+    }
 
 
 def macros(path):
@@ -18,16 +61,30 @@ def macros(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Placed standard cells and SRAM macros over all levels.")
+    parser = argparse.ArgumentParser(description="Placed standard cells of each level against its planned count, "
+                                     "and SRAM macros over all levels.")
     parser.add_argument("levels", nargs="+", metavar="NAME=FILE[*COPIES]",
                         help="a level's placed or final netlist or DEF, and how often the level stands in the chip")
-    parser.add_argument("--planned", type=int, default=PLANNED_CELLS)
+    parser.add_argument("--plan", action="append", default=[], metavar="NAME=CELLS",
+                        help="a planned count that replaces the derived one of a level")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="largest deviation in percent")
     parser.add_argument("--macros", type=int, default=PLANNED_MACROS)
     args = parser.parse_args()
 
+    planned = {}
+    for name, inputs in LEVELS.items():
+        terms = plan_of(inputs)
+        planned[name] = sum(terms.values())
+        print(f"{name} plan: " + " + ".join(f"{value:,} {term}" for term, value in terms.items())
+              + f" = {planned[name]:,}")
+    for item in args.plan:
+        name, _, cells = item.partition("=")
+        planned[name] = int(cells)
+        print(f"{name} plan: {planned[name]:,} given on the command line")
+
     failed = False
     total_cells = 0
+    total_planned = 0
     total_macros = 0
     for level in args.levels:
         name, _, rest = level.partition("=")
@@ -35,27 +92,38 @@ def main():
         copies = int(copies or 1)
         path = Path(file)
         if not name or not path.is_file():
-            print(f"{level}: no such file FAIL")
+            print(f"FAIL {level}: no such file")
+            failed = True
+            continue
+        if name not in planned:
+            print(f"FAIL {name}: no plan for this level")
             failed = True
             continue
         cells = sum(count(path).values())
-        level_macros = macros(path)
         if not cells:
-            print(f"{name}: {path} holds no ASAP7 standard cell FAIL")
+            print(f"FAIL {name}: {path} holds no ASAP7 standard cell")
             failed = True
             continue
-        print(f"{name} x{copies}: {cells} cells and {level_macros} macros each, from {path}")
+        level_macros = macros(path)
+        deviation = 100.0 * (cells - planned[name]) / planned[name]
+        ok = abs(deviation) <= args.tolerance
+        failed = failed or not ok
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {cells:,} cells and {level_macros} macros a copy from {path}, "
+              f"{deviation:+.1f}% against the planned {planned[name]:,} (tolerance {args.tolerance:.0f}%), x{copies}")
         total_cells += cells * copies
+        total_planned += planned[name] * copies
         total_macros += level_macros * copies
 
-    deviation = 100.0 * (total_cells - args.planned) / args.planned
-    cells_ok = abs(deviation) <= args.tolerance
+    if total_planned:
+        deviation = 100.0 * (total_cells - total_planned) / total_planned
+        ok = abs(deviation) <= args.tolerance
+        failed = failed or not ok
+        print(f"{'PASS' if ok else 'FAIL'} all levels: {total_cells:,} cells, {deviation:+.1f}% against the planned "
+              f"{total_planned:,}")
     macros_ok = total_macros == args.macros
-    print(f"all levels: {total_cells} cells, {deviation:+.1f}% against the planned {args.planned}, "
-          f"tolerance {args.tolerance:.0f}% {'PASS' if cells_ok else 'FAIL'}")
-    print(f"all levels: {total_macros} SRAM macros, planned {args.macros} {'PASS' if macros_ok else 'FAIL'}")
-    failed = failed or not cells_ok or not macros_ok
-    print(f"{'FAIL' if failed else 'PASS'}: placed cells over all levels")
+    failed = failed or not macros_ok
+    print(f"{'PASS' if macros_ok else 'FAIL'} macros: {total_macros} SRAM macros over all levels, planned {args.macros}")
+    print(f"{'FAIL' if failed else 'PASS'}: placed cells of each level against the plan")
     return 1 if failed else 0
 
 

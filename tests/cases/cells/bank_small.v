@@ -1,0 +1,38 @@
+module dca_bank (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  wire [40:0] n;
+
+  assign n[0] = a;
+  BUFx2_ASAP7_75t_SL u_cell0 (.A(n[0]), .Y(n[1]));
+  INVx1_ASAP7_75t_R u_cell1 (.A(n[1]), .Y(n[2]));
+  BUFx2_ASAP7_75t_SL u_cell2 (.A(n[2]), .Y(n[3]));
+  INVx1_ASAP7_75t_R u_cell3 (.A(n[3]), .Y(n[4]));
+  BUFx2_ASAP7_75t_SL u_cell4 (.A(n[4]), .Y(n[5]));
+  INVx1_ASAP7_75t_R u_cell5 (.A(n[5]), .Y(n[6]));
+  BUFx2_ASAP7_75t_SL u_cell6 (.A(n[6]), .Y(n[7]));
+  INVx1_ASAP7_75t_R u_cell7 (.A(n[7]), .Y(n[8]));
+  BUFx2_ASAP7_75t_SL u_cell8 (.A(n[8]), .Y(n[9]));
+  INVx1_ASAP7_75t_R u_cell9 (.A(n[9]), .Y(n[10]));
+  BUFx2_ASAP7_75t_SL u_cell10 (.A(n[10]), .Y(n[11]));
+  INVx1_ASAP7_75t_R u_cell11 (.A(n[11]), .Y(n[12]));
+  BUFx2_ASAP7_75t_SL u_cell12 (.A(n[12]), .Y(n[13]));
+  INVx1_ASAP7_75t_R u_cell13 (.A(n[13]), .Y(n[14]));
+  BUFx2_ASAP7_75t_SL u_cell14 (.A(n[14]), .Y(n[15]));
+  INVx1_ASAP7_75t_R u_cell15 (.A(n[15]), .Y(n[16]));
+  BUFx2_ASAP7_75t_SL u_cell16 (.A(n[16]), .Y(n[17]));
+  INVx1_ASAP7_75t_R u_cell17 (.A(n[17]), .Y(n[18]));
+  BUFx2_ASAP7_75t_SL u_cell18 (.A(n[18]), .Y(n[19]));
+  INVx1_ASAP7_75t_R u_cell19 (.A(n[19]), .Y(n[20]));
+  fakeram_256x64 u_data0 (.clk(clk));
+  fakeram_256x64 u_data1 (.clk(clk));
+  fakeram_256x64 u_data2 (.clk(clk));
+  fakeram_256x64 u_data3 (.clk(clk));
+  fakeram_256x64 u_data4 (.clk(clk));
+  fakeram_256x64 u_data5 (.clk(clk));
+  fakeram_256x64 u_data6 (.clk(clk));
+  fakeram_256x64 u_data7 (.clk(clk));
+  fakeram7_64x256 u_tag (.clk(clk));
+  assign y = n[20];
+endmodule

@@ -1,0 +1,4 @@
+export BANK_PIN_LAYER = M5
+export MACRO_ROWS_HALO_X = 2
+export MAX_ROUTING_LAYER = M5
+export BANK_STRAP_WIDTH = 0.312
