@@ -54,3 +54,9 @@ FLOW_ENGINE = OPENROAD_EXE=$(PNR_EXE)
 # A netlist bench, compiled and run at once with the cells' timing paths and checks off. The scan shift
 # script fills in {files} and {top} and adds its plusargs.
 SIM_NETLIST = $(SIM_EXE) sim -nospecify -f {files} --top {top}
+
+# ROUTE REPAIR
+# The router's hold repair also pads ends that already meet the margin (some 700 buffers on the
+# routed partition) unless -hold_missed_only is given; -skip_cell_moves keeps placed cells and clock
+# pins where they are.
+ROUTE_ECO_TOOL_SETTINGS = ECO_SETUP_ARGS='-skip_cell_moves -skip_last_gasp' ECO_HOLD_ARGS='-skip_cell_moves -hold_missed_only'
