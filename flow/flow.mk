@@ -8,6 +8,7 @@ PYTHON ?= python3
 ifndef SYNTH_EXE
 include $(PROJECT_DIR)/tools/tools.mk
 endif
+include $(PROJECT_DIR)/flow/route_eco.mk
 
 .PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci \
 	bank-cts bank-grt bank-route bank-gds bank-views bank-timing bank-power-sources bank-scan-sim bank-signoff

@@ -13,6 +13,7 @@ TOP_BANK_CHAINS ?= $(BUILD_DIR)/dca_bank/reports/asap7/dca_bank/base/scan_chains
 $(BUILD_DIR)/dca_bank/reports/asap7/dca_bank/base/scan_chains.rpt: $(BANK_PLACED_DB) ;
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_FLOW_DIR)/config.mk)
 TOP_ROUTE_ADJUSTMENT := $(call top_setting,ROUTING_LAYER_ADJUSTMENT)
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dca_top/base
 TOP_LOGS := $(TOP_DIR)/logs/asap7/dca_top/base
@@ -142,11 +143,17 @@ $(TOP_GRT_DB): $(TOP_CTS_DB)
 	$(TOP_FLOW) do-5_1_grt > $(TOP_DIR)/grt.log 2>&1 || { tail -30 $(TOP_DIR)/grt.log; exit 1; }
 	grep -E "^Total +[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
 
+# The detailed route ends at 5_3_fillcell.odb, and the route repair makes 5_route.odb from it with
+# the extracted parasitics, in place of a blanket slew margin at placement.
+TOP_DETAILED_DB := $(TOP_RESULTS)/5_3_fillcell.odb
 top-route: $(TOP_ROUTED_DB)
-$(TOP_ROUTED_DB): $(TOP_GRT_DB) $(call content,top_route,$(TOP_FLOW_DIR)/route_repair.tcl)
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/route.log 2>&1 \
+$(TOP_DETAILED_DB): $(TOP_GRT_DB) $(call content,top_route,$(TOP_FLOW_DIR)/route_repair.tcl)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc > $(TOP_DIR)/route.log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/route.log; exit 1; }
 	grep -E "violations|antenna" $(TOP_LOGS)/5_2_route.log | tail -3
+
+$(TOP_ROUTED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES))
+	$(call route_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_DIR)/eco.log,$(TOP_ECO_SETTINGS))
 
 # TOP FINISHING AND GDS
 # Fill, the final DEF and netlist, and the GDS with the partitions' layout merged in. Sign-off reads

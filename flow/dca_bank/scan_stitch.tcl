@@ -119,3 +119,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan: [llength $flops] flops in $chain_count chains on clk"
+
+# PLACEMENT LIMITS
+# The partial blockages of the floorplan steer global placement only, and every later step ignores
+# them. The sign-off's DEF reader refuses a soft partial blockage, so they end here. The macros' own
+# halos stay.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}

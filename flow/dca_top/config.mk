@@ -31,6 +31,10 @@ export CHANNEL_WIDTH     = 10.8
 # gcell edges short on M2 to M7 (14% of the die over capacity), so the band is sized at 24%.
 export BAND_UTILIZATION  = 0.24
 export MERGE_CHANNEL     = 6.0
+export TOP_PIN_CLEAR_DEPTH  = 4.32
+export TOP_PIN_ROOM_DEPTH   = 10.8
+export TOP_PIN_ROOM_SIDE    = 5.0
+export TOP_PIN_ROOM_DENSITY = 25
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

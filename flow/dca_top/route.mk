@@ -16,8 +16,9 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/dca_top.func.sdc
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 90
-# The partition's mean register arrival behind its clock pin at the slow corner, from its tree report.
-export TOP_PARTITION_INSERTION = 282
+# The partition's mean register arrival behind its clock pin at the slow corner, from its tree report
+# (run r18).
+export TOP_PARTITION_INSERTION = 286
 export TOP_TRUNK_TOLERANCE = 15
 
 # REPAIR MARGINS (ps)
@@ -29,6 +30,11 @@ export TOP_MACRO_HOLD_UNCERTAINTY = 28
 # routing is left to resolve; its violations are counted at the end of the route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The repair on the global route's estimates buffered 21,000 to 34,000 nets whatever the slew margin,
+# and its buffers crowded the band in front of the pin groups. Slew, load and the last timing are
+# repaired once the route is extracted (ROUTE REPAIR in the make include), with 10 ps in hand for
+# setup against the fill that follows and for hold at the fast corner.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTING
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl

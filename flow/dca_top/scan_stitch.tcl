@@ -331,3 +331,13 @@ release_port $scan_out $from $chain
 puts $report "chain $chain: ring_clk, [llength $members] top flops, scan_in\[$chain\] -> [[lindex $members 0] getName] ... [[lindex $members end] getName] -> scan_out\[$chain\]"
 close $report
 puts "scan: [llength $flops(clk)] clk and [llength $flops(ring_clk)] ring_clk flops in 12 chains, $latches lockup latches, about $target flops a clk chain"
+
+# PLACEMENT LIMITS
+# The partial blockages of the floorplan steer global placement only, and every later step ignores
+# them. The sign-off's DEF reader refuses a soft partial blockage, so they end here. The macros' own
+# halos stay.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
