@@ -7,7 +7,8 @@ requirements and the plan. Each finding below comes with a case that fails
 under the plan as it stood, and the plan was changed as the table says. A
 second reading, done later against the plan and the working interface,
 added the cases SR-01 to SR-05. Both readings worked by hand through the
-documents, and no finding rests on a simulation.
+documents, and no finding rests on a simulation. A third reading, of the
+corrections made after the first full pass, added CR-01 to CR-05.
 
 The last column names the testbench case or the run that covers the
 finding. Each testbench case prints its name in the log of the run that
@@ -216,3 +217,190 @@ passes is recorded with the runs.
        low for one cycle after a yield.
      - pipeline model, ``sr05_read_latency_pileup``
      - fixed
+
+Review of the corrections
+=========================
+
+The corrections after the first full pass (the top's size, the outline,
+the partition's pin layer and the scan chains at the top) were read once
+more against the requirements, the plan and the measured figures, looking
+for faults at the budgets and limits. The plan was changed as the table
+says. The status names what covers each fix today and what is still to
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 28 27 16 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - CR-01
+     - serious
+     - At 114,348 um2 and 1.4 to 1 the die is about 400 x 286 um, which
+       leaves a band of about 73 um. With the east column's pin groups at
+       their outer end, the east half of the band carries about 2,400 wires
+       against about 2,000 M4 and M6 tracks, and the first floorplans
+       measured two to three times their tracks there with a 74 um band.
+       The spare 27 um of width cannot go between the columns, because that
+       channel must stay plain and at most 12 um.
+     - All four partitions have their pin groups at the inner end, next to
+       the crossbar, before the new outline is taken. The spare width is a
+       strip of top area at the east edge. Every cut, the merge macro row
+       included, is counted again and tried in a global route first.
+     - floorplan runs of the new outline with the cut counts and the
+       global-route overflow recorded; the top floorplan check (die aspect
+       1.35 to 1.45 with the wide side north, die area, plain channels of
+       at most 12 um, pin groups toward the channel)
+     - check in place and seen to fail on its bad inputs; the floorplan
+       runs are still to be made
+   * - CR-02
+     - serious
+     - A wider and lower partition is not available. The macro stack (data
+       row, register band, tag macro and edge rows) sets its height at
+       106.1 um at any width, and moving the tag macro into the data row
+       makes the die 1.73 to 1 at the area ceiling.
+     - The partition keeps its height. Any other partition shape is planned
+       and reviewed as a change of its own.
+     - partition floorplan check (outline set by the macro stack, 181.33 x
+       106.11 um)
+     - covered
+   * - CR-03
+     - serious
+     - A chain from a scan-in port straight into a partition times the
+       port-to-partition wire in functional mode against the 625 ps port
+       budget. With the ports at the south-west corner and the pins at the
+       outer end this missed by 146 ps (``scan_in`` to ``u_bank1``), and
+       partition outputs driving scan-out ports missed by 170 to 299 ps.
+     - Each chain runs from its port into the partition, out through a
+       lockup latch into top flops, and on to its port. The partition's first
+       and last scan flops sit beside its scan pins, its own budget on those
+       pins leaves most of the cycle to the top, and the top's scan ports
+       are placed where the wire fits.
+     - placed timing of the scan ports in functional mode; equivalence and
+       the RTL comparison with no rewired partition input; scan shift
+       simulation through every chain
+     - open until the next top layout
+   * - CR-04
+     - serious
+     - Pins on one vertical layer lengthen the pin group. The 1,153 pins
+       take about 83 um on every other M3 track or 111 um on every other
+       M5 track, against 48 um on both layers, and the top's floorplan
+       check accepted only R0 and MX copies.
+     - The pins go on every M3 track, about 42 um of edge. The floorplan
+       checks accept MY and R180 copies only when all the partition's
+       signal pins share one vertical layer, and hold every pin of every
+       copy on the top's tracks. The partition is signed off again with its
+       new pins.
+     - partition and top floorplan checks, each seen to fail once on a bad
+       input; the partition's sign-off
+     - checks in place; the partition's sign-off with M3 pins is still to
+       run
+   * - CR-05
+     - minor
+     - The locked ``cells`` of 104,000 lets synthesis reach 156,000 cells,
+       three times the corrected plan, because the size check allows 1.5
+       times its setting. The placed total of the first plan is missed
+       even with no buffers at the top (4 x 18,206 + 51,642 = 124,466
+       against 112,000).
+     - The lock is unchanged. It holds twice each level's estimate, as for
+       the partition, and the check's own factor comes on top. The placed
+       total is planned again for each level from its synthesized count,
+       repeaters, clock buffers and hold buffers, and that derivation, not
+       a measured count, sets it.
+     - the sign-off size check; the placed-cell check against the derived
+       plan (``make cells-all``), seen to fail on its bad inputs
+     - check in place; the next layout is held to it
+
+Found with no fault shown: the wider die adds at most about 5 ps of clock
+trunk, and an east strip shortens it, but a rebuilt partition's insertion
+delay is measured again before the trunk is balanced. The top's IR share
+needs its bump sites laid out again for the new die. AXI wires over the
+partitions stay near 106 um. Hold closed after a post-route repair on the
+flow's extraction is conservative against the sign-off extraction.
+
+Review of the new floorplan
+===========================
+
+Before the first layout of the 1.40 to 1 outline, its plan sections (the
+floorplan, the cuts, the pin groups, the scan chains and the port budgets)
+were given with the requirements to one reviewer who had no part in them.
+The findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - FR-01
+     - serious
+     - Rows without a strap: the east strip beside the partition rows lies
+       outside the band, and the band's M5 straps stop 2 um short of the
+       partitions, so the seven rows at each band edge cross no strap.
+     - The core grid's M5 straps cover the strip at full height, and the
+       band's edge rows are joined through their rails. Sign-off's power
+       grid check joins every cell's supply pins, and its IR map covers
+       those rows.
+     - the top's whole sign-off (power grid and IR drop)
+   * - FR-02
+     - serious
+     - The M8 straps' via stacks down to M5 block most M6 tracks over the
+       partitions and some M7 columns, so the band and the partitions have
+       fewer horizontal tracks than the plan counts.
+     - A stack is at most four cuts tall (``-max_rows 4``), which leaves
+       M6 free between the cut rows. The trial and flow global routes
+       count the tracks that the grid leaves.
+     - the global route of each top run
+   * - FR-03
+     - minor
+     - Merging responses per side (banks 0 and 1, 2 and 3) sends 1,024
+       nets across the channel cut.
+     - None needed: with every pin group at the inner end, the two groups
+       of a side stand either side of the 10.8 um channel, so the merge
+       of a side is local to the centre.
+     - the band cuts of each top run
+   * - FR-04
+     - minor
+     - The crossbar budgets add up to the whole 1,212 ps, so a clock
+       offset between the levels, allowed up to the skew limit, eats into
+       one side.
+     - None in the budgets. The flat timing across the levels times every
+       crossbar path with both levels' real clock arrivals at both corners.
+     - ``make flat-timing clock-skew``
+   * - FR-05
+     - minor
+     - The outline's figures did not add up: a 73.4 um band is not a
+       whole number of rows, and the widths with the strip exceed the die.
+     - The text now gives the outline script's own figures: a 272-row band
+       (73.44 um), 400.248 x 285.660 um, a 10.818 um channel and a 26.784
+       um strip, of which 24.8 um carries rows.
+     - the outline report of each top run
+   * - FR-06
+     - minor
+     - The scan wire is up to about 414 um, not about 300 um, and the
+       reason given for the band straps' halo named partition M5 signal
+       pins, which are now on M3.
+     - Text corrected. The wire still fits its 375 ps.
+     - the top's sign-off timing in functional mode
+   * - FR-07
+     - minor
+     - The partition's budget table has no row for ``rst_n`` or the scan
+       enable.
+     - ``rst_n`` is registered at the top and again beside each partition,
+       and the partition's constraints give it 625 ps; the table now says
+       so. ``scan_en`` has the shift mode's 5 ns.
+     - the partition's sign-off port budgets
+   * - FR-08
+     - minor
+     - The 5.4 um and 1.08 um strap pitches are not multiples of the
+       0.048 um M5 pitch, so every second strap sits off track.
+     - None: the grid is drawn on the manufacturing grid and DRC passes;
+       an off-track strap costs at most one M5 track.
+     - the sign-off DRC of both levels

@@ -21,21 +21,23 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 8 38 18 12
+   :widths: 11 11 7 33 16 11 11
 
    * - Level
      - Module
      - Copies
      - Units
      - Macros
-     - Cells (estimate)
+     - Logic cells (estimate)
+     - Placed cells (plan)
    * - top
      - ``dca_top``
      - 1
      - AXI slave, replay queue, arbiter, pending-request table, crossbar,
        CXL port, ring node
      - 9 x fakeregfile_64x64
-     - 16,000
+     - 52,000
+     - 69,792
    * - partition
      - ``dca_bank``
      - 4
@@ -43,14 +45,21 @@ Levels and units
        state, tag write buffer, tag sweep
      - 8 x fakeram_256x64, 1 x fakeram7_64x256
      - 24,000 each
+     - 18,340 each
 
 The partitions are instances ``u_bank0`` to ``u_bank3`` of one hardened
 block, with no parameter override. Every SRAM, clock gate and synchronizer
 stands behind a wrapper (``dca_sram_data``, ``dca_sram_tag``,
 ``dca_sram_merge``, ``dca_clock_gate``, ``dca_sync``), so that the RTL
-names no kit cell outside them. The plan counts about 112,000 placed cells
-in all, and the first synthesis gave about 95,000 (four partitions of
-10,700 and a top of 52,300).
+names no kit cell outside them.
+
+The top's logic estimate was 16,000 cells before the first synthesis,
+which gave three times that with the table at its smallest size, all of it
+function (see First synthesis below). The top is therefore planned at
+52,000 logic cells, and the partition keeps its estimate of 24,000. The
+placed cells of each level are planned from its synthesized count (see
+Placed cells below), 143,152 over all levels. The 112,000 placed cells of
+the first plan no longer hold.
 
 The table size ``PRT_ENTRIES`` is the sizing parameter of the top. We
 planned 32 entries, and 24 to 32 are allowed. It is set after the first
@@ -192,6 +201,29 @@ through a buffer tree only, because a scanned register on it would drop
 
 The only crossings between ``clk`` and ``ring_clk`` are in the ring node,
 through ``dca_sync``.
+
+Scan chains
+-----------
+
+The partition has two chains on ``clk`` of 1,880 flops each. They are
+stitched after global placement by location, and each starts and ends on
+the flop nearest its scan pin. The top has twelve chains. Chains 0 to 7
+each run from the top's ``scan_in`` port straight into one partition
+chain, as the RTL connects them, so that every partition input keeps the
+driver that the RTL gives it and equivalence covers it. From the
+partition's ``scan_out`` the chain passes a lockup latch beside the pins,
+because the partition clocks its registers later than the top's, then
+about 540 top flops, and ends on the top flop nearest its ``scan_out``
+port. Chains 8 to 10 hold about 2,420 top flops each, so all ``clk``
+chains are within a few flops of each other. Chain 11 holds the ring
+node's 269 flops on ``ring_clk``. ``SDFH`` has only an inverted output,
+so every stage inverts. The scan ports stand at the south-west corner.
+
+In functional mode the wire from a ``scan_in`` port to its partition pin
+crosses up to about 414 um (to ``u_bank1``), and the partition's ``scan_out`` feeds the top's
+latch. The partition's constraints give those pins an input and output
+delay of 1,000 ps, so the partition keeps 212 ps for a flop beside its pin,
+and the top has 375 ps after the port's 625 ps for the wire.
 
 Pipeline
 ========
@@ -628,109 +660,79 @@ Floorplan
 
 .. code-block:: text
 
-             north edge: AXI pins on M7 over the centre
-   +---------------------+--+---------------------+
-   | u_bank0 (MX)        |  | u_bank1 (MX)        |
-   |                     |  |                     |
-   |       pins south ---+  |       pins south ---+
-   +---------------------+--+---------------------+ east edge:
-   | ring |  AXI slave, table, arbiter, crossbar | CXL | CXL pins on M6
-   +---------------------+--+---------------------+
-   |       pins north ---+  |       pins north ---+
-   |                     |  |                     |
-   | u_bank2 (R0)        |  | u_bank3 (R0)        |
-   +---------------------+--+---------------------+
+              north edge: AXI pins on M7 over the centre
+   +-------------------+--+-------------------+------+
+   | u_bank0 (MX)      |  | u_bank1 (R180)    |      |
+   |                   |  |                   | east |
+   |          pins ----+  +---- pins          | strip|
+   +-------------------+--+-------------------+      | east edge:
+   | ring | AXI slave, table | crossbar | merge row  | CXL pins on M6
+   +-------------------+--+-------------------+      |
+   |          pins ----+  +---- pins          |      |
+   |                   |  |                   |      |
+   | u_bank2 (R0)      |  | u_bank3 (MY)      |      |
+   +-------------------+--+-------------------+------+
     clk pin at the south-west corner
 
-- The die is a rectangle of about 1.4 to 1, wide side north. Its outline is
-  set at RTL freeze from 54% utilization in the partitions and is never
-  enlarged afterwards.
-- The top logic is a band across the middle of the die, full width. Its
-  centre holds the AXI slave, the table with its nine merge macros in one
-  row, the arbiter and the crossbar. The CXL port stands in its east part
-  and the ring node at its west end. The band is not a plain channel.
+- The die is 400.248 x 285.660 um (1.40 to 1, wide side north, 114,335
+  um2). The area set at RTL freeze, 114,347 um2, is the ceiling. The
+  outline script takes that area and the aspect of 1.40, rounds the band
+  down to whole row pairs (272 rows, 73.44 um), makes the height two
+  partition rows and the band, takes the width in whole sites from the
+  area, and gives what is left past the columns to a strip of top area
+  along the east edge (26.784 um, of which 24.8 um carries rows).
 - The partitions stand in the quadrants, each with its pin edge against the
-  band: ``u_bank0`` and ``u_bank1`` north, ``u_bank2`` and ``u_bank3``
-  south, even banks in the west column. The southern copies are placed R0
-  and the northern ones MX. The vertical gap between the two columns is a
-  plain channel of 12 um at most.
-- No copy is mirrored about its vertical axis. A partition's pins sit on
-  both the M3 grid (0.036 um pitch, 0.009 um offset) and the M5 grid (0.048
-  um pitch, 0.012 um offset), and no placement of a mirrored copy puts both
-  sets back on their tracks.
-- Each partition's signal pins lie on its pin edge on M3 and M5 tracks in
-  turn, grouped at the east end of that edge. For the west column this is
-  the inner end, next to the crossbar. For the east column it is the outer
-  end, next to the CXL port, which the fill bus and the victim data pass
-  anyway. The data pins interleave request and response bits, so each byte
-  lane enters and leaves the partition at one place. The clock pin is at
-  the middle of the pin edge.
-- Inside a partition the eight data macros stand in one row of four facing
-  pairs along the far edge, each pair's pins sharing a channel, read data
-  toward the pin edge. The tag macro is nearest the pin edge, in the middle,
-  with its pins toward the pin group. The 512-bit output register sits
-  between the data macros and the pin edge, with each macro's 64 bits
-  straight in front of it. The fill and victim buffers sit beside the pins.
+  band and its pin group at the inner end, next to the crossbar: ``u_bank0``
+  MX and ``u_bank2`` R0 in the west column at the west edge, ``u_bank1``
+  R180 and ``u_bank3`` MY in the east column. The vertical gap between the
+  columns is a plain channel of 10.8 um, widened by part of a site until the
+  mirrored copies' pins meet the top's M3 tracks.
+- A copy mirrored about its vertical axis keeps its pins on track only if
+  they all lie on one vertical layer, so every partition pin is on M3. For
+  a copy at x0, mirrored, a pin at x stands at x0 + w - x, which is on the
+  grid (0.036 um pitch, 0.009 um offset) when x0 + w is 0.018 um modulo
+  0.036 um. The top's partition script checks every pin after placing.
+- The band (73.44 um) runs across the die between the partition rows. Its
+  west end holds the ring node, its centre the AXI slave, the table and the
+  arbiter, and the crossbar stands in front of the four pin groups at the
+  middle of the die. The nine merge macros stand in one row at the band's
+  mid-height between the east pin groups and the strip, on the way from the
+  table to the CXL port.
+- The east strip (26.784 um wide, full height) holds the CXL port's
+  registers beside their pins. It is top area, a row halo clear of the east
+  column, and not a channel.
 - Partitions route up to M5. The top routes up to M7 and may cross the
   partitions on M6 and M7, where no repeater can stand, so no such wire is
   longer than about 150 um.
-- The AXI pins lie on M7 over the centre of the north edge, above the AXI
-  slave. The CXL pins lie on M6 on the east edge around the band. The ring
-  pins lie on the west edge at the band, and the clock, reset and scan pins
-  on M7 at the south-west corner.
+- The AXI pins lie on M7 over the north edge, above the AXI slave. The CXL
+  pins lie on M6 on the east edge around the band's middle. The ring pins
+  lie on the west edge at the band, and the clock, reset and scan pins on
+  M7 at the south-west corner.
 - Fill data goes to all four banks on one shared 512-bit bus, and response
   data is merged per side (banks 0 and 1 north, 2 and 3 south).
 
 Cuts across the band
 --------------------
 
-A vertical cut through the band is crossed on the horizontal layers M4 and
-M6, which give 20.8 and 15.6 tracks a micron of band height, 27.3 after the
-router's 25% reduction. Over the partitions the top may add M6 tracks for
-wires of up to 150 um. The merge macros block M1 to M4 where they stand.
-The floorplan counts the wires across a cut every 5 um of the band from
-the placed pins and the netlist, and records the counts with the run. A cut
-above its usable tracks must be resolved before RTL freeze.
-
-.. list-table:: Planned cuts
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Cut
-     - Wires (estimate)
-     - Band height for them
-   * - West, ring node to the west pin groups
-     - about 60 (ring registers, events, errors)
-     - 2 um
-   * - Centre, between the columns
-     - about 700 (fill bus, request and response control of the west banks)
-     - 26 um
-   * - East half, centre to the east pin groups
-     - about 2,400 (the CXL channels, and the response data and control of
-       ``u_bank1`` and ``u_bank3``)
-     - 88 um
-   * - East end, at the CXL port
-     - 1,204 (the six CXL channels)
-     - 44 um
-   * - Pin edge of a partition
-     - 1,154 pins (569 in, 578 out, clock, reset, scan)
-     - on M3 and M5 vertical tracks
-
-The east half is the binding cut, because the east column's pin groups sit
-at the far end and their crossbar traffic shares that half of the band with
-the CXL channels. M6 over the inner 40 um of ``u_bank1`` and ``u_bank3``
-adds about 940 usable tracks, which is not enough to close it at a 44 um
-band. The first top floorplans confirm this: after global placement their
-worst cut lies in the east half, at two to three times its usable tracks,
-even with the band raised to about 74 um. The band's cut is therefore open,
-and it is resolved before RTL freeze, when the outline is fixed.
+A vertical cut through the band is crossed on the horizontal layers M2, M4
+and M6. The floorplan counts the nets that span each cut every 5 um of the
+band on M4 and M6 tracks, from the placed pins and the netlist, and records
+the counts with the run (``make top-cuts``). The count takes every net
+whose pins lie on both sides, so cells spread along the band count against
+every cut between them. The judge of a floorplan is the trial global route
+after placement (``make top-routability``) and the flow's global route,
+whose overflow and crowded areas are recorded with each run.
 
 Pin groups
 ----------
 
-A partition has 1,154 signal pins. With a pin on every other track of M3
-(0.072 um) and of M5 (0.096 um), the edge holds about 24 pins a micron, so
-the group takes about 48 um of the edge, at its east end.
+A partition has 1,154 signal pins. With a pin on every M3 track (0.036 um)
+the group takes 41.5 um of the pin edge, at its east end. Every M3 track
+under the group then carries a pin's wire down, so the port buffers and
+the wires that turn west from them need the rows under the group: a partial
+placement blockage keeps those 8.1 um at 25% of the sites. Packed in one
+line under the pins, the buffers had left the group's west end at 148% of
+its horizontal tracks in the partition's global route.
 
 Power
 =====
@@ -743,8 +745,10 @@ Power
   pitch for each net, since M8 and M9 have the same 0.4 ohm a square as
   the lower layers. The M9 straps are the top's supply pins, where the
   bumps land. Via stacks join the M8 straps to the partitions' M5 pins and
-  to the band's M5 straps, which stop 2 um short of the partitions so that
-  they never stand over the partitions' M5 signal pins.
+  to the band's M5 straps, which stop 2 um short of the partitions. With
+  the partitions' pins on M5 as well, straps at the edge had stood over
+  them (run r11); the halo is kept, and the strip's straps run at full
+  height.
 - The merge macros' M4 supply pins join M5 straps of their own, 1.08 um
   apart over each macro, and the partition macros' M4 pins join the
   partition's M5 straps.
@@ -958,6 +962,118 @@ the band follow the synthesized area from here on.
      - 16,000
      - 52,295
 
+Placed cells
+------------
+
+A level places more cells than it synthesizes, and almost all of the
+difference is buffering that the layout needs at the slow corner and for
+hold. We plan each level's placed standard cells as
+
+.. code-block:: text
+
+   placed = S + P + R + C + H
+
+- S is the synthesized standard cells, macros and partitions aside.
+- P is the port and scan cells: a buffer on each of the partition's
+  signal ports, a buffer on each top input that meets logic, tie cells
+  split to their fanout limit, lockup latches and scan-out buffers.
+- R is the repeaters at SS. Every net of more than 8 loads gets a tree of
+  buffers of 8 loads each, counted on the synthesized netlist with
+  ``scan_en`` at every scan flop, and every net longer than 150 um at global
+  placement gets one repeater for each 150 um. At SS a BUFx4 reaches the
+  320 ps slew limit at 150 to 180 um of wire on the kit's average RC, and
+  150 um is also the longest wire that the top runs over a partition.
+- C is the clock buffers: one leaf buffer for every 20 sinks of a clock,
+  1.25 buffers in the tree for each leaf buffer, one buffer for each SRAM
+  clock pin, and the top's trunk and branches to the partitions (19).
+- H is the hold buffers, five for each SRAM input pin. The SRAM inputs
+  need about 50 ps of hold at every corner and carry 28 ps of uncertainty
+  for their typical-only views (Timing margins below), which takes about
+  five delay buffers each. Paths between flops on one balanced tree need
+  none, since the flops' clock to output exceeds the 8 ps hold
+  uncertainty and the skew.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Input
+     - ``dca_bank``
+     - ``dca_top``
+     - Source
+   * - Synthesized standard cells (S)
+     - 10,708
+     - 51,581
+     - synthesis of the frozen RTL
+   * - Port and scan cells (P)
+     - 1,149 port buffers, 119 ties, 2 scan-out buffers
+     - 290 input buffers, 41 ties, 8 lockup latches, 12 scan-out buffers
+     - placement
+   * - Fanout buffers at 8 loads a buffer
+     - 1,705
+     - 10,480
+     - synthesized netlist
+   * - Repeaters on nets over 150 um
+     - 124
+     - 212
+     - global placement
+   * - Clock sinks
+     - 3,760 on ``clk``
+     - 11,562 on ``clk``, 269 on ``ring_clk``
+     - synthesized netlist
+   * - SRAM clock and trunk buffers
+     - 18
+     - 18 and 19
+     - clock tree scripts
+   * - SRAM input pins
+     - 856 (eight data macros of 74, the tag macro's 264)
+     - 1,278 (nine merge macros of 142)
+     - macro views
+
+.. list-table:: Planned placed cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term
+     - ``dca_bank``
+     - ``dca_top``
+   * - Synthesized (S)
+     - 10,708
+     - 51,581
+   * - Port and scan (P)
+     - 1,270
+     - 351
+   * - Repeaters (R)
+     - 1,829
+     - 10,692
+   * - Clock buffers (C)
+     - 253
+     - 778
+   * - Hold buffers (H)
+     - 4,280
+     - 6,390
+   * - Placed cells
+     - 18,340
+     - 69,792
+
+Over all levels that is 69,792 + 4 x 18,340 = 143,152 placed cells. Every
+figure is an estimate. The clock rates are measured: the partition's tree
+has 182 leaf buffers for 3,760 flops, and a tree of the top on the new
+outline 580 for 11,562 flops. The fanout rule is the coarsest input. It
+gives the partition 1,705 buffers where its routed layout has 1,052, and
+the top 10,480 where a global placement of the new outline has 11,029.
+
+A first derivation took the partition's hold buffers per flop and SRAM
+input (0.59) for the top as well, and planned 14,715 hold buffers there.
+The top's hold buffers stand at its SRAM inputs and the partitions' pins,
+not at its flops, and run r22 has 6,663, so the hold term now counts SRAM
+inputs. In run r22 the partition has 17,240 cells (6.0% under its plan)
+and the top 69,712 (0.1% under), 138,672 over all levels (3.1% under). The
+routed top of run r15 had 96,874 cells, 21,526 of them the buffers of the
+20% slew margin. The placed-cell check (``make cells-all``) holds each
+level's final or placed count to its plan within 10%, and the total with
+it.
+
 RTL freeze and outline
 ----------------------
 
@@ -1048,9 +1164,22 @@ along the band and the response select.
      - 562 ps
      - Clock to output, the output register's wire to the pin, output
        buffer
+   * - ``rst_n`` into the reset register beside the pins
+     - 625 ps
+     - 587 ps
+     - Input buffer and the reset register
+   * - ``scan_in`` into the chain's first flop
+     - 1,000 ps
+     - 212 ps
+     - Input buffer and the first flop beside the pin
+   * - ``scan_out`` from the chain's last flop
+     - 1,000 ps
+     - 212 ps
+     - Clock to output of the last flop beside the pin, output buffer
 
 The partition's constraints carry these as input delay 700 ps and output
-delay 650 ps against the mean clock arrival, with 0 as the early value.
+delay 650 ps against the mean clock arrival, with 0 as the early value, and
+1,000 ps on the scan pins.
 
 Timing margins
 --------------

@@ -10,7 +10,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 endif
 include $(PROJECT_DIR)/flow/route_eco.mk
 
-.PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci \
+.PHONY: platform bank-synth bank-place bank-abstract bank-picture bank-routed-picture bank-early bank-equiv bank-floorplan-check bank-vt bank-no-256x128 bank-ci \
 	bank-cts bank-grt bank-route bank-gds bank-views bank-timing bank-power-sources bank-scan-sim bank-signoff
 
 # CONTENT STAMPS
@@ -139,6 +139,12 @@ $(BANK_DIR)/dca_bank.placed.png: $(BANK_PLACED_DEF) $(BANK_FLOW_DIR)/picture.tcl
 	cd $(BANK_DIR) && QT_QPA_PLATFORM=offscreen BANK_PLATFORM_DIR=$(PLATFORM_COPY) BANK_DEF=$(BANK_PLACED_DEF) \
 	    BANK_IMAGE=$@ openroad -exit -no_init $(BANK_FLOW_DIR)/picture.tcl > $(BANK_DIR)/picture.log 2>&1
 
+# The routed partition, drawn from its final DEF in the same way.
+bank-routed-picture: $(BANK_DIR)/dca_bank.routed.png
+$(BANK_DIR)/dca_bank.routed.png: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/picture.tcl
+	cd $(BANK_DIR) && QT_QPA_PLATFORM=offscreen BANK_PLATFORM_DIR=$(PLATFORM_COPY) BANK_DEF=$(BANK_FINAL_DEF) \
+	    BANK_IMAGE=$@ openroad -exit -no_init $(BANK_FLOW_DIR)/picture.tcl > $(BANK_DIR)/picture.log 2>&1
+
 # BANK CHECKS
 bank-early: $(BANK_PLACED_DEF)
 	cd $(PROJECT_DIR) && signoff run signoff/dca_bank.toml --early $(patsubst $(PROJECT_DIR)/%,%,$(BANK_PLACED_DEF))
@@ -262,7 +268,8 @@ bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
 # BANK SIGN-OFF
 # A whole run takes about 20 minutes. Run one at a time on the machine.
 bank-signoff: $(BANK_FINAL_DEF) $(BANK_FINAL_GDS)
-	cd $(PROJECT_DIR) && signoff run signoff/dca_bank.toml -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/dca_bank
+	cd $(PROJECT_DIR) && signoff run signoff/dca_bank.toml -j $(BANK_SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dca_bank
+BANK_SIGNOFF_CORES ?= 12
 
 # TOP SYNTHESIS
 # The partitions stay black boxes: their RTL only declares the ports, and their timing comes from the
