@@ -22,7 +22,7 @@ lock:
 
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/run_steps.sh runs them all and prints the count.
-CI_STEPS := bench bank-ci top-early
+CI_STEPS := bench check-cases bank-ci top-early
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
@@ -38,21 +38,10 @@ signoff:
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 top-signoff: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(BANK_VIEWS)
-	cd $(PROJECT_DIR) && signoff run signoff/dca_top.toml -j $(TOP_SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/dca_top
-TOP_SIGNOFF_CORES ?= 2
+	cd $(PROJECT_DIR) && signoff run signoff/dca_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dca_top
+TOP_SIGNOFF_CORES ?= 10
+# SIGNOFF_ARGS passes the release bars and the record to both levels' runs (--release --record).
+SIGNOFF_ARGS ?=
 
 # HAND-OFF VIEWS
-# What chip integration takes of the block: GDS, LEF, Liberty and SPEF at the slow and fast
-# corners, the netlist and the constraints of each mode.
-HANDOFF_DIR := $(BUILD_DIR)/handoff/dca_top
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,dca_top.gds dca_top.lef dca_top.v dca_top_SS.lib dca_top_FF.lib \
-	dca_top_SS.spef dca_top_FF.spef dca_top.func.sdc dca_top.shift.sdc)
-
-handoff: $(HANDOFF_FILES)
-$(HANDOFF_DIR)/dca_top.gds: $(TOP_FINAL_GDS)
-	mkdir -p $(dir $@) && cp $< $@
-$(HANDOFF_DIR)/dca_top.%.sdc: $(PROJECT_DIR)/constraints/dca_top.%.sdc
-	mkdir -p $(dir $@) && cp $< $@
-$(HANDOFF_DIR)/%: $(TOP_VIEWS_DIR)/%
-	mkdir -p $(dir $@) && cp $< $@
-$(addprefix $(TOP_VIEWS_DIR)/,dca_top.lef dca_top.v dca_top_SS.lib dca_top_FF.lib dca_top_SS.spef dca_top_FF.spef): $(TOP_VIEWS)
+include flow/handoff.mk

@@ -3,218 +3,549 @@ Glenbrook-DCA integration notes
 ================================
 
 Glenbrook-DCA is delivered as one hardened block, ``dca_top``, with its
-four bank partitions already placed inside it. The SmartNIC carries two
-copies, one per host port, and each copy is integrated as a macro with the
-views below. The ports and their behaviour are specified in the
-Glenbrook-DCA interface, and the floorplan and clocking in the
-Glenbrook-DCA plan.
+four bank partitions (``u_bank0`` to ``u_bank3``, one hardened
+``dca_bank``) already placed inside it. The SmartNIC carries two copies,
+one per host port, and each copy is integrated as a macro with the views
+below. The ports and their behaviour are specified in the Glenbrook-DCA
+interface, and the floorplan and clocking in the Glenbrook-DCA plan. These
+notes give what the chip needs at the boundary of the block.
 
 Hand-off views
 ==============
 
-The hand-off holds the views below, built by the Makefile from a clean
-checkout. The partition's views are delivered as well, because the top's
-layout and timing are made from them. Which views are built today is listed
-under Status.
+``make handoff`` builds one folder for each level under
+``build/handoff/``, ``dca_top/`` and ``dca_bank/``. Every view comes from
+the final routed layout of that level. The partition folder is delivered
+too, because the top netlist holds ``dca_bank`` as a cell and the timing
+and layout of the top are made from the partition views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 22 32 46
 
    * - View
-     - Levels
+     - Files
      - Notes
    * - GDS
-     - top, partition
-     - Top GDS with the partitions and macros merged in
-   * - LEF
-     - top, partition
-     - Abstract with pins, obstructions up to the routing layer and the
-       supply pins
-   * - Liberty
-     - top, partition
-     - One file for each corner (SS, TT and FF), each written in a session
-       with that corner alone
+     - ``LEVEL.gds``
+     - The top GDS has the partitions and the SRAMs merged in
    * - Netlist
-     - top, partition
-     - Routed Verilog netlist, with the scan chains stitched
+     - ``LEVEL.v``
+     - Routed, with the scan chains stitched and the physical-only cells
+       (taps, fill, decaps) left out
+   * - LEF
+     - ``LEVEL.lef``
+     - Abstract with the pins, obstructions up to the routing
+       layers and the supply pins
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Each corner written in a session with that corner alone
    * - SPEF
-     - top, partition
-     - One file for each corner, from the final routed layout
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - From the final layout. The top parasitics end at the partition
+       pins
    * - SDC
-     - top, partition
-     - One file for each mode (``func`` and ``shift``)
+     - ``LEVEL.MODE.CORNER.sdc``
+     - Stand-alone constraints for ``func`` and ``shift`` at each corner
+   * - Kit script
+     - ``scripts/make_platform.py``, ``scripts/check_no_256x128.py``
+     - Make the ASAP7 platform copy without fakeram_256x128. The first
+       imports the name pattern of the second
+   * - Manifest
+     - ``manifest.sha256``
+     - The SHA-256 of every file above, readable by ``sha256sum -c``
 
 The Liberty views are written from the functional constraints with their
 driving cells taken out, so that no port driver, the clock's included, is
 counted into the arcs. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
-Placement and pins
-==================
+Before the manifest of a level is written, ``make handoff`` searches every
+handed-off view of that level, the netlist and the GDS included, for the
+withdrawn 256x128 shape, and checks the stand-alone constraints as below.
+A level whose views or checks are missing gets no manifest.
 
-The block is a rectangle of about 374 x 263 um, wide side north. That
-outline is planned and is fixed at RTL freeze. Every signal pin lies on an
-edge that faces the logic it talks to.
+Stand-alone constraints
+-----------------------
+
+The project's constraints give each port budget against the mean clock
+arrival at the registers of the level, which a Tcl library of the sign-off
+command measures when the file is read. The handed-off files need no such
+library. ``scripts/standalone_sdc.py`` reads each mode once with that
+library on the routed level and writes it again with each
+``set_input_delay`` and ``set_output_delay`` tied by ``-reference_pin`` to
+the register clock pin that the library chose. It chooses a different
+register at each corner, so every mode has one file for each corner, and
+each file names its reference pin, that pin's early and late clock arrival
+and the registers' mean arrival in its header. A tool that wants plain
+numbers adds the late arrival to each ``-max`` input delay and the early one
+to each ``-min`` input delay, and takes them off the output delays in the
+same way. Each file propagates every clock, because the reference pins count
+only with the clock tree of the layout.
+
+``make handoff-sdc-check`` times each mode at each corner on the routed
+level (netlist, LEF, SPEF and Liberty) twice in OpenROAD, with the project's
+constraints and with the stand-alone ones. It fails when the worst setup or
+hold slack of the level or of any port differs by more than 1 ps, when the
+stand-alone file gives a warning or an error, or when a session cannot run.
+After a pass it runs once more at SS on a copy of the functional constraints
+with one input delay moved by 2 ps (``tests/cases/standalone_sdc``), and
+that run must fail. The per-port comparison is what catches such a change,
+because the worst slack of the level lies elsewhere.
+
+Outline and keep-outs
+=====================
+
+The block is a rectangle, wide side north, at the area set at RTL freeze,
+which never grows. The outline below is the planned one, from the first
+floorplan at an aspect of 1.4 to 1. Its figures stand in this table only.
+
+.. list-table:: Planned outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Die
+     - 400.248 x 285.660 um, 114,335 um2, 1.40 to 1
+   * - Area ceiling
+     - 114,348 um2
+   * - Partition (``dca_bank``)
+     - 181.332 x 106.110 um
+   * - West column, ``u_bank0`` and ``u_bank2``
+     - x from 0
+   * - East column, ``u_bank1`` and ``u_bank3``
+     - x from 192.150 um
+   * - Plain channel between the columns
+     - 10.818 um
+   * - Top band, full width
+     - y from 106.110 to 179.550 um (73.44 um)
+   * - East strip of top area
+     - x from 373.482 to 400.248 um (26.766 um), full height
+
+The top cells stand only in the band and the east strip, a 2 um row halo
+clear of the partitions. The channel between the columns holds no row and
+no cell. The partitions are hard macros, and the top may cross them on M6
+and M7 only, where no repeater can stand.
+
+The block routes its signals up to M7 and uses M8 and M9 for its supply
+grid over the whole die. The chip connects to the block only at its pins
+and on its M9 supply straps. It routes no wire of its own over the block
+below M8, and on M8 and M9 only its supply, which joins the block's straps.
+
+Partition placement
+-------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 12 44
+   :widths: 16 18 16 50
 
-   * - Ports
+   * - Instance
+     - Quadrant
+     - Orientation
+     - Pin edge and pin group
+   * - ``u_bank0``
+     - north-west
+     - MX
+     - south edge, group at its east end
+   * - ``u_bank1``
+     - north-east
+     - R180
+     - south edge, group at its west end
+   * - ``u_bank2``
+     - south-west
+     - R0
+     - north edge, group at its east end
+   * - ``u_bank3``
+     - south-east
+     - MY
+     - north edge, group at its west end
+
+Every partition faces the band with its pin edge and the crossbar at the
+band's centre with its pin group. A partition may stand R0, MX, MY or R180,
+because all its pins lie on one vertical layer. A copy mirrored about its
+vertical axis keeps its pins on the top's M3 tracks only where its origin
+plus its width is twice the track offset, modulo the 0.036 um pitch, so the
+east column is moved east by whole sites until that holds.
+
+Pins and routing layers
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 12 36
+
+   * - Level
+     - Pins
      - Edge
      - Layer
-     - Notes
-   * - ``axi_*``
+     - Placement
+   * - top
+     - ``axi_*`` (1,246)
      - north
      - M7
-     - Over the centre of the edge, each byte lane of W and R data above
-       its merge macro. The packet engine stands next to this edge
-   * - ``cxl_*``
+     - Every fourth track over 319 um at the centre. Address, ID and
+       handshake bits west of the data, then the W and R byte lanes west to
+       east in the order of the merge macros
+   * - top
+     - ``cxl_*`` (1,204)
      - east
      - M6
-     - Centred on the middle band, host and device data bits interleaved.
-       The link layer is across the die
-   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - Every second track over 154 um centred on the band. Host and device
+       data bits interleaved, the request and response fields at the band's
+       middle
+   * - top
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n`` (68)
      - west
      - M6
-     - At the middle band
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south, at the south-west corner
+     - Every second track over 9 um centred on the band
+   * - top
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (27)
+     - south
      - M7
-     - ``clk`` is the pin nearest the corner, and the tree is built from it
+     - From 0.1 to 4.3 um at the south-west corner, ``clk`` nearest the
+       corner, each on a track clear of ``u_bank2``'s supply straps
+   * - partition
+     - every signal pin but ``clk`` (1,153)
+     - north
+     - M3
+     - Every track from x = 137.85 to 179.33 um, 2 um from the east corner,
+       control pins first, then request and response data bits interleaved
+       with the highest bits eastmost
+   * - partition
+     - ``clk``
+     - north
+     - M3
+     - Middle of the edge
 
-The block routes signals up to M7, and M8 and M9 carry its supply grid.
-The chip connects to the block only at its pins and on its M9 supply
-straps, and routes no wire of its own over the block below M8.
-
-.. list-table:: Port budgets (delay outside the block)
+.. list-table:: Routing layers
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 30 25 25
+
+   * - Level
+     - Signals
+     - Clock
+     - Supply
+   * - partition
+     - M2 to M5
+     - M4 and M5
+     - M1 and M2 rails, M5 straps
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails, M5 straps in the band, M8 and M9 over the die
+
+Ports and budgets
+=================
+
+Budgets are the delay outside the level, counted from the mean clock
+arrival at the registers of the level, with 0 as the early value, so that hold
+is checked against a zero-delay outside path. Every functional input is
+registered and every functional output comes straight from a flop, so the
+chip sees one register on each side. Every input is driven by
+BUFx4_ASAP7_75t_R in the constraints, and every output carries 5 fF, or
+10 fF on the CXL outputs.
+
+.. list-table:: Top ports in ``func``
+   :header-rows: 1
+   :widths: 34 16 20 30
 
    * - Ports
      - Clock
-     - Budget
-   * - ``axi_*``
+     - Input delay
+     - Output delay
+   * - ``axi_*`` (AXI4 slave)
      - ``clk``
-     - 440 ps in and out
-   * - ``cxl_*``
+     - 440 ps
+     - 440 ps
+   * - ``cxl_*`` (CXL.cache)
      - ``clk``
-     - 625 ps in and out
-   * - ``ring_*``
+     - 625 ps
+     - 625 ps
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
      - ``ring_clk``
-     - 4 ns in and out
-   * - ``rst_n``, ``scan_*``
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, ``scan_en``
      - ``clk``
-     - 625 ps in ``func``, 5 ns in ``shift``
+     - 625 ps
+     -
+   * - ``scan_in[0]`` to ``[10]``, ``scan_out[0]`` to ``[10]``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``ring_clk``
+     - 625 ps
+     - 625 ps
 
-Budgets count from the mean clock arrival at the block's port registers.
-Every functional input is registered and every functional output comes
-straight from a flop, so the chip sees one register on each side.
+In ``shift`` every port of the top has 5 ns in and out, the ring ports and
+chain 11 against ``ring_clk`` and all others against ``clk``.
 
-Clocks and resets
-=================
+.. list-table:: Partition ports in ``func``
+   :header-rows: 1
+   :widths: 34 16 20 30
 
-- ``clk`` is 800 MHz in function and 100 MHz in scan shift. The block's own
-  tree has at most 600 ps of insertion delay and 100 ps of skew, over both
-  levels and all macros. The chip balances its tree to the insertion given
-  in the block's Liberty.
-- ``ring_clk`` is 100 MHz, asynchronous to ``clk``. It clocks only the ring
-  node.
-- ``rst_n`` is synchronous to ``clk`` and lasts at least 32 ``clk``
-  cycles. It passes two registers before it reaches the logic, so the block
-  enters and leaves reset two cycles after the pin. It must be asserted
-  only together with a reset of the CXL link, which discards every message
-  in flight. A core reset with messages in flight and no link reset loses
-  coherence.
-- ``ring_rst_n`` is synchronous to ``ring_clk`` and lasts at least 4
-  ``ring_clk`` cycles. At power-up both resets are asserted together, and
-  afterwards either can be asserted without the other.
-- After ``rst_n`` rises, the block sweeps its tag arrays for about 70
-  cycles. Its AXI and CXL ports stay not ready until then, and the ring's
-  STATUS register shows the sweep done.
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``req_*`` (569 bits, crossbar to bank)
+     - ``clk``
+     - 700 ps
+     -
+   * - ``rsp_*`` (578 bits, bank to crossbar)
+     - ``clk``
+     -
+     - 650 ps
+   * - ``rst_n``, ``scan_en``
+     - ``clk``
+     - 625 ps
+     -
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``clk``
+     - 1,000 ps
+     - 1,000 ps
+
+In ``shift`` every port of the partition has 5 ns in and out against
+``clk``. The crossbar budgets give the top the long part of the 1,212 ps
+stage, as the plan derives. The scan pins leave 250 ps to the partition,
+because the top drives ``scan_in`` straight from its scan-in ports and takes
+``scan_out`` to a lockup latch, and those wires cross the die in ``func``
+as well.
+
+Both levels carry 38 ps of setup and 8 ps of hold uncertainty, 5% early and
+late derates on cells and nets, and 10% on the SRAM arcs. ``clk`` and
+``ring_clk`` meet only in the ring node. Paths between them are bounded to
+one ``clk`` period in ``func`` (one shift period in ``shift``) without clock
+latency, and have no hold check.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Clock
+     - Entry
+     - Use
+   * - ``clk``
+     - Top pin at the south-west corner (M7). Partition pin at the middle
+       of its pin edge (M3)
+     - Core clock, 800 MHz in ``func`` and 100 MHz in ``shift``
+   * - ``ring_clk``
+     - Top pin on the west edge at the band (M6)
+     - Register ring, 100 MHz in both modes, asynchronous to ``clk``. It
+       clocks only the ring node
+
+- The trunk of ``clk`` climbs over ``u_bank2`` on M7 to the band, runs along
+  the band with repeaters in top area only, and branches to the four
+  partition clock pins.
+- The clock tree of the block has at most 600 ps of insertion delay and
+  100 ps of skew over every register and SRAM clock pin of all five
+  instances, at each corner. The chip balances its tree to the insertion
+  given in the Liberty of the block.
+- Inside the partition routed with its M3 pins, the mean register clock
+  arrival is 272.2 ps at SS, 190.5 ps at TT and 144.3 ps at FF in ``func``.
+
+Resets
+======
+
+Both resets are synchronous and active low. At power-up both are asserted
+together, and afterwards either can be asserted alone. While the logic
+behind a port is in reset, that port accepts no transfer and asserts no
+valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles (40 ns)
+     - The cache (each bank sweeps its 64 tag words to invalid after the
+       reset), the pending-request table, the victim and fill slots, every
+       queue, ``CONTROL`` (to its reset value), the counters and ``ERRLOG``
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (40 ns)
+     - The 6-cycle ring path of the node and the ring side of the handshake.
+       The core and its registers are not affected
+
+- ``rst_n`` passes a register at its pin and another beside each
+  partition's pins, so the logic enters and leaves reset two cycles after
+  the pin. The ring side sees it through a synchronizer, which the 32-cycle
+  minimum covers in every phase of the two clocks.
+- After ``rst_n`` rises, the AXI and CXL ports stay not ready until all four
+  banks have swept their tags, about 70 cycles, and ``STATUS`` then reads
+  0x1F.
+- ``rst_n`` must be asserted only together with a reset of the CXL link,
+  which discards every message in flight. A core reset with messages in
+  flight and no link reset loses coherence.
+- The read-data hold register of the ring node has no reset, and the tag
+  and data SRAMs have none either.
 
 Scan
 ====
 
-Every flop is a scan flop, and the shift clock is 100 MHz on both clocks.
-``scan_en`` is high for shift and low for function and capture. It is not
-registered inside the block, so the chip drives it directly.
+Every flop is a scan flop (SDFH, which has only an inverted output, so every
+stage inverts). ``scan_en`` is high for shift and low for function and
+capture. It is not registered inside the block and reaches the scan muxes
+and clock-gate test enables through a buffer tree only, so the chip drives
+it directly. Shift runs at 100 MHz on both clocks.
+
+A chain through a partition keeps the top's scan-in port as the driver of
+the partition's scan input, so that equivalence covers every partition
+input. It runs from the scan-in port into the partition, out of the
+partition through a lockup latch beside its pins, and on through top flops
+to the scan-out port. The latch (``scan_lockup_<chain>_out``,
+DLLx1_ASAP7_75t_R on ``clk``) is there because the partition's own tree
+clocks its flops later than the top's. Each partition chain starts and ends
+on the flop nearest its scan pin. Every chain of the top ends on a top flop
+beside the south-west scan pins, and chains 8 to 10 also start on one there,
+so the scan ports see a short path in ``func``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 12 12 52 24
 
-   * - Chains
+   * - Chain
      - Clock
+     - Path
      - Flops
    * - 2b, 2b+1
      - ``clk``
-     - Bank partition ``u_bank<b>`` (b = 0 to 3)
+     - ``scan_in`` port, ``u_bank<b>`` chain 0 or 1, lockup latch, top
+       flops, ``scan_out`` port (b = 0 to 3)
+     - 1,880 in the partition, 539 in the top (532 in chain 7)
    * - 8 to 10
      - ``clk``
-     - Top logic
+     - ``scan_in`` port, top flops, ``scan_out`` port
+     - 2,419
    * - 11
      - ``ring_clk``
-     - Ring node
+     - ``scan_in[11]``, the flops of the ring node, ``scan_out[11]``
+     - 269
 
-No chain mixes the two clocks, and no chain ends on the first stage of a
-synchronizer. The scan outputs are straight from their last flops. Each
-partition chain holds 1,880 flops. The lengths of the top's chains are
-recorded when they are stitched.
+There are 12 chains and 8 lockup latches. No chain mixes the two clocks,
+and no chain ends on the first stage of a synchronizer. The chain lengths
+of the top above come from the stitch at the planned outline and change
+with the placement.
 
-Power
-=====
+Power grid
+==========
 
-- The supply nets are ``VDD`` and ``VSS``, on M8 and M9 straps over the
-  whole block. The chip connects to them on M9.
-- Static IR drop inside the block is at most 2% of the supply on each rail:
-  1.5% in the top grid, fed at bump sites on a regular pitch over M9, and
-  0.5% in each partition. The chip's own drop down to the block's M9
-  comes on top of that.
-- The SRAMs are taken at 2.5 mW for each fakeram_256x64, 3 mW for each
-  fakeram7_64x256 and 1.5 mW for each fakeregfile_64x64, 105.5 mW for the
-  45 macros. Logic power comes from the workload run on the final netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-Kit and memories
-================
+   * - Item
+     - Figure
+   * - Supply nets
+     - ``VDD`` and ``VSS``
+   * - M8 and M9 straps (top)
+     - 2.0 um wide, 1.0 um apart, 6 um pitch for each net over the whole
+       die, ``VDD`` centred at 3.3 um plus a multiple of 6 um from the
+       die's lower left corner and ``VSS`` 3 um further
+   * - Block supply pins
+     - The M9 straps
+   * - Bumps
+     - 40 um grid in a ``VDD`` and ``VSS`` checkerboard, 16 um pads, each
+       pad joining every M9 strap of its net under it (10 x 7 bumps at the
+       planned outline)
+   * - Partition supply pins
+     - M5 straps, 0.312 um wide, 0.096 um apart, 5.4 um pitch
+   * - Partition via sites
+     - Via stacks from the top M8 straps down to the partition M5 strap
+       pins where they cross, every 6 um along each strap
+   * - Static IR drop, 2% of the supply on each rail over both levels
+     - 1.5% (10.5 mV) in the top, fed at the bumps, and 0.5% (3.5 mV) in
+       each partition, fed at the via sites
 
-The block uses the ASAP7 standard cells and three SRAM shapes of the current
-release: fakeram_256x64, fakeram7_64x256 and fakeregfile_64x64. The
-withdrawn fakeram_256x128 is not used. The flow builds a run-time copy of
-the ASAP7 platform with that shape removed from every view and reads only
-the copy, and a check confirms that no netlist, DEF or GDS of the block
-names it. The chip must use the same release of the three shapes. The
-simulation models of the three macros are the project's own, written from
-their LEF pins.
+The partition's own analysis takes its via sites every 6 um along each M5
+strap, ``VDD`` from 3.3 um and ``VSS`` from 6.3 um in its own frame, which
+is where the top's straps cross the south copies. The north copies are
+flipped, so there the same straps cross 2.94 um lower in the partition's
+frame, at the same pitch. The drop in the chip grid down to the block M9
+comes on top of the 2%. The last whole runs read 1.35% on
+``VDD`` and 1.33% on ``VSS`` in the top (run r15, at the previous outline)
+and 0.18% in the partition (run r16).
 
-Status
+Macros
 ======
 
-The partition is signed off, the top is not. This section lists what has and has not been
-run at each level, and is kept current with the README.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 24 22
 
-- The RTL of both levels is frozen (see the plan). All twelve testbench runs
-  pass, with a read-hit latency of 9 cycles and 51.2 GB/s in the
-  ``workload`` run. Every model finding has a directed bench case. The top's
-  mutant draw catches 29 of 30, and its coverage is 99.3% of lines and 98.5%
-  of branches.
-- Partition: routed to M5 and GDS, with LEF and Liberty at each corner. Its
-  whole sign-off (run r16) passes every check, with its drop (0.18%) fed at
-  the top's via sites and 26 of 30 mutants caught with its own bench.
-- Top: placed, scan-stitched through the partitions, clock tree with a
-  partition trunk, routed to M7 with no violation and streamed with the
-  partitions' GDS (run r15). Its whole sign-off passes timing in both modes
-  at every corner (setup +33.2 ps at SS, hold +9.4 ps at FF), LVS, routing,
-  electrical and static drop (1.35% on VDD, 1.33% on VSS, fed at the bumps).
-  It fails size (51,642 logic cells against 48,000) and the comparison of
-  the partitions' eight rewired scan inputs with the RTL and the
-  synthesized netlist. All twelve scan chains shift a pattern through the
-  routed netlist with the partitions inside.
-- The top's views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and
-  constraints) are written by ``make handoff``.
-- Flat timing across both levels passes in both modes at SS and FF on the
-  sign-off's extraction of the top (setup +24.9 ps at SS, hold +9.4 ps at
-  FF). On the flow's own extraction one path of slew buffers from a
-  partition to the CXL data register misses setup at SS by 0.3 ps. Over all
-  five instances the clock insertion is 594 ps at SS and the skew 74 ps.
+   * - Macro
+     - Size
+     - Count
+     - Timing view
+     - IR power
+   * - fakeram_256x64
+     - 16.72 x 42.0 um
+     - 8 a partition, 32
+     - Typical only, estimate
+     - 2.5 mW each
+   * - fakeram7_64x256
+     - 33.25 x 46.8 um
+     - 1 a partition, 4
+     - Typical only, estimate
+     - 3 mW each
+   * - fakeregfile_64x64
+     - 8.36 x 28.0 um
+     - 9 in the top
+     - Typical only, estimate
+     - 1.5 mW each
+   * - ``dca_bank``
+     - 181.332 x 106.110 um
+     - 4 in the top
+     - SS, TT and FF from its routed layout, with its SRAMs' estimates
+       inside
+     - 23 mW of SRAMs and its logic
+
+The 45 SRAMs draw 105.5 mW for the IR analysis, and logic power comes from
+the workload run on the final netlist. The SRAM views are typical only, so
+the constraints derate their arcs by 10% at every corner and every figure
+that rests on them is an estimate. The kit's 218 ps clock to output and
+50 ps setup and hold become 240 ps and 55 ps.
+
+The block uses three SRAM shapes of the current release. The withdrawn
+fakeram_256x128 is not used. The flow reads a run-time copy of the ASAP7
+platform with that shape removed from every view, made by the handed-off
+``make_platform.py``, and the chip must use the same release of the three
+shapes. The simulation models of the three macros are the project's own,
+written from their LEF pins.
+
+Open items
+==========
+
+The partition was signed off (run r16) with its pins on M3 and M5, and
+must be signed off again with its M3 pins. The last whole sign-off of the
+top (run r15) was at the previous outline of 373.464 x 306.180 um. These
+items stand in the project's pending list with their figures:
+
+- The synthesized top holds 51,642 logic cells. Against the size that the
+  limits held then (at most 48,000) that failed. The limits now hold twice
+  the corrected plan of 52,000.
+- The partitions' eight scan inputs were rewired through lockup latches,
+  so equivalence and the RTL comparison could not decide them, and 2,092
+  of 11,831 registers were left undecided against the RTL. The chains now
+  keep the scan-in ports as those inputs' drivers.
+- The outline was 1.22 to 1 against the planned 1.4 to 1, and the east
+  partitions' pin groups faced the die edge. The planned outline above and
+  the mirrored east column answer both.
+- Placed cells over all levels were 169,698 against about 112,000 within
+  10%, after 21,526 slew buffers of the top's repair (run r15).
+- Flat timing on the flow's extraction missed setup at SS in ``func`` by
+  0.3 ps (``u_bank1`` to ``u_cxl``, eight slew buffers), while it passed on
+  the sign-off's extraction (setup +24.9 ps at SS, hold +9.4 ps at FF).
+- Four of 30 mutants survive the bench of the partition, and one survives
+  the bench of the top.
+- The stand-alone constraints of the top have not been checked yet,
+  because no routed top exists at the planned outline. Those of the
+  partition pass in both modes at SS, TT and FF with no difference in the
+  slack of any port.
