@@ -27,42 +27,15 @@
     "sync": true
   },
   "bench": {
-    "top": "dca_tb",
+    "top": "dca_bank_tb",
     "files": [
-      "rtl/dca_top_pkg.sv",
-      "rtl/dca_sync.sv",
-      "rtl/dca_sram_merge.sv",
-      "rtl/dca_ring_regs.sv",
-      "rtl/dca_ring_node.sv",
-      "rtl/dca_axi_slave.sv",
-      "rtl/dca_replay_queue.sv",
-      "rtl/dca_arbiter.sv",
-      "rtl/dca_prt.sv",
-      "rtl/dca_xbar.sv",
-      "rtl/dca_cxl_port.sv",
-      "rtl/dca_top.sv",
-      "tb/dca_tb_pkg.sv",
-      "tb/dca_tb_nic.sv",
-      "tb/dca_tb_host.sv",
-      "tb/dca_tb_ring.sv",
-      "tb/dca_tb_checker.sv",
-      "tb/dca_tb.sv"
+      "tb/dca_bank_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=traffic +seed=1",
-      "+test=traffic +seed=2",
-      "+test=stress +seed=3",
-      "+test=stress +seed=4",
-      "+test=races +seed=5",
-      "+test=ordering +seed=6",
-      "+test=errors +seed=7",
-      "+test=ring +seed=8",
-      "+test=resets +seed=9",
-      "+test=review +seed=10",
-      "+test=second_review +seed=11"
+      "+test=cases +seed=1",
+      "+test=cases +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

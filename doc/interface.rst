@@ -1025,6 +1025,26 @@ Both resets may be asserted at any time, alone or together, in any cycle of
 a ring transfer. The first transfer after a reset is accepted at the first
 cycle in which the port is ready again.
 
+Partition response port
+=======================
+
+Each bank partition (``dca_bank``) answers an operation on its ``rsp_*``
+port four cycles after the request, as the plan's section "Partition
+interface" gives. The answer fields are ``rsp_op``, ``rsp_ref``,
+``rsp_status``, ``rsp_line_state``, ``rsp_slot``, ``rsp_victim_slot``,
+``rsp_victim_addr``, ``rsp_bogus``, ``rsp_data``, ``rsp_install`` and
+``rsp_install_slot``. They are defined in every cycle, including those in
+which ``rsp_valid`` is low:
+
+- While ``rsp_valid`` is low, ``rsp_install`` is 0 and every other answer
+  field keeps the value it had in the last cycle in which ``rsp_valid`` was
+  high.
+- From the first rising edge at which ``rst_n`` is sampled low until the
+  first answer after the reset, every answer field but ``rsp_data`` is 0.
+  ``rsp_data`` has no reset and is undefined until an answer loads it.
+- ``rsp_valid``, ``rsp_ready`` and ``rsp_tagbuf_free`` are 0 while ``rst_n``
+  is low.
+
 Review rules
 ============
 

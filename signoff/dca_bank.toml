@@ -6,12 +6,43 @@ synth = "build/dca_bank/synth/dca_bank.v"
 def = "build/dca_bank/final/dca_bank.def"
 gds = "build/dca_bank/final/dca_bank.gds"
 
-# The partition's own bench drives it alone, so that what the top never reads of its outputs is
-# checked too.
+# The top's bench tests all four copies where they stand, with the crossbar's own traffic.
 [[extra_bench]]
-top = "dca_bank_tb"
-files = ["tb/dca_bank_tb.sv"]
-plusargs = ["+test=bank +seed=1"]
+top = "dca_tb"
+files = [
+    "rtl/dca_top_pkg.sv",
+    "rtl/dca_sync.sv",
+    "rtl/dca_sram_merge.sv",
+    "rtl/dca_ring_regs.sv",
+    "rtl/dca_ring_node.sv",
+    "rtl/dca_axi_slave.sv",
+    "rtl/dca_replay_queue.sv",
+    "rtl/dca_arbiter.sv",
+    "rtl/dca_prt.sv",
+    "rtl/dca_xbar.sv",
+    "rtl/dca_cxl_port.sv",
+    "rtl/dca_top.sv",
+    "tb/dca_tb_pkg.sv",
+    "tb/dca_tb_nic.sv",
+    "tb/dca_tb_host.sv",
+    "tb/dca_tb_ring.sv",
+    "tb/dca_tb_checker.sv",
+    "tb/dca_tb.sv",
+]
+plusargs = [
+    "+test=workload +seed=1",
+    "+test=traffic +seed=1",
+    "+test=traffic +seed=2",
+    "+test=stress +seed=3",
+    "+test=stress +seed=4",
+    "+test=races +seed=5",
+    "+test=ordering +seed=6",
+    "+test=errors +seed=7",
+    "+test=ring +seed=8",
+    "+test=resets +seed=9",
+    "+test=review +seed=10",
+    "+test=second_review +seed=11",
+]
 timescale = "1ns/1ps"
 
 # MODES
@@ -32,7 +63,7 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# The top's merge macros appear only in the bench, which is the top's.
+# The top's merge macros appear only in the extra bench, which is the top's.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
