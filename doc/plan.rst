@@ -859,6 +859,34 @@ the SLVT share of each level, the floorplan rules (utilization, keep-outs,
 pin sides, macro orientation, routing layers, scan flops), the channel
 widths and band cuts, and the absence of fakeram_256x128.
 
+The partition has a bench of its own, ``dca_bank_tb``, which is its design
+bench: at a release its mutants count by that bench alone. The top never
+reads a bank's ``rsp_ref`` or ``rsp_op``, or bits [1:0] of
+``rsp_victim_addr``, so the top's bench could catch at most 24 of the
+partition's 30 drawn mutants. The partition's bench checks every answer
+field in every cycle (held while ``rsp_valid`` is low, as the interface
+specification settles), and its ``workload`` run keeps the two-to-one mix
+of read hits and snoops at the most one partition port sustains (read,
+snoop, read, idle), about twice one bank's share of the top's workload, so
+its power errs high. The top's bench stays on as the partition's extra
+bench.
+
+Mutants that no test reaches, with both levels above the bars (the
+partition 27 of 30 and 19 of 20 in control logic by its own bench, the top
+29 of 30 and 18 of 20):
+
+- In the partition: bit 1 of the victim line-address hash
+  (``rsp_victim_addr[1:0]``, which the top rebuilds from its bank number
+  and the interface leaves open), ``way_open[2]`` in replacement (it
+  changes the victim only when ways 2 and 3 are both pending, which needs
+  both fill slots, so the allocation retries anyway), the tag SRAM's chip
+  enable held high (it adds only reads in cycles with no lookup, whose data
+  nothing uses), and in control logic the data-macro read on a miss (it
+  loads ``rsp_data`` in an answer that carries no data).
+- In the top: the replay queue's bank hash for slot 7 and its burst merge
+  (they change only order and timing), and the write GO-Err path of table
+  entry 23 (a write never takes the last free entry).
+
 Sizes and margins
 =================
 
