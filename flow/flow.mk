@@ -272,19 +272,21 @@ bank-signoff: $(BANK_FINAL_DEF) $(BANK_FINAL_GDS)
 BANK_SIGNOFF_CORES ?= 12
 
 # TOP SYNTHESIS
-# The partitions stay black boxes: their RTL only declares the ports, and their timing comes from the
-# bank's slow-corner view once the bank has been routed.
+# The partitions stay black boxes with no timing: their RTL only declares the ports. The crossbar
+# paths are closed by placement and the repairs, which time the partitions by their views. With the
+# partition's view read whenever it happened to exist, the top's netlist depended on the order in
+# which the levels were built (51,594 or 51,758 cells), so a clean rebuild of run r22 gave another
+# layout.
 TOP_SYNTH_DIR := $(BUILD_DIR)/dca_top/synth
 TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/dca_top.v
 TOP_RTL = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 TOP_SDC_FUNC := $(PROJECT_DIR)/constraints/dca_top.func.sdc
 TOP_MACROS := fakeregfile_64x64
-TOP_BANK_VIEW := $(wildcard $(BANK_DIR)/views/dca_bank_SS.lib)
 
 top-synth: $(TOP_SYNTH_NETLIST)
 $(TOP_SYNTH_NETLIST): $(call content,top_rtl,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(PROJECT_DIR)/design.json) \
 	    $(PLATFORM_STAMP)
-	export SYNTH_BLACKBOX=dca_bank SYNTH_EXTRA_LIBS='$(TOP_BANK_VIEW)'; \
+	export SYNTH_BLACKBOX=dca_bank; \
 	$(call synthesize,dca_top,$(TOP_SYNTH_DIR),$(TOP_SDC_FUNC),$(TOP_MACROS),$(TOP_RTL),$(BANK_DONT_USE))
 	grep -E "^(cells|registers|area|worst slack)" $(TOP_SYNTH_DIR)/results.rpt
 
