@@ -96,7 +96,8 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 
 bank-place: $(BANK_PLACED_DEF)
-BANK_FLOW_SCRIPTS := $(foreach step,flow_constraints pins scan_swap macros tapcell pdn scan_stitch,$(BANK_FLOW_DIR)/$(step).tcl)
+BANK_FLOW_SCRIPTS := $(foreach step,flow_constraints pins scan_swap macros tapcell pdn scan_stitch,$(BANK_FLOW_DIR)/$(step).tcl) \
+	$(PROJECT_DIR)/flow/pin_edge_vias.tcl
 $(BANK_PLACED_DB): $(call content,bank_place,$(BANK_NETLIST) $(BANK_OUTLINE) $(BANK_FAST_MACRO_LIBS) $(BANK_SDC_FUNC) \
 	    $(BANK_SDC_SHIFT) $(BANK_FLOW_SCRIPTS) $(BANK_FLOW_DIR)/config.mk)
 	rm -rf $(BANK_DIR)/results $(BANK_DIR)/logs $(BANK_DIR)/reports $(BANK_DIR)/objects

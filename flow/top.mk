@@ -45,7 +45,8 @@ $(TOP_FAST_MACRO_LIB): $(PLATFORM_STAMP)
 TOP_FLOORPLAN_DB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_FLOORPLAN_DEF := $(TOP_DIR)/dca_top.floorplan.def
 top-floorplan: $(TOP_FLOORPLAN_DEF)
-TOP_PLACE_SCRIPTS := $(foreach step,outline floorplan partitions pins macros tapcell pdn bumps fastroute port_buffers scan_stitch,$(TOP_FLOW_DIR)/$(step).tcl)
+TOP_PLACE_SCRIPTS := $(foreach step,outline floorplan partitions pins macros tapcell pdn pdn_finish bumps fastroute port_buffers scan_stitch,$(TOP_FLOW_DIR)/$(step).tcl) \
+	$(PROJECT_DIR)/flow/pin_edge_vias.tcl
 $(TOP_FLOORPLAN_DB): $(call content,top_place,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
 		$(TOP_BANK_CHAINS) $(TOP_FAST_MACRO_LIB) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_DIR)/config.mk \
 		$(PROJECT_DIR)/flow/dca_bank/scan_swap.tcl) $(PLATFORM_STAMP)

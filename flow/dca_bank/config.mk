@@ -40,6 +40,8 @@ export BANK_STRAP_WIDTH = 0.312
 export BANK_STRAP_SPACING = 0.096
 export BANK_STRAP_PITCH = 5.4
 export BANK_STRAP_OFFSET = 0.3
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pin_edge_vias.tcl
+export PIN_EDGE_VIA_CLEARANCE = 0.3
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -51,7 +51,8 @@ export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # POWER GRID
 export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_finish.tcl
+export PIN_EDGE_VIA_CLEARANCE = 0.3
 export BUMP_PITCH   = 40
 export BUMP_PAD     = 16
 
