@@ -13,7 +13,6 @@ TOP_BANK_CHAINS ?= $(BUILD_DIR)/dca_bank/reports/asap7/dca_bank/base/scan_chains
 $(BUILD_DIR)/dca_bank/reports/asap7/dca_bank/base/scan_chains.rpt: $(BANK_PLACED_DB) ;
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_FLOW_DIR)/config.mk)
 TOP_ROUTE_ADJUSTMENT := $(call top_setting,ROUTING_LAYER_ADJUSTMENT)
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dca_top/base
 TOP_LOGS := $(TOP_DIR)/logs/asap7/dca_top/base
@@ -153,8 +152,8 @@ $(TOP_DETAILED_DB): $(TOP_GRT_DB) $(call content,top_route,$(TOP_FLOW_DIR)/route
 	    || { tail -30 $(TOP_DIR)/route.log; exit 1; }
 	grep -E "violations|antenna" $(TOP_LOGS)/5_2_route.log | tail -3
 
-$(TOP_ROUTED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES))
-	$(call route_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_DIR)/eco.log,$(TOP_ECO_SETTINGS))
+$(TOP_ROUTED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES) $(TOP_FLOW_DIR)/route.mk)
+	$(call route_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_DIR)/eco.log,)
 
 # TOP FINISHING AND GDS
 # Fill, the final DEF and netlist, and the GDS with the partitions' layout merged in. Sign-off reads

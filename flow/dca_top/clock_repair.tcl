@@ -110,7 +110,7 @@ set centre [expr {([$die xMax] + [$die xMin]) / 2}]
 
 proc trunk_buffer {name x y input} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)] $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input

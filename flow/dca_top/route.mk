@@ -14,6 +14,10 @@ export CTS_ARGS = -max_skew $(TOP_CLOCK_SKEW) -no_inverters -apply_ndr half -buf
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(PROJECT_DIR)/constraints/dca_top.func.sdc
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# The trunk to the partitions sets the insertion delay of all five instances, since the top's own
+# tree is delayed to meet it. With LVT trunk buffers the latest partition register came 601.2 ps
+# after the clock port at SS (run r23), so the trunk takes the SLVT buffer.
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 90
 # The partition's mean register arrival behind its clock pin at the slow corner, from its tree report
@@ -32,9 +36,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The repair on the global route's estimates buffered 21,000 to 34,000 nets whatever the slew margin,
 # and its buffers crowded the band in front of the pin groups. Slew, load and the last timing are
-# repaired once the route is extracted (ROUTE REPAIR in the make include), with 10 ps in hand for
-# setup against the fill that follows and for hold at the fast corner.
+# repaired once the route is extracted (ROUTE REPAIR below and in the make include).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ROUTE REPAIR (ps)
+# Setup is repaired to 60 ps on the top's own timing, whose port delays count from the mean arrival
+# at the top's registers. Across both levels that mean is 51 ps later at SS (569.6 against 518.4 ps),
+# since the partitions' registers join it, so 10 ps in hand there needs 60 here. With 10 ps a CXL
+# input path through five hold buffers missed flat timing by 19 ps, and with 40 ps by 6.8 ps (run
+# r23). Hold keeps 10 ps at the fast corner.
+export ECO_SETUP_MARGIN = 60
+export ECO_HOLD_MARGIN = 10
 
 # DETAILED ROUTING
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
