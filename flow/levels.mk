@@ -30,7 +30,8 @@ LEVELS_LAYOUT_FILES = $(BANK_NETLIST) $(BANK_PLACED_NETLIST) $(BANK_PLACED_DEF) 
 	$(LEVELS_TOP_FINAL_NETLIST) $(LEVELS_TOP_FINAL_DEF) $(LEVELS_TOP_FINAL_GDS) \
 	$(foreach label,SS FF,$(TOP_VIEWS_DIR)/dca_top_$(label).spef)
 
-no-256x128:
+# The placed and floorplan views are made here if the flow went straight to GDS.
+no-256x128: $(BANK_PLACED_DEF) $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF)
 	@$(PYTHON) $(PROJECT_DIR)/scripts/check_no_256x128.py $(LEVELS_LAYOUT_FILES)
 
 # UTILIZATION AND CHANNELS
