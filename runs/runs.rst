@@ -188,3 +188,53 @@ The commit is the one whose sources the run used.
      - (r15)
      - 0, DRC pass
      - open: size, equiv, rtl
+   * - `r18 <r18_new_outline.rst>`_
+     - dca_bank
+     - fae099c
+     - routed, GDS, whole sign-off
+     - +37.2
+     - 0
+     - +1.4
+     - 22 (GRT)
+     - 0, DRC pass
+     - pins on M3; 17,240 cells, IR 0.185%; open only on the record
+   * - `r19 <r18_new_outline.rst>`_
+     - dca_top
+     - 0ddda75
+     - detailed routing, stopped
+     - -75 (GRT)
+     - not run
+     - not run
+     - 13,654 (GRT)
+     - 509,454 after one pass
+     - die 114,335 um2 (1.40 to 1), merge row east
+   * - `r20 <r18_new_outline.rst>`_
+     - dca_top
+     - 0ddda75
+     - detailed routing, gave up
+     - not run
+     - not run
+     - not run
+     - 599 (GRT)
+     - 75,397
+     - merge row west
+   * - `r21 <r18_new_outline.rst>`_
+     - dca_top
+     - 0ddda75
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 663 (GRT)
+     - 4,126 after seven passes
+     - rows cleared in front of the pin groups
+   * - `r22 <r18_new_outline.rst>`_
+     - dca_top
+     - fae099c
+     - routed, GDS, whole sign-off
+     - +11.2 (flat)
+     - 0
+     - +4.2 (flat)
+     - 667 (GRT)
+     - 0, DRC fail (M4.S.2, M4.W.3)
+     - route repair stage; 69,712 cells, IR 1.38%
