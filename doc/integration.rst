@@ -97,10 +97,9 @@ Outline and keep-outs
 =====================
 
 The block is a rectangle, wide side north, at the area set at RTL freeze,
-which never grows. The outline below is the planned one, from the first
-floorplan at an aspect of 1.4 to 1. Its figures stand in this table only.
+which never grows. The outline below is the one of the released layout.
 
-.. list-table:: Planned outline
+.. list-table:: Outline
    :header-rows: 1
    :widths: 40 60
 
@@ -431,7 +430,7 @@ so the scan ports see a short path in ``func``.
 
 There are 12 chains and 8 lockup latches. No chain mixes the two clocks,
 and no chain ends on the first stage of a synchronizer. The chain lengths
-of the top above come from the stitch at the planned outline and change
+of the top above come from the stitch of the released layout and change
 with the placement.
 
 Power grid
@@ -453,8 +452,8 @@ Power grid
      - The M9 straps
    * - Bumps
      - 40 um grid in a ``VDD`` and ``VSS`` checkerboard, 16 um pads, each
-       pad joining every M9 strap of its net under it (10 x 7 bumps at the
-       planned outline)
+       pad joining every M9 strap of its net under it (10 x 7 bumps, 682
+       ``VDD`` and 671 ``VSS`` feed points)
    * - Partition supply pins
      - M5 straps, 0.312 um wide, 0.096 um apart, 5.4 um pitch
    * - Partition via sites
@@ -469,9 +468,9 @@ strap, ``VDD`` from 3.3 um and ``VSS`` from 6.3 um in its own frame, which
 is where the top's straps cross the south copies. The north copies are
 flipped, so there the same straps cross 2.94 um lower in the partition's
 frame, at the same pitch. The drop in the chip grid down to the block M9
-comes on top of the 2%. The last whole runs read 1.35% on
-``VDD`` and 1.33% on ``VSS`` in the top (run r15, at the previous outline)
-and 0.18% in the partition (run r16).
+comes on top of the 2%. The whole sign-off runs read 1.433% on
+``VDD`` and 1.332% on ``VSS`` in the top and 0.185% and 0.183% in the
+partition (run r23).
 
 Macros
 ======
@@ -523,29 +522,20 @@ written from their LEF pins.
 Open items
 ==========
 
-The partition was signed off (run r16) with its pins on M3 and M5, and
-must be signed off again with its M3 pins. The last whole sign-off of the
-top (run r15) was at the previous outline of 373.464 x 306.180 um. These
-items stand in the project's pending list with their figures:
+Both levels are signed off (run r23, and the release run recorded with
+the release). Nothing stands in the project's pending list. What the
+figures rest on, and where the margins are thin:
 
-- The synthesized top holds 51,642 logic cells. Against the size that the
-  limits held then (at most 48,000) that failed. The limits now hold twice
-  the corrected plan of 52,000.
-- The partitions' eight scan inputs were rewired through lockup latches,
-  so equivalence and the RTL comparison could not decide them, and 2,092
-  of 11,831 registers were left undecided against the RTL. The chains now
-  keep the scan-in ports as those inputs' drivers.
-- The outline was 1.22 to 1 against the planned 1.4 to 1, and the east
-  partitions' pin groups faced the die edge. The planned outline above and
-  the mirrored east column answer both.
-- Placed cells over all levels were 169,698 against about 112,000 within
-  10%, after 21,526 slew buffers of the top's repair (run r15).
-- Flat timing on the flow's extraction missed setup at SS in ``func`` by
-  0.3 ps (``u_bank1`` to ``u_cxl``, eight slew buffers), while it passed on
-  the sign-off's extraction (setup +24.9 ps at SS, hold +9.4 ps at FF).
-- Four of 30 mutants survive the bench of the partition, and one survives
-  the bench of the top.
-- The stand-alone constraints of the top have not been checked yet,
-  because no routed top exists at the planned outline. Those of the
-  partition pass in both modes at SS, TT and FF with no difference in the
-  slack of any port.
+- The SRAM timing views are typical only, derated by 10% at every corner,
+  so every timing and power figure through an SRAM is an estimate.
+- The sign-off DRC samples windows (42 of the partition's 209, 238 of the
+  top's 1,189 in run r23). The kit has no LVS deck: the layout's metal and
+  vias are traced to the cells' pins, and the partition to its pins at the
+  top.
+- The partition's hold at FF is +1.4 ps alone and +7.5 ps over both levels
+  flat; the top's drop on ``VDD`` is 1.433% of its 1.5% share.
+- Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan
+  shift simulation flushes every chain of the routed netlists.
+- The placed total is 139,276 cells (top 70,316, partition 17,240 four
+  times), 24% above the requirements' estimate of about 112,000 and 2.7%
+  under the plan's derivation of 143,152.

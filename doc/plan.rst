@@ -666,7 +666,7 @@ Floorplan
    |                   |  |                   | east |
    |          pins ----+  +---- pins          | strip|
    +-------------------+--+-------------------+      | east edge:
-   | ring | AXI slave, table | crossbar | merge row  | CXL pins on M6
+   | ring, merges | table, AXI | crossbar | CXL port | CXL pins on M6
    +-------------------+--+-------------------+      |
    |          pins ----+  +---- pins          |      |
    |                   |  |                   |      |
@@ -696,8 +696,12 @@ Floorplan
   west end holds the ring node, its centre the AXI slave, the table and the
   arbiter, and the crossbar stands in front of the four pin groups at the
   middle of the die. The nine merge macros stand in one row at the band's
-  mid-height between the east pin groups and the strip, on the way from the
-  table to the CXL port.
+  mid-height, centred between the west edge and the westernmost partition
+  pin. East of the pin groups (run r19) the row took M1 to M4 out of the
+  band where the CXL channels and the east crossbar meet, and the cut there
+  reached 5,497 nets against 1,779 usable M4 and M6 tracks; west of them
+  (run r20) the trial global route's crowded area fell from 13% to 3% of
+  the die. The east half of the band carries the CXL port's logic.
 - The east strip (26.784 um wide, full height) holds the CXL port's
   registers beside their pins. It is top area, a row halo clear of the east
   column, and not a channel.
@@ -758,10 +762,11 @@ Power
 - The top's analysis is fed at bump sites on a regular pitch over M9, never
   over every strap. Bumps stand on a 40 um grid in a VDD and VSS
   checkerboard, and each 16 um pad feeds the straps of its net that it
-  covers along the whole chord over them. The top reads 1.35% (run r15).
+  covers along the whole chord over them. The top reads 1.433% on VDD and
+  1.332% on VSS (run r23).
 - A partition's analysis is fed only at the top's via sites on its M5 pins,
   so that the drop along its straps counts in its own share. The routed
-  partition reads 0.18% there (run r16).
+  partition reads 0.185% there (run r23).
 
 .. list-table:: Power for IR analysis
    :header-rows: 1
@@ -807,10 +812,13 @@ Clock tree
   skew over every register and macro clock pin of all five instances, at
   each corner. The budget read of the design review estimated 440 to 530 ps
   of insertion at the slow corner.
-- The partition's own tree, routed, has its mean register clock arrival at
-  282 ps at SS (152 ps at FF), with 19 ps of skew. That leaves about 320 ps
-  for the top's trunk and branches to the partition clock pins, and the
-  top's own registers are balanced to the same arrival.
+- The partition's own tree has its mean register clock arrival at 286.1 ps
+  at SS (151.1 ps at FF) with its pins on M3 (run r18). That leaves about
+  310 ps for the top's trunk and branches to the partition clock pins,
+  whose buffers are SLVT, and the top's own registers are balanced to the
+  same arrival. Over all five instances on the routed layout the latest
+  register or SRAM clock pin is reached in 562.2 ps at SS (344.2 ps at FF),
+  with 60.4 ps of skew at SS (45.2 ps at FF) (run r23).
 - ``ring_clk`` enters on the west edge and clocks only the ring node.
 
 Verification

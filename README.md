@@ -11,57 +11,76 @@ one fakeram7_64x256 in each bank and nine fakeregfile_64x64 at the top. No faker
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/runs.rst).
+[doc/design_review.rst](doc/design_review.rst), the release note in [doc/release.rst](doc/release.rst)
+and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `6d32be0`, and the outline at
-373.464 x 306.180 um (114,347 um2, 1.22 to 1, wide side north). The figures below come from the
-runs named beside them; [runs/runs.rst](runs/runs.rst) gives each run's commit. The layout figures
-of the top come from commit `e548925` (run r15), those of the partition from runs r07 (layout) and r16 (whole
-sign-off), whose layout the current sources rebuild unchanged.
+Both levels are signed off. In run r23 the partition and the top, rebuilt from a clean build
+folder, each end SIGNOFF PASS in a whole `signoff run` with every check (DRC, LVS, timing in both
+modes at SS, TT and FF, IR drop, equivalence, bench, coverage, mutants and the rest), and the
+project's own scripts all pass. The release run, `make signoff` with the release bars from a clean
+checkout of the commit tagged `v1.0`, is recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Measured | Run |
+The RTL is frozen at commit `6d32be0`. The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1,
+wide side north), within the 114,347 um2 set at RTL freeze, with the four partitions mirrored so
+that every pin group faces the crossbar and a strip of top area along the east edge. The figures
+below come from run r23, both levels built from commit `165f553`, whose sources the release
+commit keeps unchanged; [runs/runs.rst](runs/runs.rst) lists every run.
+
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +119.5 ps, top +33.2 ps, both routed (func; shift +4.29 ns) | r07, r15 |
-| Hold at SS and FF | slack >= 0 | bank +8.3 ps, top +9.4 ps at FF, both routed | r07, r15 |
-| Flat timing over both levels | slack >= 0 | on sign-off's extraction setup +24.9 ps at SS, hold +9.4 ps at FF; on the flow's, setup -0.3 ps at SS | flat-timing, r15 |
-| SLVT share | at most 35% of cells | top 7.1%, bank 0.1%, all levels 4.1% (routed) | vt-all, r15 |
-| Core clock insertion | at most 600 ps | 593.6 ps at SS, 357.2 ps at FF, over all five instances (sign-off's extraction) | clock-skew, r15 |
-| Core clock skew | at most 100 ps | 73.6 ps at SS, 41.8 ps at FF (sign-off's extraction) | clock-skew, r15 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.18% and 0.18% fed at the top's via sites; top 1.35% (VDD) and 1.33% (VSS) at the bumps | r16, r15 |
-| Read hit latency | at most 10 cycles | 9 cycles | bench, workload run |
-| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench, workload run |
-| No fakeram_256x128 | none in any netlist or layout | none | no-256x128 |
-| Placed cells | about 112,000 | 169,698: top 96,874 routed, bank 18,206 routed (x4) | cells-all, r15 |
-| Coverage | 90% of lines and branches | top 99.3% / 98.5%, bank 100% / 100% | CI bench step |
-| Mutants | 85% (70% in control logic) | top 29 of 30, bank 26 of 30 (with its own bench) | CI, r16 |
+| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r23 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +37.2 ps, top +54.7 ps (`func`); shift +4.27 ns | slack, r23 |
+| Hold at SS and FF | slack >= 0 | bank +9.3 ps at SS, +1.4 ps at FF; top +10.8 ps at SS, +6.1 ps at FF | slack, r23 |
+| Flat timing over both levels | slack >= 0 | setup +34.2 ps at SS, hold +7.5 ps at FF (`func`); shift hold +7.5 ps | flat-timing, r23 |
+| SLVT share | at most 35% of cells | top 6.3%, bank 0.1%, all levels 3.2% | vt-all, r23 |
+| Core clock insertion | at most 600 ps | 562.2 ps at SS, 344.2 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r23 |
+| Core clock skew | at most 100 ps | 60.4 ps at SS, 45.2 ps at FF | clock-skew, r23 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS) at the top's via sites; top 1.433% (VDD), 1.332% (VSS) at the bumps | ir, r23 |
+| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r23 |
+| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r23 |
+| No fakeram_256x128 | none in any netlist or layout | none in 15 netlists, layouts and views | no-256x128, r23 |
+| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, goals, r23 |
+| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r23 |
+| Placed cells | about 112,000 | 139,276: top 70,316, bank 17,240 (x4); planned 143,152 from the synthesized cells | cells-all, r23 |
+| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r23 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r23 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r23 |
+| Power (estimate) | none | top 258 mW with the four partitions, bank 47.1 mW, TT, workload run | power, r23 |
 
 Closed:
 
-- Both levels reach GDS with a clean route and a whole sign-off. The bank partition is signed
-  off: its whole run r16 ends SIGNOFF PASS, with its drop fed at the top's via sites. The top's whole run (r15, repeated with its figures recorded as r17) passes timing in both modes at
-  every corner, LVS, DRC, routing, IR drop, electrical, gate simulation, bench, coverage,
-  mutants, clocks, crossings, constraints and levels; it ends OPEN on size and on the
-  comparison of the partitions' rewired scan inputs, listed below.
-- The top's scan chains are stitched through the partitions and flushed in simulation on the
-  routed netlist, its clock trunk is balanced against the partitions' insertion delay, and
-  insertion and skew over all five instances meet their limits at both corners.
-- The top's hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at SS, TT and FF, each
-  corner written in a session of its own, netlist and constraints.
-- The RTL of both levels, the reference model, both Murphi models, the bench (with a directed case
-  for each model finding) and the project's own checks across the levels.
+- Both levels reach GDS with a clean route. The top's chains 0 to 7 enter each partition straight
+  from their scan-in ports, so equivalence and the RTL comparison cover every partition input, and
+  the scan shift simulation flushes every chain on the routed netlist.
+- The outline is 1.40 to 1 within the area set at RTL freeze. The partitions' pins all lie on M3,
+  so the east column is mirrored and every pin group stands next to the crossbar.
+- Slew, load and the last timing are repaired on the extracted detailed route by a scripted stage
+  (`flow/route_eco.tcl`), in place of a 20% slew margin at placement, which had added 21,526
+  buffers: the top now places 70,316 cells against 96,874.
+- The partition's own bench is its design bench, so both levels reach the mutant bars at a
+  release.
+- The hand-off views of both levels (`make handoff`), with stand-alone constraints checked against
+  the project's to 1 ps on every port, and the no-256x128 check on every handed-off view.
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
+Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending)):
 
-- The top synthesizes to 51,642 logic cells against at most 48,000, and the placed total over all
-  levels is 52% over the planned 112,000. The 20% slew margin of the top's repair added 21,526
-  buffers, and one path through eight of them misses flat timing by 0.3 ps at SS on the flow's
-  extraction (it passes by 24.9 ps on sign-off's).
-- Equivalence of the top with its RTL and its synthesized netlist stops at the partitions' eight
-  scan inputs, which the scan stitch rewires and [[inserted]] cannot name (a 'tool:' item): the
-  eight inputs differ, and 2,092 registers are left undecided against the RTL.
-- The outline misses the planned 1.4 to 1, and the east partitions' pin groups face the die edge.
+- The placed total is 139,276 cells, 24% above the requirements' estimate of about 112,000. The
+  plan derives 143,152 from the synthesized cells, the repeaters of the long nets at SS, the clock
+  buffers and five hold buffers on each SRAM input; the total is 2.7% under that derivation.
+- The SRAM timing views are typical only and derated by 10%: every timing and power figure that
+  passes through an SRAM is an estimate.
+- The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
+  1,189 ran in r23. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
+  pins, and the partition is traced to its pins at the top.
+- Equivalence and the RTL comparison run with `scan_en` at 0; the chains are covered by the scan
+  shift simulation on the routed netlists.
+- Thin margins: the partition's hold at FF is +1.4 ps alone (+7.5 ps over both levels flat), and
+  the top's drop on VDD is 1.433% of its 1.5% share.
+- Surviving mutants that no test reaches are listed with their reasons in the plan, section
+  Verification.
+- CI took 32 minutes on this machine while layout runs shared it, against an aim of 20.
 
 ## Building and testing
 
@@ -69,25 +88,30 @@ The test command is
 
     make ci
 
-It runs the bench, coverage and mutants on the RTL through the sign-off command, the bank's
-synthesis and flow through placement with its early sign-off, equivalence and floorplan check,
-and the top's synthesis with its early sign-off, and prints one line a step and the count. Stages
-restart when their inputs' content changes. Other targets:
+It runs the bench, coverage and mutants on the RTL through the sign-off command, the floorplan and
+cell checks on their bad inputs, the bank's synthesis and flow through placement with its early
+sign-off, equivalence and floorplan check, and the top's synthesis with its early sign-off, and
+prints one line a step and the count. Stages restart when their inputs' content changes. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design, bench, coverage and mutant checks of the top |
+| `make check-cases` | the floorplan and placed-cell checks on inputs that each rule must refuse |
 | `make bank-ci`, `make top-ci` | each level's flow through placement and its checks |
 | `make bank-gds bank-views`, `make top-gds top-views` | each level to GDS and its views |
-| `make bank-signoff`, `make top-signoff` | each level's whole sign-off |
+| `make bank-signoff`, `make top-signoff` | each level's whole sign-off (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off and the own checks |
-| `make handoff` | the top's GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, stand-alone constraints and a manifest for each level, with their checks |
 | `make bank-scan-sim`, `make top-scan-sim` | flush every scan chain of the routed netlists |
 | `make vt-all cells-all no-256x128 channels-all` | own target checks over all levels |
-| `make top-routed-picture` | the picture of the routed top in build/ |
 | `make flat-timing clock-skew` | timing, insertion and skew across both levels |
 | `make four-state` | no control output unknown after reset, in four-state simulation |
+| `make bank-picture bank-routed-picture top-picture top-routed-picture` | pictures of the layouts in build/ |
 | `make model` | the reference model's self-test and the two Murphi models (outside CI) |
+
+The release run used `make signoff FLOW_THREADS=4 TOP_THREADS=4 SIGNOFF_ARGS=--release`; the
+layouts repeat exactly only at a fixed thread count.
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout with its Python module, Python 3, and
