@@ -108,9 +108,12 @@ $(TOP_DIR)/cuts_placed.txt: $(TOP_PLACED_DEF) $(PROJECT_DIR)/scripts/count_band_
 top-channels: $(TOP_PLACED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_channels.py --def $< --lef $(TOP_BANK_LEF)
 
+# The floorplan's DEF holds the soft partial blockages in front of the pin groups, which the DEF
+# reader refuses with both keywords; the picture reads a copy that keeps them as partial only.
 top-picture: $(TOP_DIR)/dca_top.floorplan.png $(TOP_DIR)/dca_top.placed.png
 $(TOP_DIR)/dca_top.%.png: $(TOP_DIR)/dca_top.%.def $(TOP_FLOW_DIR)/image.tcl
-	QT_QPA_PLATFORM=offscreen TOP_PLATFORM_DIR=$(PLATFORM_COPY) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_DEF=$< \
+	sed 's/+ SOFT + PARTIAL/+ PARTIAL/' $< > $(TOP_DIR)/picture.def
+	QT_QPA_PLATFORM=offscreen TOP_PLATFORM_DIR=$(PLATFORM_COPY) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_DEF=$(TOP_DIR)/picture.def \
 	    TOP_IMAGE=$@ openroad -exit -no_init $(TOP_FLOW_DIR)/image.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # The trial global route runs on a copy of the placed design and only reports; the flow's own global
@@ -175,9 +178,10 @@ $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) &: $(TOP_ROUTED_DB) $(TOP
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL_NETLIST)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
 
-# The routed picture, at a resolution that keeps it small enough to commit.
+# The placed and routed pictures, at resolutions that keep them small enough to commit.
 top-routed-picture: $(TOP_DIR)/dca_top.routed.png
 $(TOP_DIR)/dca_top.routed.png: export TOP_IMAGE_RESOLUTION = 0.4
+$(TOP_DIR)/dca_top.placed.png: export TOP_IMAGE_RESOLUTION = 0.25
 $(TOP_DIR)/dca_top.routed.def: $(TOP_FINAL_DEF)
 	cp $< $@
 
