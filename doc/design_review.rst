@@ -255,8 +255,9 @@ run.
        global-route overflow recorded; the top floorplan check (die aspect
        1.35 to 1.45 with the wide side north, die area, plain channels of
        at most 12 um, pin groups toward the channel)
-     - check in place and seen to fail on its bad inputs; the floorplan
-       runs are still to be made
+     - covered: runs r19 to r22 record the cuts and the global-route
+       overflow of each candidate; the released layout (run r23) is 1.401
+       to 1 at 114,335 um2 and routes with no violation
    * - CR-02
      - serious
      - A wider and lower partition is not available. The macro stack (data
@@ -283,7 +284,9 @@ run.
      - placed timing of the scan ports in functional mode; equivalence and
        the RTL comparison with no rewired partition input; scan shift
        simulation through every chain
-     - open until the next top layout
+     - covered: in run r23 the top meets setup in ``func`` (+54.7 ps at
+       SS), equivalence and the RTL comparison pass with every partition
+       input on its RTL driver, and all 12 chains flush
    * - CR-04
      - serious
      - Pins on one vertical layer lengthen the pin group. The 1,153 pins
@@ -297,8 +300,9 @@ run.
        new pins.
      - partition and top floorplan checks, each seen to fail once on a bad
        input; the partition's sign-off
-     - checks in place; the partition's sign-off with M3 pins is still to
-       run
+     - covered: the partition with M3 pins passes every check but the
+       record in run r18 and ends SIGNOFF PASS in run r23, and both
+       checks fail on their bad inputs
    * - CR-05
      - minor
      - The locked ``cells`` of 104,000 lets synthesis reach 156,000 cells,
@@ -313,7 +317,8 @@ run.
        a measured count, sets it.
      - the sign-off size check; the placed-cell check against the derived
        plan (``make cells-all``), seen to fail on its bad inputs
-     - check in place; the next layout is held to it
+     - covered: 139,276 placed cells in run r23, 2.7% under the derived
+       143,152
 
 Found with no fault shown: the wider die adds at most about 5 ps of clock
 trunk, and an east strip shortens it, but a rebuilt partition's insertion

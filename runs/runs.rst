@@ -238,3 +238,23 @@ The commit is the one whose sources the run used.
      - 667 (GRT)
      - 0, DRC fail (M4.S.2, M4.W.3)
      - route repair stage; 69,712 cells, IR 1.38%
+   * - `r23 <r23_signoff.rst>`_
+     - dca_bank
+     - 165f553
+     - routed, GDS, whole sign-off, recorded
+     - +37.2
+     - 0
+     - +1.4
+     - 86 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; 17,240 cells, IR 0.185%
+   * - `r23 <r23_signoff.rst>`_
+     - dca_top
+     - 165f553
+     - routed, GDS, whole sign-off, recorded
+     - +54.7 (+34.2 flat)
+     - 0
+     - +6.1 (+7.5 flat)
+     - 1,429 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; 70,316 cells, IR 1.433%
