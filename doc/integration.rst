@@ -470,7 +470,7 @@ flipped, so there the same straps cross 2.94 um lower in the partition's
 frame, at the same pitch. The drop in the chip grid down to the block M9
 comes on top of the 2%. The whole sign-off runs read 1.433% on
 ``VDD`` and 1.332% on ``VSS`` in the top and 0.185% and 0.183% in the
-partition (run r23).
+partition (runs r23 and r24).
 
 Macros
 ======
@@ -522,14 +522,15 @@ written from their LEF pins.
 Open items
 ==========
 
-Both levels are signed off (run r23, and the release run recorded with
-the release). Nothing stands in the project's pending list. What the
+Both levels are signed off: the release run r24 of release 1.0 (commit
+``fe848e2``, tag ``v1.0``) ended SIGNOFF PASS on each level with the
+release bars. Nothing stands in the project's pending list. What the
 figures rest on, and where the margins are thin:
 
 - The SRAM timing views are typical only, derated by 10% at every corner,
   so every timing and power figure through an SRAM is an estimate.
 - The sign-off DRC samples windows (42 of the partition's 209, 238 of the
-  top's 1,189 in run r23). The kit has no LVS deck: the layout's metal and
+  top's 1,189 in run r24). The kit has no LVS deck: the layout's metal and
   vias are traced to the cells' pins, and the partition to its pins at the
   top.
 - The partition's hold at FF is +1.4 ps alone and +7.5 ps over both levels

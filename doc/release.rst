@@ -2,9 +2,34 @@
 Glenbrook-DCA release 1.0
 =========================
 
-Release 1.0 is the commit tagged ``v1.0``. Its release run is ``make signoff`` from a clean
-checkout of that commit with the release bars (``signoff run --release`` on each level), then
-``make handoff``; the run's record in ``runs/`` gives its verdicts, figures and wall time.
+Release 1.0 is commit ``fe848e2``, tagged ``v1.0``. Its release run, r24, was ``make signoff``
+from a clean checkout of that commit with an empty build folder and the release bars
+(``signoff run --release`` on each level), then ``make handoff``. The run's record in ``runs/``
+gives every step's result, figures and wall time.
+
+Sign-off verdicts
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``dca_bank``
+     - SIGNOFF PASS with ``--release``, 28 checks passed, record within 2%
+     - setup +37.2 ps at SS, hold +1.4 ps at FF, IR 0.185%, mutants 27 of 30 and 19 of 20 in
+       control logic, coverage 100% of lines and branches, 17,240 cells
+   * - ``dca_top``
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record within 2%
+     - setup +54.7 ps at SS, hold +6.1 ps at FF, IR 1.433% (VDD) and 1.332% (VSS), mutants 29 of
+       30 and 18 of 20, coverage 99.3% and 98.4%, read hit 9 cycles, 51.2 GB/s, 70,316 cells
+
+The project's own scripts passed in the same run: scan shift simulation of both levels, SLVT
+(3.2% over all levels), placed cells (139,276 against the derived 143,152), no 256x128, channels
+and aspect (1.401 to 1, 114,335 um2, 10.818 um plain channels), flat timing (setup +34.2 ps at SS,
+hold +7.5 ps at FF), clock insertion and skew (562.2 ps and 60.4 ps at SS) and the four-state
+reset check. ``make signoff`` took 84 minutes of wall time.
 
 What is delivered
 =================
@@ -27,6 +52,16 @@ What is delivered
 What stays open
 ===============
 
-The sign-off figures and the open items are in the README and in the integration notes, section
-Open items. Every timing and power figure through an SRAM rests on the typical-only SRAM views
-and is an estimate.
+Nothing stands in the project's pending list. What the figures rest on:
+
+- The SRAM timing views are typical only and derated by 10%, so every timing and power figure
+  through an SRAM is an estimate.
+- The sign-off DRC ran on sampled windows, 42 of the partition's 209 and 238 of the top's 1,189.
+  The kit has no LVS deck: metal and vias are traced to the cells' pins.
+- Thin margins: the partition's hold at FF is +1.4 ps alone (+7.5 ps flat over both levels), and
+  the top's drop on VDD is 1.433% of its 1.5% share.
+- The placed total of 139,276 cells is 24% above the requirements' estimate of about 112,000,
+  and 2.7% under the plan's derivation from the synthesized cells, repeaters, clock buffers and
+  hold buffers.
+- The mutants that no test reaches are listed with their reasons in the plan, section
+  Verification.

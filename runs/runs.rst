@@ -258,3 +258,23 @@ The commit is the one whose sources the run used.
      - 1,429 (GRT)
      - 0, DRC pass
      - SIGNOFF PASS; 70,316 cells, IR 1.433%
+   * - `r24 <r24_release.rst>`_
+     - dca_bank
+     - fe848e2
+     - release: clean checkout to GDS, whole sign-off with --release
+     - +37.2
+     - 0
+     - +1.4
+     - 86 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS (release); figures equal r23
+   * - `r24 <r24_release.rst>`_
+     - dca_top
+     - fe848e2
+     - release: clean checkout to GDS, whole sign-off with --release, hand-off
+     - +54.7 (+34.2 flat)
+     - 0
+     - +6.1 (+7.5 flat)
+     - 1,429 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS (release); own scripts 15 of 15

@@ -16,38 +16,38 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-Both levels are signed off. In run r23 the partition and the top, rebuilt from a clean build
-folder, each end SIGNOFF PASS in a whole `signoff run` with every check (DRC, LVS, timing in both
-modes at SS, TT and FF, IR drop, equivalence, bench, coverage, mutants and the rest), and the
-project's own scripts all pass. The release run, `make signoff` with the release bars from a clean
-checkout of the commit tagged `v1.0`, is recorded in [runs/runs.rst](runs/runs.rst).
+Both levels are signed off. Release 1.0 is commit `fe848e2`, tagged `v1.0`. Its release run
+r24, `make signoff` with the release bars (`signoff run --release` on each level) from a clean
+checkout of that commit, ended SIGNOFF PASS on the partition and on the top, with all of the
+project's own scripts passing (15 of 15 steps, 84 minutes), and `make handoff` then built the
+views of both levels; [doc/release.rst](doc/release.rst) is the release note.
 
 The RTL is frozen at commit `6d32be0`. The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1,
 wide side north), within the 114,347 um2 set at RTL freeze, with the four partitions mirrored so
 that every pin group faces the crossbar and a strip of top area along the east edge. The figures
-below come from run r23, both levels built from commit `165f553`, whose sources the release
-commit keeps unchanged; [runs/runs.rst](runs/runs.rst) lists every run.
+below come from the release run r24 at commit `fe848e2`, and equal those of run r23 on the same
+sources; [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r23 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +37.2 ps, top +54.7 ps (`func`); shift +4.27 ns | slack, r23 |
-| Hold at SS and FF | slack >= 0 | bank +9.3 ps at SS, +1.4 ps at FF; top +10.8 ps at SS, +6.1 ps at FF | slack, r23 |
-| Flat timing over both levels | slack >= 0 | setup +34.2 ps at SS, hold +7.5 ps at FF (`func`); shift hold +7.5 ps | flat-timing, r23 |
-| SLVT share | at most 35% of cells | top 6.3%, bank 0.1%, all levels 3.2% | vt-all, r23 |
-| Core clock insertion | at most 600 ps | 562.2 ps at SS, 344.2 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r23 |
-| Core clock skew | at most 100 ps | 60.4 ps at SS, 45.2 ps at FF | clock-skew, r23 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS) at the top's via sites; top 1.433% (VDD), 1.332% (VSS) at the bumps | ir, r23 |
-| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r23 |
-| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r23 |
-| No fakeram_256x128 | none in any netlist or layout | none in 15 netlists, layouts and views | no-256x128, r23 |
-| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, goals, r23 |
-| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r23 |
-| Placed cells | about 112,000 | 139,276: top 70,316, bank 17,240 (x4); planned 143,152 from the synthesized cells | cells-all, r23 |
-| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r23 |
-| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r23 |
-| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r23 |
-| Power (estimate) | none | top 258 mW with the four partitions, bank 47.1 mW, TT, workload run | power, r23 |
+| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r24 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +37.2 ps, top +54.7 ps (`func`); shift +4.27 ns | slack, r24 |
+| Hold at SS and FF | slack >= 0 | bank +9.3 ps at SS, +1.4 ps at FF; top +10.8 ps at SS, +6.1 ps at FF | slack, r24 |
+| Flat timing over both levels | slack >= 0 | setup +34.2 ps at SS, hold +7.5 ps at FF (`func`); shift hold +7.5 ps | flat-timing, r24 |
+| SLVT share | at most 35% of cells | top 6.3%, bank 0.1%, all levels 3.2% | vt-all, r24 |
+| Core clock insertion | at most 600 ps | 562.2 ps at SS, 344.2 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r24 |
+| Core clock skew | at most 100 ps | 60.4 ps at SS, 45.2 ps at FF | clock-skew, r24 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS) at the top's via sites; top 1.433% (VDD), 1.332% (VSS) at the bumps | ir, r24 |
+| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r24 |
+| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r24 |
+| No fakeram_256x128 | none in any netlist or layout | none in 15 netlists, layouts and views | no-256x128, r24 |
+| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, goals, r24 |
+| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r24 |
+| Placed cells | about 112,000 | 139,276: top 70,316, bank 17,240 (x4); planned 143,152 from the synthesized cells | cells-all, r24 |
+| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r24 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r24 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r24 |
+| Power (estimate) | none | top 258 mW with the four partitions, bank 47.1 mW, TT, workload run | power, r24 |
 
 Closed:
 
@@ -72,7 +72,7 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
 - The SRAM timing views are typical only and derated by 10%: every timing and power figure that
   passes through an SRAM is an estimate.
 - The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
-  1,189 ran in r23. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
+  1,189 ran in r24. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
   pins, and the partition is traced to its pins at the top.
 - Equivalence and the RTL comparison run with `scan_en` at 0; the chains are covered by the scan
   shift simulation on the routed netlists.
@@ -80,7 +80,8 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   the top's drop on VDD is 1.433% of its 1.5% share.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI took 32 minutes on this machine while layout runs shared it, against an aim of 20.
+- CI took 30 to 32 minutes on this machine while layout and sign-off runs shared its cores
+  (`SIGNOFF_CORES=4`), against an aim of 20.
 
 ## Building and testing
 
@@ -110,8 +111,9 @@ targets:
 | `make bank-picture bank-routed-picture top-picture top-routed-picture` | pictures of the layouts in build/ |
 | `make model` | the reference model's self-test and the two Murphi models (outside CI) |
 
-The release run used `make signoff FLOW_THREADS=4 TOP_THREADS=4 SIGNOFF_ARGS=--release`; the
-layouts repeat exactly only at a fixed thread count.
+The release run used `make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10
+TOP_SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`; the layouts repeat exactly only at a fixed thread
+count.
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout with its Python module, Python 3, and
