@@ -80,7 +80,8 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   the top's drop on VDD is 1.433% of its 1.5% share.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI took 30 to 32 minutes on this machine while layout and sign-off runs shared its cores
+- CI takes 15 minutes on an idle machine of 15 cores at its stock settings (run on commit
+  `d554cdd`), and 30 to 32 minutes when layout and sign-off runs share the cores
   (`SIGNOFF_CORES=4`), against an aim of 20.
 
 ## Building and testing
