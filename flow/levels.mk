@@ -1,4 +1,4 @@
-.PHONY: vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state levels-force
+.PHONY: vt-all cells-all cell-classes no-256x128 channels-all flat-timing clock-skew four-state levels-force
 
 # LEVEL INPUTS
 # Each check takes a level's final files where they exist and its placed ones otherwise. The checks
@@ -22,6 +22,17 @@ vt-all:
 
 cells-all:
 	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cells.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4
+
+# CELL CLASSES AND POWER GROUPS
+# Each level's placed cells by class, where its hold buffers end, and, once a whole sign-off has run,
+# its power at TT by group from that run's table. The top's table holds its own cells; its total adds
+# the four partitions and the SRAMs' given power.
+LEVELS_POWER = $(wildcard $(BUILD_DIR)/signoff/$(1)/power/instances.tsv)
+cell-classes:
+	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cell_classes.py --level dca_bank --def $(LEVELS_BANK_DEF) \
+	    --synth $(BANK_NETLIST) $(if $(call LEVELS_POWER,dca_bank),--power $(call LEVELS_POWER,dca_bank))
+	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cell_classes.py --level dca_top --def $(LEVELS_TOP_DEF) \
+	    --synth $(TOP_SYNTH_NETLIST) $(if $(call LEVELS_POWER,dca_top),--power $(call LEVELS_POWER,dca_top))
 
 # WITHDRAWN SRAM SHAPE
 LEVELS_LAYOUT_FILES = $(BANK_NETLIST) $(BANK_PLACED_NETLIST) $(BANK_PLACED_DEF) \

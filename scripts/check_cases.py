@@ -19,6 +19,8 @@ BANK = ["scripts/check_floorplan.py", "--floorplan", "flow/dca_bank/floorplan.mk
         "--chains", "/dev/null"]
 CELLS = ["scripts/count_cells.py", "dca_top=tests/cases/cells/top_small.v"]
 BANK_CELLS = "dca_bank=tests/cases/cells/bank_small.v*4"
+CLASSES = ["scripts/count_cell_classes.py", "--level", "dca_bank", "--synth", "tests/cases/cells/classes_synth.v",
+           "--def"]
 
 TOP_GOOD = "tests/cases/floorplan/top_good.def"
 CASE_LIST = [
@@ -62,6 +64,12 @@ CASE_LIST = [
     ("placed cells with a partition copy missing", CELLS + ["dca_bank=tests/cases/cells/bank_small.v*3",
                                                            "--plan", "dca_top=30", "--plan", "dca_bank=20"], 1,
      [("FAIL", "macros:")]),
+    ("cell classes of a small layout", CLASSES + ["tests/cases/cells/classes_good.def"], 0,
+     [("PASS", "dca_bank: 6 placed cells"), (r"\s*hold buffers", r"\s*1\s"), (r"\s*flop", r"\s*1$")]),
+    ("cell classes with a cell of no known class", CLASSES + ["tests/cases/cells/classes_unknown.def"], 1,
+     [("FAIL", "dca_bank: 1 cells of no known class")]),
+    ("cell classes of a layout without nets", CLASSES + ["tests/cases/cells/classes_no_nets.def"], 1,
+     [("FAIL", "dca_bank: .* no nets section")]),
 ]
 
 
