@@ -48,7 +48,7 @@ space := $(subst ,, )
 
 # LAYOUT
 # laypnr takes OpenROAD's command line and scripts, so the flow and the export sessions run on it.
-FLOW_ENGINE = OPENROAD_EXE=$(PNR_EXE)
+FLOW_ENGINE = OPENROAD_EXE=$(PNR_EXE) HOLD_REPAIR_TCL=$(TOOLS_DIR)/hold_repair.tcl
 
 # SIMULATION
 # A netlist bench, compiled and run at once with the cells' timing paths and checks off. The scan shift
@@ -59,4 +59,5 @@ SIM_NETLIST = $(SIM_EXE) sim -nospecify -f {files} --top {top}
 # The router's hold repair also pads ends that already meet the margin (some 700 buffers on the
 # routed partition) unless -hold_missed_only is given; -skip_cell_moves keeps placed cells and clock
 # pins where they are.
-ROUTE_ECO_TOOL_SETTINGS = ECO_SETUP_ARGS='-skip_cell_moves -skip_last_gasp' ECO_HOLD_ARGS='-skip_cell_moves -hold_missed_only'
+ROUTE_ECO_TOOL_SETTINGS = ECO_SETUP_ARGS='-skip_cell_moves -skip_last_gasp' ECO_HOLD_ARGS='-skip_cell_moves -hold_missed_only' \
+	ECO_SETUP_TRIAL_TCL=$(TOOLS_DIR)/eco_trial.tcl
