@@ -23,12 +23,15 @@ set_load 5 [all_outputs]
 # CROSSBAR INTERFACE
 # The top's share of the cycle: a request leaves a crossbar register and crosses the band to these
 # pins, and a response crosses back, through the per-side select, into the top's response register.
+# The early side is a budget too: a request leaves a crossbar register on the same balanced tree and
+# is driven across the band, and the top owes these pins 30 ps after the mean arrival. The top's hold
+# checks at the pins, against this block's views, hold it to that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set request [get_ports {req_*}]
 set response [get_ports {rsp_*}]
 set_input_delay {*}$outside -max 700 $request
-set_input_delay {*}$outside -min 0 $request
+set_input_delay {*}$outside -min 30 $request
 set_output_delay {*}$outside -max 650 $response
 set_output_delay {*}$outside -min 0 $response
 

@@ -27,5 +27,8 @@ set inputs [get_ports {rst_n scan_en req_* scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# The requests leave the top's crossbar registers on the same tree as in functional mode, so they keep
+# that mode's 30 ps at the least.
+set_input_delay {*}$outside -min 30 [get_ports {req_*}]
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -409,3 +409,71 @@ The findings and what was done with each:
      - None: the grid is drawn on the manufacturing grid and DRC passes;
        an off-track strap costs at most one M5 track.
      - the sign-off DRC of both levels
+
+Review of the SRAM clock schedule
+=================================
+
+Release 1.1 clocks the SRAMs ahead of the registers, gives the partition's
+request inputs an early budget, orders the scan chains along the clock tree
+and changes the hold repair. Before the first layout that was kept, the
+changed plan sections were given with the requirements to one reviewer who
+had no part in them. The reviewer worked the cases by hand from the plan's
+figures. The findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-01
+     - serious
+     - The plan's 16 ps shortfall was worked on the longest SRAM input
+       (42 + 35 ps). The shortest (36 + 15 ps) is 42 ps short at FF with
+       the pin at the mean, and still 17 ps short with a 45 ps offset, so
+       the schedule alone cannot meet every SRAM input's hold. Hold-free
+       inputs would need about 85 ps at SS.
+     - The plan now states that the schedule reduces the SRAM hold cells
+       and the repair pads the inputs that still fail. They are counted in
+       each run by ``make cell-classes``.
+     - sign-off hold at SS and FF in both modes, both levels, run r26
+   * - RV-02
+     - serious
+     - The offset that meets hold breaks the 100 ps skew cap, since the
+       cap spans all five instances and the partitions' registers arrive
+       later than the top's.
+     - Measured by ``make clock-skew``: a 45 ps offset at both levels gave
+       116.4 ps at SS, 45 ps in the partition and 20 ps at the top gave
+       100.2 ps. The partition now takes 35 ps and the top 20 ps, the
+       largest offsets that leave room under the cap. The plan gives each
+       level's offset and the measured spread.
+     - ``make clock-skew``, run r26
+   * - RV-03
+     - minor
+     - The placed-cell plan still counts five hold buffers on each SRAM
+       input, so ``make cells-all`` would fail its 10% band.
+     - The hold term and the other terms are derived again from the
+       layouts of 1.1, and the check holds each level to them.
+     - ``make cells-all``, run r26
+   * - RV-04
+     - minor
+     - The SRAM hold margin was stated three ways (78 ps, a 55 ps hold from
+       the 10% derate, 28 ps of uncertainty).
+     - The derate scales delays, not checks: the SRAM hold is 50 ps as the
+       view gives it, and the layout adds 20 ps of uncertainty at the SRAM
+       clock pins, 28 ps with the clock's 8 ps. Timing margins now says so
+       once.
+     - the flow's and sign-off's hold reports at an SRAM input
+   * - RV-05
+     - minor
+     - The 30 ps early value on ``req_*`` was derived without the launch
+       clock's early derate, which lowers the structural floor to about
+       22 ps, and the plan named only the FF view for the top's check.
+     - The 30 ps is a budget of the crossbar cycle, not a floor: the top's
+       hold checks at the partition pins, against the partition's views at
+       SS and FF, hold the top to it, and the flat timing covers the path
+       with both levels' clocks.
+     - the top's sign-off hold at SS and FF and ``make flat-timing``, run r26

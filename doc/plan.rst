@@ -37,7 +37,7 @@ Levels and units
        CXL port, ring node
      - 9 x fakeregfile_64x64
      - 52,000
-     - 69,792
+     - 64,704
    * - partition
      - ``dca_bank``
      - 4
@@ -45,7 +45,7 @@ Levels and units
        state, tag write buffer, tag sweep
      - 8 x fakeram_256x64, 1 x fakeram7_64x256
      - 24,000 each
-     - 18,340 each
+     - 14,380 each
 
 The partitions are instances ``u_bank0`` to ``u_bank3`` of one hardened
 block, with no parameter override. Every SRAM, clock gate and synchronizer
@@ -58,8 +58,9 @@ which gave three times that with the table at its smallest size, all of it
 function (see First synthesis below). The top is therefore planned at
 52,000 logic cells, and the partition keeps its estimate of 24,000. The
 placed cells of each level are planned from its synthesized count (see
-Placed cells below), 143,152 over all levels. The 112,000 placed cells of
-the first plan no longer hold.
+Placed cells below), 122,224 over all levels. The requirements' estimate
+of about 112,000 placed cells held 40,000 logic cells, and the synthesized
+logic alone is 94,000.
 
 The table size ``PRT_ENTRIES`` is the sizing parameter of the top. We
 planned 32 entries, and 24 to 32 are allowed. It is set after the first
@@ -218,6 +219,19 @@ port. Chains 8 to 10 hold about 2,420 top flops each, so all ``clk``
 chains are within a few flops of each other. Chain 11 holds the ring
 node's 269 flops on ``ring_clk``. ``SDFH`` has only an inverted output,
 so every stage inverts. The scan ports stand at the south-west corner.
+
+Once the clock tree is built, the order inside each stretch of a chain is
+redone along the tree. A stretch is a run of flops joined output to scan
+input, so its first and last flops, and with them the scan ports, the
+lockup latches and the partition pins, stay where they are. Between them
+the flops are taken leaf by leaf, the leaves and the flops in each in
+nearest-neighbour order from the stretch's start. Flops on one leaf share
+their clock to within a few picoseconds, and a scan flop's clock to
+output (36 ps at FF) exceeds its scan-input hold (8 ps) and the 8 ps of
+uncertainty, so only a step from one leaf to another can miss hold. Stitched
+by location alone, the partition's chains stepped between leaves 2,893
+times and the layout padded about 1,400 scan inputs with hold buffers (run
+r24). Ordered along the tree they step 211 times.
 
 In functional mode the wire from a ``scan_in`` port to its partition pin
 crosses up to about 414 um (to ``u_bank1``), and the partition's ``scan_out`` feeds the top's
@@ -806,20 +820,83 @@ Clock tree
 - From the centre the tree branches symmetrically, west and east to the
   middle of each column, then north and south to the four partition clock
   pins at the middle of their pin edges.
-- SRAM clock pins hang on the register tree, not on a separate macro tree,
-  so the data and tag macros are clocked with the registers around them.
+- SRAM clock pins hang on the register tree, not on a separate macro tree.
+  Each is taken from the tree level that brings it nearest a planned
+  arrival ahead of the registers' mean at SS (35 ps in the partition,
+  20 ps at the top, SRAM clock schedule below), so that the clock schedule
+  meets most of the SRAM inputs' hold.
 - The targets are at most 600 ps of insertion delay and at most 100 ps of
   skew over every register and macro clock pin of all five instances, at
   each corner. The budget read of the design review estimated 440 to 530 ps
   of insertion at the slow corner.
-- The partition's own tree has its mean register clock arrival at 286.1 ps
-  at SS (151.1 ps at FF) with its pins on M3 (run r18). That leaves about
-  310 ps for the top's trunk and branches to the partition clock pins,
-  whose buffers are SLVT, and the top's own registers are balanced to the
-  same arrival. Over all five instances on the routed layout the latest
-  register or SRAM clock pin is reached in 562.2 ps at SS (344.2 ps at FF),
-  with 60.4 ps of skew at SS (45.2 ps at FF) (run r23).
+- The partition's own tree has its mean register clock arrival at 287 ps
+  at SS (155 ps at FF) with its pins on M3. In place, with the partition's
+  clock pin driven by the trunk, the flat timing finds the copies'
+  registers 25 ps later than that predicts, so the trunk is balanced to
+  311 ps behind the partition clock pins. That leaves about 210 ps for the
+  top's trunk and branches to the partition clock pins, whose buffers are
+  SLVT, and the top's own registers are balanced to the same arrival. Over
+  all five instances on the routed layout the latest register or SRAM
+  clock pin is reached in 571.6 ps at SS (350.5 ps at FF), with 79.9 ps of
+  skew at SS (44.3 ps at FF), the SRAM offsets included (run r26).
 - ``ring_clk`` enters on the west edge and clocks only the ring node.
+
+SRAM clock schedule
+-------------------
+
+An SRAM input is launched by a flop on the register tree and captured at
+the SRAM clock pin. With the pin at the registers' mean arrival, the hold
+check at FF reads
+
+.. code-block:: text
+
+   launch clock (early, 0.95) + clock to output + logic
+     >= SRAM clock (late, 1.05) + 8 ps + 20 ps (typical-only view) + 50 ps hold
+
+A scan flop's clock to output is 36 to 42 ps at FF and the write-data
+select adds 15 to 35 ps, so the 78 ps on the right leave the longest input
+about 16 ps short and the shortest about 42 ps short once the clock's
+variation is counted. Run r24 padded them with 852 hold buffers in each
+partition and 457 at the top. We clock every SRAM early instead, by an
+offset d at SS, which the tree gives at FF scaled by 0.53 (151.1 ps
+against 286.1 ps of mean arrival in the partition). Hold-free inputs would
+need d of about 85 ps, more than the skew cap allows, so the schedule
+takes the largest offset that stays under the cap and the hold repair pads
+the inputs that still fail.
+
+- Skew. The cap spans every register and SRAM clock pin of all five
+  instances. Trial layouts at SS (late arrivals) had the top's registers
+  from 505.7 to 574.5 ps and the partitions' from 530.5 to 566.5 ps, so
+  the earliest SRAM could stand no earlier than about 474 ps. With
+  d = 45 ps at both levels the spread was 116.4 ps, and with 45 ps in the
+  partition and 20 ps at the top 100.2 ps. We take d = 35 ps in the
+  partition and d = 20 ps at the top, which gave 79.9 ps at SS and 44.3 ps
+  at FF (run r26).
+- Hold at FF. The partition's SRAM inputs gain 19 ps and the top's 11 ps.
+  The SRAM inputs left short are padded; ``make cell-classes`` counts
+  them (274 hold cells a partition and 60 at the top in run r26, against
+  852 and 457 in release 1.0).
+- Setup of the write, address and enable paths at SS. These lose d. Their
+  worst slack at placement was 239 ps in the partition, and the merge
+  macros' inputs are driven from the table's registers beside them, so
+  35 and 20 ps are well within both.
+- Setup of the read paths at SS. These gain d. The tag read into the
+  compare, the longest stage, had 175 ps.
+- Hold of the read paths at FF. The SRAM's clock to output is 218 ps,
+  196 ps early with the derate, far above any skew.
+- Scan shift. The SRAMs are on no chain, and the shift mode uses the same
+  tree, so its hold at the SRAM inputs gains the same offset.
+- Partition views at the top. The offset is inside the partition. Its
+  views carry the internal timing from pin to register and from register
+  to pin, which the offset leaves alone.
+
+The clock tree scripts find every SRAM clock pin by its master. In the
+partition each pin gets a buffer beside its channel and one up the tree,
+placed at the level whose arrival at SS comes nearest the registers' mean
+less d. At the top the pin's buffer stands beside the nearest leaf driver,
+and its input is taken from that driver's feed or a level above, again
+nearest the mean less d. The tree report lists each pin's arrival at both
+corners, and ``make clock-skew`` measures the spread with the SRAMs in.
 
 Verification
 ============
@@ -1022,12 +1099,14 @@ hold. We plan each level's placed standard cells as
 - C is the clock buffers: one leaf buffer for every 20 sinks of a clock,
   1.25 buffers in the tree for each leaf buffer, one buffer for each SRAM
   clock pin, and the top's trunk and branches to the partitions (19).
-- H is the hold buffers, five for each SRAM input pin. The SRAM inputs
-  need about 50 ps of hold at every corner and carry 28 ps of uncertainty
-  for their typical-only views (Timing margins below), which takes about
-  five delay buffers each. Paths between flops on one balanced tree need
-  none, since the flops' clock to output exceeds the 8 ps hold
-  uncertainty and the skew.
+- H is the hold cells that the clock schedule, the scan order and the
+  port budgets leave (Timing margins below). In the partition they are
+  the SRAM inputs that the 35 ps offset leaves short, about one input in
+  three, and about one cell for every five steps of a chain between leaves
+  of the tree. At the top they are the AXI and CXL input bits, whose
+  outside minimum of 0 at the top's mean leaves each short by its flop's
+  hold and the 8 ps uncertainty (about one cell a bit), and a few SRAM
+  inputs. The rates are measured on the layouts of run r26.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -1062,9 +1141,13 @@ hold. We plan each level's placed standard cells as
      - 18 and 19
      - clock tree scripts
    * - SRAM input pins
-     - 856 (eight data macros of 74, the tag macro's 264)
-     - 1,278 (nine merge macros of 142)
-     - macro views
+     - 856 (eight data macros of 74, the tag macro's 264), 0.32 hold cells each
+     - 1,278 (nine merge macros of 142), 0.05 hold cells each
+     - macro views, run r26
+   * - Scan steps between leaves, input bits
+     - 211 steps, 0.22 hold cells each
+     - 1,317 AXI and CXL input bits, 0.94 hold cells each
+     - clock tree hook, synthesized netlist, run r26
 
 .. list-table:: Planned placed cells
    :header-rows: 1
@@ -1085,30 +1168,27 @@ hold. We plan each level's placed standard cells as
    * - Clock buffers (C)
      - 253
      - 778
-   * - Hold buffers (H)
-     - 4,280
-     - 6,390
+   * - Hold cells (H)
+     - 320
+     - 1,302
    * - Placed cells
-     - 18,340
-     - 69,792
+     - 14,380
+     - 64,704
 
-Over all levels that is 69,792 + 4 x 18,340 = 143,152 placed cells. Every
+Over all levels that is 64,704 + 4 x 14,380 = 122,224 placed cells. Every
 figure is an estimate. The clock rates are measured: the partition's tree
 has 182 leaf buffers for 3,760 flops, and a tree of the top on the new
 outline 580 for 11,562 flops. The fanout rule is the coarsest input. It
-gives the partition 1,705 buffers where its routed layout has 1,052, and
-the top 10,480 where a global placement of the new outline has 11,029.
+gives the partition 1,705 buffers where its routed layout has 1,100, and
+the top 10,480 where its routed layout has about 11,000.
 
-A first derivation took the partition's hold buffers per flop and SRAM
-input (0.59) for the top as well, and planned 14,715 hold buffers there.
-The top's hold buffers stand at its SRAM inputs and the partitions' pins,
-not at its flops, and run r22 has 6,663, so the hold term now counts SRAM
-inputs. In run r22 the partition has 17,240 cells (6.0% under its plan)
-and the top 69,712 (0.1% under), 138,672 over all levels (3.1% under). The
-routed top of run r15 had 96,874 cells, 21,526 of them the buffers of the
-20% slew margin. The placed-cell check (``make cells-all``) holds each
-level's final or placed count to its plan within 10%, and the total with
-it.
+Release 1.0 planned five hold buffers on each SRAM input, 21,410 over all
+levels, and placed 21,820 hold buffers, so the total of 139,276 cells
+matched a plan of 143,152 while the buffers stood elsewhere: most on scan
+and data inputs of flops (run r25). Release 1.1 removes them at their
+causes, and the hold term now counts what is left. The placed-cell check
+(``make cells-all``) holds each level's final or placed count to its plan
+within 10%, and the total with it.
 
 RTL freeze and outline
 ----------------------
@@ -1214,8 +1294,17 @@ along the band and the response select.
      - Clock to output of the last flop beside the pin, output buffer
 
 The partition's constraints carry these as input delay 700 ps and output
-delay 650 ps against the mean clock arrival, with 0 as the early value, and
-1,000 ps on the scan pins.
+delay 650 ps against the mean clock arrival, and 1,000 ps on the scan pins.
+The early value is 0 but on the ``req_*`` inputs, which take 30 ps in both
+modes. This is a budget of the crossbar cycle like the late one: the top
+owes the partition 30 ps after the mean arrival before a request may
+change at the pins. A request leaves a crossbar register on the same
+balanced tree through a driver and the band's wire, and run r24 measured
+56 ps on the earliest request into ``u_bank0`` at FF. With 0, the
+partition padded 589 fill-buffer inputs with hold buffers that the top's
+own path already covered. The top's hold checks at the partition pins,
+against the partition's views at SS and FF, hold the top to the budget,
+and the flat timing covers the whole path with both levels' clocks.
 
 Timing margins
 --------------
@@ -1223,10 +1312,30 @@ Timing margins
 - Uncertainty is 38 ps for setup and 8 ps for hold, so a stage has 1,212 ps.
 - Cells and nets carry 5% on-chip variation, early and late.
 - The SRAM views are typical only, so every SRAM arc carries 10%, and every
-  SRAM figure is an estimate. Their 218 ps clock to output becomes 240 ps,
-  and their 50 ps setup and hold become 55 ps.
-- The fakeram inputs need about 50 ps of hold at every corner, so room is
-  left for about five hold buffers on each input next to the macro pins.
+  SRAM figure is an estimate. Their 218 ps clock to output becomes 240 ps
+  late and 196 ps early. The derate scales delays, not checks, so their
+  50 ps setup and hold stand as given. The layout's hold repair adds 20 ps
+  of uncertainty at their clock pins instead, 28 ps in all with the 8 ps of
+  the clock.
+- The fakeram inputs need about 50 ps of hold at every corner. The SRAM
+  clock schedule meets it by clocking the macros 45 ps (SS) ahead of the
+  registers, and the hold repair pads only the inputs that still fail.
+- The layout repairs hold to 5 ps at FF and SS on its own estimates, and
+  pads only the ends under that margin: ends that meet it get nothing
+  more. In release 1.0 the repair kept 10 ps and also padded ends that
+  already met it, which took most of the 21,800 hold buffers of all
+  levels. Hold is judged on the extracted route by the sign-off timing
+  at SS and FF with the 8 ps uncertainty, and at the top also by the
+  route repair on the extracted route, which keeps the same 5 ps.
+- Hold repair takes the RVT delay cells ``HB3xp67`` and ``HB4xp67`` (some
+  25 and 34 ps at FF) beside the buffers, so that an end far short of hold
+  takes fewer cells. The smaller delay cells stay barred, because they give
+  no more than a ``BUFx2`` (13 ps).
+- The flow times the shift paths in the functional mode with ``scan_en``
+  left free, so that the chains get their hold repair. It leaves out hold
+  from ``scan_en`` itself, since both sign-off modes hold ``scan_en``
+  constant and no hold check starts at it there. Timed, it padded 965
+  scan-enable pins of the top in release 1.0.
 - The longest stage is the tag compare: about 240 ps from the tag macro,
   the buffer bypass, the 32-bit compare, the way select and the P check,
   about 530 ps in all with variation, against 1,212 ps. The data read to

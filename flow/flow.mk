@@ -55,6 +55,14 @@ BANK_NETLIST := $(BANK_DIR)/synth/dca_bank.v
 # from the RTL alone. The smallest drives are barred as the platform does, to ease routing.
 BANK_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
+# The layout bars the same cells but for the two largest RVT delay cells, which hold repair takes. An
+# HB4xp67 gives some 34 ps at the fast corner, where a BUFx2 gives 13, so a short path needs fewer
+# cells. The smaller delay cells give no more than a buffer, and the repair would take them first.
+LAYOUT_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* \
+	A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* \
+	HB1xp67_ASAP7* HB2xp67_ASAP7* HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_SRAM
+
 bank-synth: $(BANK_NETLIST)
 $(BANK_NETLIST): $(call content,bank_rtl,$(BANK_RTL) $(BANK_SDC_FUNC) $(TOOLS_DIR)/synth.tcl) $(PLATFORM_STAMP)
 	$(call synthesize,dca_bank,$(BANK_DIR)/synth,$(BANK_SDC_FUNC),$(BANK_MACROS),$(BANK_RTL),$(BANK_DONT_USE))
@@ -92,7 +100,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) BANK_FLOW_DIR=$(BANK_FLOW_DIR) BANK_PLATFORM_DIR=$(PLATFORM_COPY) \
 	BANK_NETLIST=$(BANK_NETLIST) BANK_OUTLINE=$(BANK_OUTLINE) BANK_FAST_MACRO_LIBS='$(BANK_FAST_MACRO_LIBS)' \
 	$(FLOW_ENGINE) \
-	DONT_USE_CELLS='$(BANK_DONT_USE)' SKIP_REPORT_METRICS=1 \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 \
 	-o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 
 bank-place: $(BANK_PLACED_DEF)
@@ -178,12 +186,13 @@ BANK_ROUTED_DB := $(BANK_RESULTS)/5_route.odb
 
 bank-cts: $(BANK_CTS_DB)
 $(BANK_CTS_DB): $(BANK_PLACED_DB) $(call content,bank_cts,$(BANK_ROUTE_SETTINGS) $(BANK_SDC_FUNC) \
-	    $(foreach step,clock_tree clock_repair flow_constraints,$(BANK_FLOW_DIR)/$(step).tcl))
+	    $(foreach step,clock_tree clock_repair flow_constraints,$(BANK_FLOW_DIR)/$(step).tcl) \
+	    $(PROJECT_DIR)/flow/scan_order.tcl $(TOOLS_DIR)/hold_repair.tcl)
 	$(BANK_FLOW) do-cts > $(BANK_DIR)/cts.log 2>&1 || { tail -30 $(BANK_DIR)/cts.log; exit 1; }
 	cat $(BANK_REPORTS)/clock_tree.rpt
 
 bank-grt: $(BANK_GRT_DB)
-$(BANK_GRT_DB): $(BANK_CTS_DB)
+$(BANK_GRT_DB): $(BANK_CTS_DB) $(call content,bank_grt,$(TOOLS_DIR)/hold_repair.tcl)
 	$(BANK_FLOW) do-5_1_grt > $(BANK_DIR)/grt.log 2>&1 || { tail -30 $(BANK_DIR)/grt.log; exit 1; }
 	grep -E "^Total +[0-9]" $(BANK_LOGS)/5_1_grt.log | tail -1
 

@@ -210,8 +210,14 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal {*}$setup_args
 }
+# Where the router offers it, the second repair runs as a trial that is kept only if it gains.
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
-    repair_timing -setup -setup_margin $setup_margin {*}$setup_args
+    if {[env_var_exists_and_non_empty ECO_SETUP_TRIAL_TCL]} {
+        source $::env(ECO_SETUP_TRIAL_TCL)
+        eco_setup_trial -setup -setup_margin $setup_margin {*}$setup_args
+    } else {
+        repair_timing -setup -setup_margin $setup_margin {*}$setup_args
+    }
 }
 
 repair_timing -hold -hold_margin $hold_margin {*}[setting ECO_HOLD_ARGS ""]

@@ -16,7 +16,6 @@ TOP_ROUTE_ADJUSTMENT := $(call top_setting,ROUTING_LAYER_ADJUSTMENT)
 
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dca_top/base
 TOP_LOGS := $(TOP_DIR)/logs/asap7/dca_top/base
-TOP_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 TOP_BANK_FAST_LIB ?= $(BUILD_DIR)/dca_bank/views/dca_bank_FF.lib
 TOP_BANK_GDS ?= $(BUILD_DIR)/dca_bank/final/dca_bank.gds
 TOP_FAST_MACRO_LIB := $(TOP_DIR)/views/fakeregfile_64x64.fast.lib
@@ -25,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_DIR=$(PLATFORM_COPY) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) BANK_GDS=$(TOP_BANK_GDS) \
 	TOP_FAST_MACRO_LIB=$(TOP_FAST_MACRO_LIB) TOP_BANK_CHAINS=$(TOP_BANK_CHAINS) $(FLOW_ENGINE) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)' SKIP_REPORT_METRICS=1 \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_EXPORT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/export.tcl
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(TOP_BANK_LEF) \
@@ -136,7 +135,8 @@ TOP_ROUTED_DB := $(TOP_RESULTS)/5_route.odb
 
 top-cts: $(TOP_CTS_DB)
 $(TOP_CTS_DB): $(TOP_PLACED_DB) $(call content,top_cts,$(TOP_FLOW_DIR)/route.mk $(TOP_SDC) \
-	    $(TOP_FLOW_DIR)/clock_tree.tcl $(TOP_FLOW_DIR)/clock_repair.tcl)
+	    $(TOP_FLOW_DIR)/clock_tree.tcl $(TOP_FLOW_DIR)/clock_repair.tcl $(PROJECT_DIR)/flow/scan_order.tcl \
+	    $(TOOLS_DIR)/hold_repair.tcl)
 	$(TOP_FLOW) do-cts > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
 	grep "^clock tree" $(TOP_LOGS)/4_1_cts.log | tail -4
 	head -1 $(TOP_REPORTS)/clock_tree.rpt
@@ -155,7 +155,7 @@ $(TOP_DETAILED_DB): $(TOP_GRT_DB) $(call content,top_route,$(TOP_FLOW_DIR)/route
 	    || { tail -30 $(TOP_DIR)/route.log; exit 1; }
 	grep -E "violations|antenna" $(TOP_LOGS)/5_2_route.log | tail -3
 
-$(TOP_ROUTED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES) $(TOP_FLOW_DIR)/route.mk)
+$(TOP_ROUTED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES) $(TOP_FLOW_DIR)/route.mk $(TOOLS_DIR)/eco_trial.tcl)
 	$(call route_eco,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_DIR)/eco.log,)
 
 # TOP FINISHING AND GDS

@@ -16,7 +16,6 @@ TOLERANCE_PCT = 10.0
 # synthesis and the floorplan and rates measured on the layouts, as derived in the plan.
 SINKS_PER_LEAF = 20                    # clock sinks a leaf buffer takes, measured on both trees
 TREE_FACTOR = 1.25                     # clock buffers for each leaf buffer, levels above included
-HOLD_PER_SRAM_INPUT = 5                # hold buffers an SRAM input for its 50 ps hold, as the plan's margins give
 
 LEVELS = {
     "dca_bank": {
@@ -27,7 +26,8 @@ LEVELS = {
         "clock_sinks": {"clk": 3760},
         "sram_clock_buffers": 18,
         "trunk_buffers": 0,
-        "sram_inputs": 8 * 74 + 264,
+        # hold cells: (count, cells each) for what the clock schedule and the scan order leave short
+        "hold": {"SRAM inputs": (8 * 74 + 264, 0.32), "steps between leaves": (211, 0.22)},
     },
     "dca_top": {
         "synthesized": 51581,
@@ -37,7 +37,7 @@ LEVELS = {
         "clock_sinks": {"clk": 11562, "ring_clk": 269},
         "sram_clock_buffers": 18,
         "trunk_buffers": 19,
-        "sram_inputs": 9 * 142,
+        "hold": {"SRAM inputs": (9 * 142, 0.05), "AXI and CXL input bits": (1317, 0.94)},
     },
 }
 
@@ -50,7 +50,7 @@ def plan_of(inputs):
         "port and scan": sum(inputs["port_cells"].values()),
         "repeaters": inputs["fanout_buffers"] + inputs["long_wire_repeaters"],
         "clock": round(clock) + inputs["sram_clock_buffers"] + inputs["trunk_buffers"],
-        "hold": HOLD_PER_SRAM_INPUT * inputs["sram_inputs"],
+        "hold": round(sum(count * rate for count, rate in inputs["hold"].values())),
     }
 
 

@@ -69,11 +69,13 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # CROSSBAR PORT BUDGETS
-# The partition's share of the crossbar cycle, derived in the plan's section on port budgets.
+# The partition's share of the crossbar cycle, derived in the plan's section on port budgets. A
+# request leaves a top register on the same balanced tree and crosses the band, and the top owes these
+# pins 30 ps after the mean arrival; the top's hold checks at the pins hold it to that.
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [0.03, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -105,6 +107,13 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_ns = [0.03, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -78,7 +78,11 @@ proc microns {list} {
 # into the pin shorts to the macro's obstruction.
 create_ndr -name sram_clock -width {M5 0.12} -spacing {M5 0.072}
 
+# The SRAMs are clocked ahead of the registers by a planned offset, so that the clock schedule meets
+# the SRAM inputs' hold in place of delay cells. Their read paths gain the offset, and their write and
+# address paths, which have over 200 ps of setup slack, lose it.
 set register_arrival [mean_clock_arrival clk slow]
+set sram_arrival [expr {$register_arrival - $::env(BANK_SRAM_CLOCK_OFFSET)}]
 set number 0
 foreach entry $::bank_macro_clocks {
     set pin [lindex $entry 0]
@@ -109,7 +113,7 @@ foreach entry $::bank_macro_clocks {
     set input [$tree_buffer findITerm A]
 
     # The tree buffer climbs the tree, below its root net, to the level whose arrival comes nearest
-    # the registers' mean at the slow corner.
+    # the planned SRAM arrival at the slow corner.
     set best {}
     while {1} {
         set driver [driver_of $feed]
@@ -120,7 +124,7 @@ foreach entry $::bank_macro_clocks {
         $tree_buffer setLocation $x $y
         $input connect $feed
         estimate_parasitics -placement
-        set miss [expr {abs([mid_arrival [get_pins $macro/clk] slow] - $register_arrival)}]
+        set miss [expr {abs([mid_arrival [get_pins $macro/clk] slow] - $sram_arrival)}]
         if {![llength $best] || $miss < [lindex $best 0]} {
             set best [list $miss $feed $x $y]
         }
@@ -129,7 +133,7 @@ foreach entry $::bank_macro_clocks {
     lassign $best miss feed x y
     $tree_buffer setLocation $x $y
     $input connect $feed
-    puts [format "clock tree: %s/clk from %s, %.1f ps off the registers' mean" $macro [$feed getName] $miss]
+    puts [format "clock tree: %s/clk from %s, %.1f ps off the planned arrival" $macro [$feed getName] $miss]
     incr number
 }
 
@@ -142,10 +146,13 @@ repair_clock_tree -max_skew $::env(BANK_CLOCK_SKEW)
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_uncertainty -hold $::env(BANK_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 
+source $::env(SCAN_ORDER_TCL)
+
 # REPAIR
 # Hold repair pads the port inputs and the shift paths between gated and free branches, about one
 # endpoint in two, which is past the default cap on hold buffers.
 estimate_parasitics -placement
+source $::env(HOLD_REPAIR_TCL)
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

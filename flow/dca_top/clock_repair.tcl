@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
+# Both sign-off modes hold scan_en constant, so no hold check starts at it there. Here it would only
+# pad the scan-enable pins with hold buffers (965 of them in run r24).
+set_false_path -hold -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -64,9 +67,13 @@ set tree_roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
 
 # MERGE SRAM CLOCKS
 # Each clock pin gets a buffer of its own beside the driver of the nearest leaf net, of the same
-# cell and fed from the same net, so that it sees that leaf's arrival. A buffer climbed up the tree
-# to meet the registers' mean by the placement estimate came out up to 200 ps early once routed
-# (run r11), and pins hung on the leaf nets themselves slowed those leaves by up to 150 ps (run r13).
+# cell, so that its wire to the pin is as short as the leaf's. A buffer placed up the tree by the
+# placement estimate came out up to 200 ps early once routed (run r11), and pins hung on the leaf
+# nets themselves slowed those leaves by up to 150 ps (run r13). The buffer stays beside the leaf
+# driver and takes its input from the leaf driver's own feed or a level above it, whichever brings
+# the pin nearest the planned SRAM arrival, a set offset ahead of the registers' mean.
+estimate_parasitics -placement
+set sram_arrival [expr {[mean_clock_arrival clk slow] - $::env(TOP_SRAM_CLOCK_OFFSET)}]
 set number 0
 foreach pin $::top_macro_clocks {
     set inst [$pin getInst]
@@ -91,7 +98,24 @@ foreach pin $::top_macro_clocks {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts [format "clock tree: %s beside %s, %.1f um from it" $name [$driver getName] [lindex [microns $leaf_distance] 0]]
+    set best {}
+    while {1} {
+        estimate_parasitics -placement
+        set miss [expr {abs([arrival [get_pins $name] slow] - $sram_arrival)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $feed]
+        }
+        set upper [driver_of $feed]
+        if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+            break
+        }
+        set feed [[$upper findITerm A] getNet]
+        [$buffer findITerm A] connect $feed
+    }
+    lassign $best miss feed
+    [$buffer findITerm A] connect $feed
+    puts [format "clock tree: %s beside %s, %.1f um from it, from %s, %.1f ps off the planned arrival" \
+        $name [$driver getName] [lindex [microns $leaf_distance] 0] [$feed getName] $miss]
     incr number
 }
 detailed_placement
@@ -196,8 +220,11 @@ for {set round 0} {$round < 16} {incr round} {
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] -filter "name =~ *clk"]
 set_clock_uncertainty -hold $::env(TOP_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 
+source $::env(SCAN_ORDER_TCL)
+
 # REPAIR
 estimate_parasitics -placement
+source $::env(HOLD_REPAIR_TCL)
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_MACRO_LIB) $(BANK_FAST_L
 # get a trunk of their own, balanced against their insertion delay, in the hook after the tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
+export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/scan_order.tcl
 export TOP_CLOCK_SKEW = 30
 export CTS_ARGS = -max_skew $(TOP_CLOCK_SKEW) -no_inverters -apply_ndr half -buf_list {$(TOP_TREE_BUFFERS)} -root_buf $(TOP_CLOCK_BUFFER) -sink_clustering_size 30 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -20,13 +21,18 @@ export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 90
-# The partition's mean register arrival behind its clock pin at the slow corner, from its tree report
-# (run r18).
-export TOP_PARTITION_INSERTION = 286
+# The partition's mean register arrival behind its clock pin at the slow corner. Its own tree report
+# gives 287 ps, but with the copies in place the flat timing found their registers 25 ps later than
+# the top's when the trunk was balanced to 286 ps, which cost the top's output ports that much hold
+# against the mean of all five instances. The trunk is balanced to the flat figure.
+export TOP_PARTITION_INSERTION = 311
 export TOP_TRUNK_TOLERANCE = 15
+# The merge SRAMs' clock arrival ahead of the registers' mean at the slow corner (ps), derived in
+# the plan's section on the clock tree.
+export TOP_SRAM_CLOCK_OFFSET = 20
 
 # REPAIR MARGINS (ps)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export TOP_MACRO_HOLD_UNCERTAINTY = 28
 
 # GLOBAL ROUTING
@@ -44,9 +50,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # at the top's registers. Across both levels that mean is 51 ps later at SS (569.6 against 518.4 ps),
 # since the partitions' registers join it, so 10 ps in hand there needs 60 here. With 10 ps a CXL
 # input path through five hold buffers missed flat timing by 19 ps, and with 40 ps by 6.8 ps (run
-# r23). Hold keeps 10 ps at the fast corner.
+# r23). Hold keeps 5 ps at the fast corner.
 export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
 
 # DETAILED ROUTING
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
