@@ -239,7 +239,10 @@ Ports and budgets
 
 Budgets are the delay outside the level, counted from the mean clock
 arrival at the registers of the level, with 0 as the early value, so that hold
-is checked against a zero-delay outside path. Every functional input is
+is checked against a zero-delay outside path. The partition's ``req_*``
+inputs are the one exception: the top owes them 30 ps after the mean before
+a request may change, and the top's hold checks at the partition pins hold
+it to that. Every functional input is
 registered and every functional output comes straight from a flop, so the
 chip sees one register on each side. Every input is driven by
 BUFx4_ASAP7_75t_R in the constraints, and every output carries 5 fF, or
@@ -291,7 +294,7 @@ chain 11 against ``ring_clk`` and all others against ``clk``.
      - Output delay
    * - ``req_*`` (569 bits, crossbar to bank)
      - ``clk``
-     - 700 ps
+     - 700 ps (early 30 ps)
      -
    * - ``rsp_*`` (578 bits, bank to crossbar)
      - ``clk``
@@ -307,7 +310,7 @@ chain 11 against ``ring_clk`` and all others against ``clk``.
      - 1,000 ps
 
 In ``shift`` every port of the partition has 5 ns in and out against
-``clk``. The crossbar budgets give the top the long part of the 1,212 ps
+``clk``, and ``req_*`` keeps its early 30 ps. The crossbar budgets give the top the long part of the 1,212 ps
 stage, as the plan derives. The scan pins leave 250 ps to the partition,
 because the top drives ``scan_in`` straight from its scan-in ports and takes
 ``scan_out`` to a lockup latch, and those wires cross the die in ``func``
@@ -509,8 +512,11 @@ Macros
 The 45 SRAMs draw 105.5 mW for the IR analysis, and logic power comes from
 the workload run on the final netlist. The SRAM views are typical only, so
 the constraints derate their arcs by 10% at every corner and every figure
-that rests on them is an estimate. The kit's 218 ps clock to output and
-50 ps setup and hold become 240 ps and 55 ps.
+that rests on them is an estimate. The kit's 218 ps clock to output becomes
+240 ps late and 196 ps early; the derate leaves the 50 ps setup and hold
+checks as they are. The SRAMs are clocked ahead of the registers of their
+level (35 ps at SS in the partition, 20 ps at the top), which the skew
+figures include.
 
 The block uses three SRAM shapes of the current release. The withdrawn
 fakeram_256x128 is not used. The flow reads a run-time copy of the ASAP7

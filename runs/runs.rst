@@ -278,3 +278,33 @@ The commit is the one whose sources the run used.
      - 1,429 (GRT)
      - 0, DRC pass
      - SIGNOFF PASS (release); own scripts 15 of 15
+   * - `r25 <r25_baseline.rst>`_
+     - both
+     - fe848e2
+     - count of r24's layouts by class, power by group
+     - +37.2 / +54.7
+     - 0
+     - +1.4 / +6.1
+     - 86 / 1,429 (GRT)
+     - as r24
+     - 139,276 cells, 21,820 of them hold buffers; 258 mW
+   * - `r26 <r26_layout_1_1.rst>`_
+     - dca_bank
+     - 09bc4dd
+     - routed, GDS, whole sign-off, recorded
+     - +5.7 (+61.7 from no scan port)
+     - 0
+     - +5.7
+     - 13 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; 13,634 cells, 321 hold cells
+   * - `r26 <r26_layout_1_1.rst>`_
+     - dca_top
+     - 09bc4dd
+     - routed, GDS, whole sign-off, recorded
+     - +61.0 (+44.2 flat)
+     - 0
+     - +0.2 (+3.9 flat)
+     - 812 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; 64,998 cells, 1,321 hold cells, 257 mW

@@ -1,28 +1,28 @@
 name,figure,value
-dca_bank,cell_area_um2,2550.03
+dca_bank,cell_area_um2,2264.94
 dca_bank,core_area_um2,10352.6
 dca_bank,die_area_um2,19241.1
 dca_bank,excepted_endpoints,0
 dca_bank,exceptions,2
-dca_bank,hold_slack_ns,0.001418
+dca_bank,hold_slack_ns,0.005668
 dca_bank,period_ns,1.25
-dca_bank,power_mw,47.0708
-dca_bank,setup_slack_ns,0.037153
+dca_bank,power_mw,46.9186
+dca_bank,setup_slack_ns,0.005665
 dca_bank,synth_cells,10708
 dca_bank,timed_endpoints,17704
-dca_bank,wire_length_um,231520
+dca_bank,wire_length_um,230871
 dca_top,bench_hit_throughput_gbps,51.2
 dca_top,bench_read_hit_latency_cycles,9
-dca_top,cell_area_um2,9827.91
+dca_top,cell_area_um2,9438.36
 dca_top,core_area_um2,114335
 dca_top,die_area_um2,114335
 dca_top,excepted_endpoints,224
 dca_top,exceptions,10
-dca_top,hold_slack_ns,0.006055
+dca_top,hold_slack_ns,0.000222
 dca_top,max_delays_ns,11.25
 dca_top,period_ns,1.25
-dca_top,power_mw,257.952
-dca_top,setup_slack_ns,0.054706
+dca_top,power_mw,257.246
+dca_top,setup_slack_ns,0.060964
 dca_top,synth_cells,51581
 dca_top,timed_endpoints,56762
-dca_top,wire_length_um,1.52324e+06
+dca_top,wire_length_um,1.52695e+06

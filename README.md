@@ -16,38 +16,46 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-Both levels are signed off. Release 1.0 is commit `fe848e2`, tagged `v1.0`. Its release run
-r24, `make signoff` with the release bars (`signoff run --release` on each level) from a clean
-checkout of that commit, ended SIGNOFF PASS on the partition and on the top, with all of the
-project's own scripts passing (15 of 15 steps, 84 minutes), and `make handoff` then built the
-views of both levels; [doc/release.rst](doc/release.rst) is the release note.
+Both levels are signed off. Release 1.0 is commit `fe848e2`; its release run r24 ended SIGNOFF
+PASS on both levels with the release bars. The repository holds no release tag: the tag `v1.0` is
+to be made on `fe848e2` where releases are published (`git tag -a v1.0 fe848e2`). Release 1.0
+stays buildable: a fresh clone, `git checkout fe848e2` and the same `make signoff` command as below
+rebuild it with an empty build folder.
 
-The RTL is frozen at commit `6d32be0`. The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1,
-wide side north), within the 114,347 um2 set at RTL freeze, with the four partitions mirrored so
-that every pin group faces the crossbar and a strip of top area along the east edge. The figures
-below come from the release run r24 at commit `fe848e2`, and equal those of run r23 on the same
-sources; [runs/runs.rst](runs/runs.rst) lists every run.
+Release 1.1 cuts the hold and fanout buffers that 1.0 placed: the SRAMs are clocked ahead of the
+registers, the scan chains are ordered along the clock tree, the partition's request inputs have an
+early budget, and the hold repair pads only what still fails (run r26, and the plan's sections on
+the SRAM clock schedule and timing margins). The figures below come from run r26 at commit
+`09bc4dd`, whose whole sign-offs of both levels ended SIGNOFF PASS and recorded
+`runs/signoff.csv`; the release run of 1.1 is the next step.
+
+The RTL is frozen at commit `6d32be0` and unchanged by 1.1, and `tb/` equals the locked testbench.
+The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1, wide side north), within the
+114,347 um2 set at RTL freeze, with the four partitions mirrored so that every pin group faces the
+crossbar and a strip of top area along the east edge. [runs/runs.rst](runs/runs.rst) lists every
+run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r24 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +37.2 ps, top +54.7 ps (`func`); shift +4.27 ns | slack, r24 |
-| Hold at SS and FF | slack >= 0 | bank +9.3 ps at SS, +1.4 ps at FF; top +10.8 ps at SS, +6.1 ps at FF | slack, r24 |
-| Flat timing over both levels | slack >= 0 | setup +34.2 ps at SS, hold +7.5 ps at FF (`func`); shift hold +7.5 ps | flat-timing, r24 |
-| SLVT share | at most 35% of cells | top 6.3%, bank 0.1%, all levels 3.2% | vt-all, r24 |
-| Core clock insertion | at most 600 ps | 562.2 ps at SS, 344.2 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r24 |
-| Core clock skew | at most 100 ps | 60.4 ps at SS, 45.2 ps at FF | clock-skew, r24 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS) at the top's via sites; top 1.433% (VDD), 1.332% (VSS) at the bumps | ir, r24 |
-| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r24 |
-| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r24 |
-| No fakeram_256x128 | none in any netlist or layout | none in 15 netlists, layouts and views | no-256x128, r24 |
-| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, goals, r24 |
-| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r24 |
-| Placed cells | about 112,000 | 139,276: top 70,316, bank 17,240 (x4); planned 143,152 from the synthesized cells | cells-all, r24 |
-| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r24 |
-| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r24 |
-| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r24 |
-| Power (estimate) | none | top 258 mW with the four partitions, bank 47.1 mW, TT, workload run | power, r24 |
+| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r26 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +5.7 ps (`scan_in[0]`; +61.7 ps from no scan port), top +61.0 ps (`func`) | slack, r26 |
+| Hold at SS and FF | slack >= 0 | bank +7.4 ps at SS, +5.7 ps at FF; top +0.2 ps at FF | slack, r26 |
+| Flat timing over both levels | slack >= 0 | setup +44.2 ps at SS, hold +3.9 ps at FF (`func` and `shift`) | flat-timing, r26 |
+| SLVT share | at most 35% of cells | top 4.3%, bank 0.1%, all levels 2.4% | vt-all, r26 |
+| Core clock insertion | at most 600 ps | 571.6 ps at SS, 350.5 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r26 |
+| Core clock skew | at most 100 ps, planned SRAM offsets included | 79.9 ps at SS, 44.3 ps at FF | clock-skew, r26 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS); top 1.432% (VDD), 1.331% (VSS) | ir, r26 |
+| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r26 |
+| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r26 |
+| No fakeram_256x128 | none in any netlist or layout | none | no-256x128, r26 |
+| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, r26 |
+| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r26 |
+| Placed cells | about 112,000; release 1.1 at most 120,000 | 119,534: top 64,998, bank 13,634 (x4); planned 122,224 | cells-all, r26 |
+| Hold cells | release 1.1: a quarter of 1.0's 21,820 at most | 2,605 (top 1,321, bank 321 x4) | cell-classes, r26 |
+| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r26 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r26 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r26 |
+| Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257 mW with the four partitions, bank 46.9 mW, TT, workload run | power, r26 |
 
 Closed:
 
@@ -66,18 +74,19 @@ Closed:
 
 Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending)):
 
-- The placed total is 139,276 cells, 24% above the requirements' estimate of about 112,000. The
-  plan derives 143,152 from the synthesized cells, the repeaters of the long nets at SS, the clock
-  buffers and five hold buffers on each SRAM input; the total is 2.7% under that derivation.
+- The placed total is 119,534 cells, 6.7% above the requirements' estimate of about 112,000, whose
+  logic estimate (40,000 cells) the synthesized logic (94,000) exceeds. The plan derives 122,224
+  from the synthesized cells, the repeaters, the clock buffers and the hold cells left by the clock
+  schedule; the total is 2.2% under that derivation.
 - The SRAM timing views are typical only and derated by 10%: every timing and power figure that
   passes through an SRAM is an estimate.
 - The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
-  1,189 ran in r24. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
+  1,189 ran in r26. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
   pins, and the partition is traced to its pins at the top.
 - Equivalence and the RTL comparison run with `scan_en` at 0; the chains are covered by the scan
   shift simulation on the routed netlists.
-- Thin margins: the partition's hold at FF is +1.4 ps alone (+7.5 ps over both levels flat), and
-  the top's drop on VDD is 1.433% of its 1.5% share.
+- Thin margins: the top's hold at FF is +0.2 ps (AXI request registers), and its drop on VDD is
+  1.432% of its 1.5% share. The partition's hold at FF, +1.4 ps in 1.0, is +5.7 ps.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
 - CI takes 15 minutes on an idle machine of 15 cores at its stock settings (run on commit
