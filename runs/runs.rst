@@ -295,7 +295,7 @@ The commit is the one whose sources the run used.
      - +5.7 (+61.7 from no scan port)
      - 0
      - +5.7
-     - 13 (GRT)
+     - 11 (GRT)
      - 0, DRC pass
      - SIGNOFF PASS; 13,634 cells, 321 hold cells
    * - `r26 <r26_layout_1_1.rst>`_
