@@ -1,14 +1,71 @@
-=========================
-Glenbrook-DCA release 1.0
-=========================
+======================
+Glenbrook-DCA releases
+======================
 
-Release 1.0 is commit ``fe848e2``, tagged ``v1.0``. Its release run, r24, was ``make signoff``
+Release 1.1, prepared
+=====================
+
+Release 1.1 keeps every target of 1.0 and removes most of its hold and fanout buffers. Its
+layouts (run r26, commit ``09bc4dd``, recorded at ``8662b77``) end SIGNOFF PASS on both levels in
+whole sign-offs, with the project's own scripts passing, but its release run has not been made:
+``make signoff`` with ``SIGNOFF_ARGS=--release`` from a clean checkout of the release commit, then
+``make handoff``. Until that run passes, 1.1 is not released and no hand-off views of it are
+delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r24)
+     - 1.1 layouts (run r26)
+   * - Placed cells, all levels
+     - 139,276
+     - 119,534 (target at most 120,000)
+   * - Hold cells, all levels
+     - 21,820
+     - 2,605 (88% fewer, target 75%)
+   * - Power at TT, workload run
+     - 258 mW
+     - 257 mW
+   * - Setup at SS, partition and top
+     - +37.2 ps, +54.7 ps
+     - +5.7 ps (+61.7 ps from no scan port), +61.0 ps
+   * - Hold at FF, partition and top
+     - +1.4 ps, +6.1 ps
+     - +5.7 ps, +0.2 ps
+   * - Flat setup and hold
+     - +34.2 ps, +7.5 ps
+     - +44.2 ps, +3.9 ps
+   * - Insertion and skew at SS
+     - 562.2 ps, 60.4 ps
+     - 571.6 ps, 79.9 ps (SRAM offsets included)
+   * - IR drop, top VDD
+     - 1.433%
+     - 1.432%
+   * - Global route overflow of the top
+     - 1,429 tracks
+     - 812 tracks
+
+What changed: the SRAMs are clocked ahead of the registers within the skew cap, the scan chains
+are ordered along the clock tree once it is built, the partition's request inputs carry a 30 ps
+early budget that the top's hold checks enforce, the flow no longer repairs hold from ``scan_en``,
+hold repair pads only the ends under a 5 ps margin and may use the RVT delay cells, the route
+repair's buffering step for setup is undone where it gains nothing, and the trunk is balanced to
+the partitions' insertion in place. The RTL and the testbench are unchanged. Runs r25 and r26 give
+the causes, the counts by class and the figures before and after.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``fe848e2``; the repository holds no tag, and ``v1.0`` is to be made on that
+commit where releases are published. A fresh clone checked out at ``fe848e2`` rebuilds it with the
+same ``make signoff`` command. Its release run, r24, was ``make signoff``
 from a clean checkout of that commit with an empty build folder and the release bars
 (``signoff run --release`` on each level), then ``make handoff``. The run's record in ``runs/``
 gives every step's result, figures and wall time.
 
 Sign-off verdicts
-=================
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +89,7 @@ hold +7.5 ps at FF), clock insertion and skew (562.2 ps and 60.4 ps at SS) and t
 reset check. ``make signoff`` took 84 minutes of wall time.
 
 What is delivered
-=================
+-----------------
 
 - The RTL of ``dca_top`` and ``dca_bank``, one module per file, with the SRAM, clock-gate and
   synchronizer wrappers and the project's own SRAM models, the reference model and the two
@@ -50,7 +107,7 @@ What is delivered
   ``doc/``, and the run records in ``runs/``.
 
 What stays open
-===============
+---------------
 
 Nothing stands in the project's pending list. What the figures rest on:
 

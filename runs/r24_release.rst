@@ -1,7 +1,7 @@
 Run r24: release 1.0
 ====================
 
-The release run of Glenbrook-DCA 1.0: a clean checkout of commit ``fe848e2`` (tag ``v1.0``) with
+The release run of Glenbrook-DCA 1.0: a clean checkout of commit ``fe848e2`` (the tag ``v1.0`` on it was never landed) with
 an empty build folder, then::
 
     make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10 TOP_SIGNOFF_CORES=10 SIGNOFF_ARGS=--release
