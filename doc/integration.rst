@@ -528,25 +528,26 @@ written from their LEF pins.
 Open items
 ==========
 
-Both levels are signed off: the release run r24 of release 1.0 (commit
-``fe848e2``; the tag ``v1.0`` is still to be made on it) ended SIGNOFF PASS
-on each level with the release bars, and the layouts of release 1.1 (run
-r26) ended SIGNOFF PASS in whole sign-offs; the release run of 1.1 has not
-been made. Nothing stands in the project's pending list. What the figures
+Both levels are signed off: the release run r27 of release 1.1 (commit
+``8e12b50``; the tag ``v1.1`` is still to be made on it) ended SIGNOFF PASS
+on each level with the release bars, as did the release run r24 of release
+1.0 (commit ``fe848e2``, tag ``v1.0`` still to be made). The hand-off views
+of 1.1 come from run r27. Nothing stands in the project's pending list. What the figures
 rest on, and where the margins are thin:
 
 - The SRAM timing views are typical only, derated by 10% at every corner,
   so every timing and power figure through an SRAM is an estimate.
 - The sign-off DRC samples windows (42 of the partition's 209, 238 of the
-  top's 1,189 in runs r24 and r26). The kit has no LVS deck: the layout's metal and
+  top's 1,189 in runs r24 and r27). The kit has no LVS deck: the layout's metal and
   vias are traced to the cells' pins, and the partition to its pins at the
   top.
-- In the layouts of 1.1 the top's hold at FF is +0.2 ps alone and +3.9 ps
+- In release 1.1 the top's hold at FF is +0.2 ps alone (a scan step
+  between two AXI request registers) and +3.9 ps
   over both levels flat; the top's drop on ``VDD`` is 1.432% of its 1.5%
   share.
 - Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan
   shift simulation flushes every chain of the routed netlists.
-- The placed total of the 1.1 layouts is 119,534 cells (top 64,998,
+- The placed total of release 1.1 is 119,534 cells (top 64,998,
   partition 13,634 four times), 6.7% above the requirements' estimate of
   about 112,000 and 2.2% under the plan's derivation of 122,224. Release
   1.0 placed 139,276.

@@ -2,31 +2,61 @@
 Glenbrook-DCA releases
 ======================
 
-Release 1.1, prepared
-=====================
+Release 1.1
+===========
 
-Release 1.1 keeps every target of 1.0 and removes most of its hold and fanout buffers. Its
-layouts (run r26, commit ``09bc4dd``, recorded at ``8662b77``) end SIGNOFF PASS on both levels in
-whole sign-offs, with the project's own scripts passing, but its release run has not been made:
-``make signoff`` with ``SIGNOFF_ARGS=--release`` from a clean checkout of the release commit, then
-``make handoff``. Until that run passes, 1.1 is not released and no hand-off views of it are
-delivered.
+Release 1.1 is commit ``8e12b50``; the repository holds no tag, and ``v1.1`` is to be made on that
+commit where releases are published. It keeps every target of 1.0 and removes most of its hold and
+fanout buffers. Its release run, r27, was ``make signoff`` from a clean clone of that commit with an
+empty build folder and the release bars (``signoff run --release`` on each level), then
+``make handoff``. Its layouts are byte for byte those of run r26, which recorded the figures that
+``--release`` holds them to.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``dca_bank``
+     - SIGNOFF PASS with ``--release``, 28 checks passed, record 14 of 14 within 2%
+     - setup +5.7 ps at SS (+61.7 ps from no scan port), hold +7.4 ps at SS and +5.7 ps at FF,
+       IR 0.185%, mutants 27 of 30 and 19 of 20 in control logic, coverage 100% of lines and
+       branches, 13,634 cells
+   * - ``dca_top``
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record 17 of 17 within 2%
+     - setup +61.0 ps at SS, hold +5.7 ps at SS and +0.2 ps at FF, IR 1.432% (VDD) and 1.331%
+       (VSS), mutants 29 of 30 and 18 of 20, coverage 99.3% and 98.4%, read hit 9 cycles,
+       51.2 GB/s, 64,998 cells
+
+The project's own scripts passed in the same run: scan shift simulation of both levels, SLVT
+(2.4% over all levels), placed cells (119,534 against the derived 122,224), no 256x128, channels
+and aspect, flat timing (setup +44.2 ps at SS, hold +3.9 ps at FF), clock insertion and skew
+(571.6 ps and 79.9 ps at SS, the SRAM offsets included) and the four-state reset check. The
+hand-off views of both levels were written by ``make handoff`` and passed their checks. The RTL and
+``tb/`` are those of 1.0; ``tb/`` equals the locked testbench (the sign-off's lock check).
+
+Against 1.0
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run r24)
-     - 1.1 layouts (run r26)
+     - Release 1.1 (run r27)
    * - Placed cells, all levels
      - 139,276
-     - 119,534 (target at most 120,000)
+     - 119,534 (target at most 120,000: met)
    * - Hold cells, all levels
      - 21,820
-     - 2,605 (88% fewer, target 75%)
+     - 2,605 (88% fewer; target at least 75%: met)
    * - Power at TT, workload run
-     - 258 mW
-     - 257 mW
+     - 257.95 mW
+     - 257.25 mW (target not above 258 mW: met)
    * - Setup at SS, partition and top
      - +37.2 ps, +54.7 ps
      - +5.7 ps (+61.7 ps from no scan port), +61.0 ps
@@ -43,8 +73,10 @@ delivered.
      - 1.433%
      - 1.432%
    * - Global route overflow of the top
-     - 1,429 tracks
-     - 812 tracks
+     - 1,429 tracks (750 on M6)
+     - 812 tracks (469 on M6)
+
+Run r27 gives the counts by class and the power by group before and after.
 
 What changed: the SRAMs are clocked ahead of the registers within the skew cap, the scan chains
 are ordered along the clock tree once it is built, the partition's request inputs carry a 30 ps
@@ -52,7 +84,27 @@ early budget that the top's hold checks enforce, the flow no longer repairs hold
 hold repair pads only the ends under a 5 ps margin and may use the RVT delay cells, the route
 repair's buffering step for setup is undone where it gains nothing, and the trunk is balanced to
 the partitions' insertion in place. The RTL and the testbench are unchanged. Runs r25 and r26 give
-the causes, the counts by class and the figures before and after.
+the causes; run r27 the release figures.
+
+What is delivered is what 1.0 delivers (see below), rebuilt from commit ``8e12b50``: the hand-off
+folders ``build/handoff/dca_bank/`` and ``build/handoff/dca_top/`` of ``make handoff``.
+
+What stays open in 1.1
+----------------------
+
+Nothing stands in the project's pending list. What the figures rest on:
+
+- The top's hold at FF is +0.2 ps, on a scan step between two AXI request registers (``QN`` to
+  ``SI``) that ``func`` times too; the thinnest margin of the release.
+- The skew figure counts the planned SRAM offsets (35 ps in the partition, 20 ps at the top).
+- The SRAM timing views are typical only and derated by 10%, so every timing and power figure
+  through an SRAM is an estimate.
+- The sign-off DRC ran on sampled windows, 42 of the partition's 209 and 238 of the top's 1,189.
+  The kit has no LVS deck.
+- The placed total of 119,534 cells is 6.7% above the requirements' estimate of about 112,000. The
+  top's 10,982 fanout and repeater buffers follow from the distances between the AXI and CXL data
+  ports and their registers in the band; one trial that held the netlist during timing-driven
+  placement moved the same buffers into the repair after it and left a route short (run r26).
 
 Release 1.0
 ===========

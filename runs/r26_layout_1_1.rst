@@ -130,7 +130,8 @@ Timing, clock and power
      - +7.4 ps (``req_fill_data[464]``)
    * - Top setup at SS (``func``)
      - +54.7 ps
-     - +61.0 ps (``cxl_h2d_req_valid`` to ``u_cxl.snp_line[27]``)
+     - +61.0 ps (``u_bank2/rsp_status[1]`` to ``u_replay.beats[7][8]``; the path first
+       named here was not this layout's worst, as the sign-off's report.json shows)
    * - Top hold at FF
      - +6.1 ps
      - +0.2 ps (``u_axi.rq_data1[449]`` to ``u_axi.rq_data0[444]``)

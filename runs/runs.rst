@@ -308,3 +308,23 @@ The commit is the one whose sources the run used.
      - 812 (GRT)
      - 0, DRC pass
      - SIGNOFF PASS; 64,998 cells, 1,321 hold cells, 257 mW
+   * - `r27 <r27_release_1_1.rst>`_
+     - dca_bank
+     - 8e12b50
+     - release run of 1.1 from a clean clone, whole sign-off with ``--release``, hand-off
+     - +5.7 (+61.7 from no scan port)
+     - 0
+     - +5.7
+     - 11 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; layout equal to r26; 13,634 cells
+   * - `r27 <r27_release_1_1.rst>`_
+     - dca_top
+     - 8e12b50
+     - release run of 1.1 from a clean clone, whole sign-off with ``--release``, hand-off
+     - +61.0 (+44.2 flat)
+     - 0
+     - +0.2 (+3.9 flat)
+     - 812 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; layout equal to r26; 119,534 cells over all levels, 257 mW

@@ -16,18 +16,20 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-Both levels are signed off. Release 1.0 is commit `fe848e2`; its release run r24 ended SIGNOFF
-PASS on both levels with the release bars. The repository holds no release tag: the tag `v1.0` is
-to be made on `fe848e2` where releases are published (`git tag -a v1.0 fe848e2`). Release 1.0
-stays buildable: a fresh clone, `git checkout fe848e2` and the same `make signoff` command as below
-rebuild it with an empty build folder.
+Both levels are signed off. Release 1.1 is commit `8e12b50`: its release run r27, `make signoff`
+with the release bars from a clean clone of that commit and then `make handoff`, ended SIGNOFF PASS
+on both levels, with the project's own checks passing and the hand-off views of both levels written
+and checked. The figures below come from run r27. Release 1.1 cuts the hold and fanout buffers that
+1.0 placed: the SRAMs are clocked ahead of the registers, the scan chains are ordered along the
+clock tree, the partition's request inputs have an early budget, and the hold repair pads only what
+still fails (runs r25 to r27, and the plan's sections on the SRAM clock schedule and timing
+margins).
 
-Release 1.1 cuts the hold and fanout buffers that 1.0 placed: the SRAMs are clocked ahead of the
-registers, the scan chains are ordered along the clock tree, the partition's request inputs have an
-early budget, and the hold repair pads only what still fails (run r26, and the plan's sections on
-the SRAM clock schedule and timing margins). The figures below come from run r26 at commit
-`09bc4dd`, whose whole sign-offs of both levels ended SIGNOFF PASS and recorded
-`runs/signoff.csv`; the release run of 1.1 is the next step.
+Release 1.0 is commit `fe848e2` (run r24). The repository holds no release tag: the tags `v1.0` on
+`fe848e2` and `v1.1` on `8e12b50` are to be made where releases are published
+(`git tag -a v1.0 fe848e2`, `git tag -a v1.1 8e12b50`). Both stay buildable: a fresh clone,
+`git checkout fe848e2` (or `8e12b50`) and the `make signoff` command below rebuild a release with
+an empty build folder.
 
 The RTL is frozen at commit `6d32be0` and unchanged by 1.1, and `tb/` equals the locked testbench.
 The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1, wide side north), within the
@@ -37,25 +39,25 @@ run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r26 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +5.7 ps (`scan_in[0]`; +61.7 ps from no scan port), top +61.0 ps (`func`) | slack, r26 |
-| Hold at SS and FF | slack >= 0 | bank +7.4 ps at SS, +5.7 ps at FF; top +0.2 ps at FF | slack, r26 |
-| Flat timing over both levels | slack >= 0 | setup +44.2 ps at SS, hold +3.9 ps at FF (`func` and `shift`) | flat-timing, r26 |
-| SLVT share | at most 35% of cells | top 4.3%, bank 0.1%, all levels 2.4% | vt-all, r26 |
-| Core clock insertion | at most 600 ps | 571.6 ps at SS, 350.5 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r26 |
-| Core clock skew | at most 100 ps, planned SRAM offsets included | 79.9 ps at SS, 44.3 ps at FF | clock-skew, r26 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS); top 1.432% (VDD), 1.331% (VSS) | ir, r26 |
-| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r26 |
-| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r26 |
-| No fakeram_256x128 | none in any netlist or layout | none | no-256x128, r26 |
-| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, r26 |
-| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r26 |
-| Placed cells | about 112,000; release 1.1 at most 120,000 | 119,534: top 64,998, bank 13,634 (x4); planned 122,224 | cells-all, r26 |
-| Hold cells | release 1.1: a quarter of 1.0's 21,820 at most | 2,605 (top 1,321, bank 321 x4) | cell-classes, r26 |
-| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r26 |
-| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r26 |
-| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r26 |
-| Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257 mW with the four partitions, bank 46.9 mW, TT, workload run | power, r26 |
+| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r27 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +5.7 ps (`scan_in[0]`; +61.7 ps from no scan port), top +61.0 ps (`func`, from a partition pin) | slack, r27 |
+| Hold at SS and FF | slack >= 0 | bank +7.4 ps at SS, +5.7 ps at FF; top +5.7 ps at SS, +0.2 ps at FF | slack, r27 |
+| Flat timing over both levels | slack >= 0 | setup +44.2 ps at SS, hold +3.9 ps at FF (`func` and `shift`) | flat-timing, r27 |
+| SLVT share | at most 35% of cells | top 4.3%, bank 0.1%, all levels 2.4% | vt-all, r27 |
+| Core clock insertion | at most 600 ps | 571.6 ps at SS, 350.5 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r27 |
+| Core clock skew | at most 100 ps, planned SRAM offsets included | 79.9 ps at SS, 44.3 ps at FF | clock-skew, r27 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS); top 1.432% (VDD), 1.331% (VSS) | ir, r27 |
+| Read hit latency | at most 10 cycles | 9 cycles | bench workload run, r27 |
+| Hit throughput | at least 51 GB/s | 51.2 GB/s | bench workload run, r27 |
+| No fakeram_256x128 | none in any netlist or layout | none | no-256x128, r27 |
+| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, r27 |
+| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r27 |
+| Placed cells | about 112,000; release 1.1 at most 120,000 | 119,534: top 64,998, bank 13,634 (x4); planned 122,224 | cells-all, r27 |
+| Hold cells | release 1.1: a quarter of 1.0's 21,820 at most | 2,605 (top 1,321, bank 321 x4) | cell-classes, r27 |
+| Synthesized top cells | at most 104,000 | 51,520 without buffers and ties | size, r27 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.4%, bank 100% / 100% (its own bench) | coverage, r27 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r27 |
+| Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257 mW with the four partitions, bank 46.9 mW, TT, workload run | power, r27 |
 
 Closed:
 
@@ -81,19 +83,17 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
 - The SRAM timing views are typical only and derated by 10%: every timing and power figure that
   passes through an SRAM is an estimate.
 - The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
-  1,189 ran in r26. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
+  1,189 ran in r27. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
   pins, and the partition is traced to its pins at the top.
 - Equivalence and the RTL comparison run with `scan_en` at 0; the chains are covered by the scan
   shift simulation on the routed netlists.
-- Thin margins: the top's hold at FF is +0.2 ps (AXI request registers), and its drop on VDD is
-  1.432% of its 1.5% share. The partition's hold at FF, +1.4 ps in 1.0, is +5.7 ps.
+- Thin margins: the top's hold at FF is +0.2 ps (a scan step between two AXI request registers,
+  which `func` times too), and its drop on VDD is 1.432% of its 1.5% share. The partition's hold at FF, +1.4 ps in 1.0, is +5.7 ps.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
 - CI takes 15 minutes on an idle machine of 15 cores at its stock settings (14.9 minutes, 4 of 4
   steps passed, from a clean clone of commit `32d3305`), and 30 to 32 minutes when layout and
   sign-off runs share the cores (`SIGNOFF_CORES=4`), against an aim of 20.
-- The release run of 1.1 (`make signoff` with the release bars from a clean checkout, then
-  `make handoff`) has not been made, so 1.1 has no hand-off views yet.
 
 ## Building and testing
 
@@ -123,9 +123,10 @@ targets:
 | `make bank-picture bank-routed-picture top-picture top-routed-picture` | pictures of the layouts in build/ |
 | `make model` | the reference model's self-test and the two Murphi models (outside CI) |
 
-The release run used `make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10
-TOP_SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`; the layouts repeat exactly only at a fixed thread
-count.
+The release runs used `make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10
+TOP_SIGNOFF_CORES=10 SIGNOFF_ARGS=--release` (88 minutes of steps in r27) and then
+`make handoff HANDOFF_THREADS=4 FLOW_THREADS=4 TOP_THREADS=4`; the layouts repeat exactly only at a
+fixed thread count.
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout with its Python module, Python 3, and
