@@ -91,8 +91,8 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   which `func` times too), and its drop on VDD is 1.432% of its 1.5% share. The partition's hold at FF, +1.4 ps in 1.0, is +5.7 ps.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI takes 15 minutes on an idle machine of 15 cores at its stock settings (14.9 minutes, 4 of 4
-  steps passed, from a clean clone of commit `32d3305`), and 30 to 32 minutes when layout and
+- CI takes 15 minutes on an idle machine of 15 cores at its stock settings (15.1 minutes, 4 of 4
+  steps passed, `.ci/run` from a clean clone of commit `35613bc` with an empty home folder), and 30 to 32 minutes when layout and
   sign-off runs share the cores (`SIGNOFF_CORES=4`), against an aim of 20.
 
 ## Building and testing
