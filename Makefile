@@ -10,6 +10,8 @@ include flow/top.mk
 include flow/levels.mk
 include flow/scan.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco_equiv.mk
 
 .PHONY: ci bench early-top lock signoff handoff top-signoff
 
@@ -29,10 +31,14 @@ ci:
 
 # SIGN-OFF OF EVERY LEVEL
 # Rebuilds both levels to GDS and their views, runs the sign-off command on the partition and then
-# the top, and the project's own checks across the levels. Every step runs, and the count of failed
-# steps is the next work. The top's whole run needs most of the machine's memory, so it runs alone.
-SIGNOFF_STEPS := bank-gds bank-views bank-scan-sim bank-signoff top-gds top-views top-scan-sim top-signoff \
+# the top, and the project's own checks across the levels. Then the ECO of release 1.2 is applied to
+# the routed top and signed off with the same checks. Every step runs, and the count of failed steps
+# is the next work. The top's whole run needs most of the machine's memory, so it runs alone.
+# Release 1.1 alone is 'make signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_1)"'.
+SIGNOFF_STEPS_1_1 := bank-gds bank-views bank-scan-sim bank-signoff top-gds top-views top-scan-sim top-signoff \
 	vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state
+SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_1_1) \
+	eco-gds eco-rtl-equiv eco-scan-sim eco-signoff $(addprefix eco-,$(ECO_LEVEL_CHECKS))
 
 signoff:
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)

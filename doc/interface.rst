@@ -916,8 +916,8 @@ after one that made an access is answered not_ready and makes no access.
      - WRITE_COUNT
      - RO
      - 0
-     - W beats of well-formed bursts accepted, beats with no strobes
-       included
+     - W beats of well-formed bursts accepted that carry at least one
+       strobe
    * - 0x0006
      - ERRLOG
      - RW
@@ -925,6 +925,9 @@ after one that made an access is answered not_ready and makes no access.
      - [0] valid. [2:1] channel (0 snoop, 1 response, 2 data). [6:3]
        opcode (0 for data). [12:7] CQID (0 for a snoop). [31:24] number of
        unexpected messages, saturating at 255
+
+``WRITE_COUNT`` counts the beats that write host memory. In release 1.1
+it also counted the accepted beats with all strobes low.
 
 Bits not listed read as 0. The counters count only while
 ``counters_enable`` is 1 and wrap at 2\ :sup:`32`. A write of any value to

@@ -1342,3 +1342,134 @@ Timing margins
   the output register is about 300 ps.
 - Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF.
 - SLVT cells are at most 35% of the cells of each level and of all levels.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 narrows ``WRITE_COUNT`` to the W beats that carry at least
+one strobe. It is made as an ECO on the routed top of release 1.1, which
+stays the frozen design: ``rtl/``, ``tb/`` and the layout scripts of 1.1
+are unchanged, and make still rebuilds that layout. The partitions keep
+their 1.1 databases and views.
+
+RTL patch
+---------
+
+The patch (``eco/rtl.patch``) leaves the event register ``ev_write_q``
+as it is. That register still captures every beat of a well-formed burst
+that the W channel hands over, gated by ``counters_enable``. What changes
+is what the ring registers see: ``ev_write_q`` AND the strobe flag of the
+beat that it counts.
+
+The strobes are taken from the write buffer, not from ``axi_wstrb``. Each
+buffer place stores the flag ``wb_normal`` (legal burst and any strobe
+set) with its beat, in the same clock edge that sets ``ev_write_q``. The
+beat went to the tail's place, and the tail then moved on by one, with or
+without a beat leaving in that cycle. In the cycle in which ``ev_write_q``
+is high, the flag of its beat is therefore ``wb_normal[!wb_tail]``, which
+``dca_axi_slave`` gives on a new internal output, ``w_beat_strobed``. The
+count is cycle for cycle the one that a count at the W handshake with the
+live strobes would give, so the clearing write, ``counters_enable`` and the
+wrap behave as in 1.1.
+
+Counting at the handshake would put ``axi_wstrb`` on a path to
+``ev_write_q``. After the port repeaters and the 64-input OR tree, the flag
+is ready at 1,560 ps of the 1,655 ps that ``ev_write_q`` allows at SS, and
+the register stands about 110 um from the flag's logic: with one gate
+placed there the slack was 16 ps on placement estimates, against the
+60 ps that top paths keep for flat timing. The registered flag leaves that
+path alone.
+
+The patch adds no port of the block, no register and no clock. An
+equivalence run between the 1.1 RTL and the patched RTL shows that only the
+next state of the ``WRITE_COUNT`` register differs (``make eco-rtl-equiv``).
+
+Gates
+-----
+
+The layout script (``flow/dca_top/eco.tcl``) finds the registers by query
+and adds five cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Cell
+     - Type
+     - Function and place
+   * - ``eco_write_tail``
+     - XOR2x2 (RVT)
+     - ``wb_head ^ wb_count[0]`` from the two ``QN``, beside ``wb_count[0]``
+   * - ``eco_write_tail_n``
+     - XNOR2x2 (RVT)
+     - its complement, beside it
+   * - ``eco_write_flag0``, ``eco_write_flag1``
+     - BUFx4f (RVT)
+     - a copy of each flag register's ``QN``, beside the register
+   * - ``eco_write_event``
+     - AO221x2 (RVT)
+     - ``ev_n | tail & wb0_n | tail_n & wb1_n``, the complement of the gated
+       event, beside the counter's logic
+
+The flops have only ``QN``, so the AO221 gives the gated event's
+complement, which is what the counter's logic took from ``ev_write_q``
+before. Its two functional loads (the ``C`` input of one OR3 and the ``A``
+input of another) move to the AO221's output. The ``SI`` load of
+``ev_write_q``'s ``QN`` stays, so the scan chains are unchanged. The nets
+that gain a load are the ``QN`` of ``wb_head``, ``wb_count[0]``,
+``wb0_normal``, ``wb1_normal`` and ``ev_write_q``.
+
+Each gate takes the nearest run of fill cells within 20 um of its anchor.
+Those fill cells come out, every start cell keeps its place and size, and
+the rest of each run is filled again. The nets whose pins changed lose
+their wires and are routed again incrementally, and the router keeps every
+other wire.
+
+Timing of the new paths
+-----------------------
+
+The paths through the new cells, on the flow's extraction of the ECO'd
+layout (run r28), against the start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Paths from
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``ev_write_q``
+     - 323.0 to 265.8
+     - 86.4 to 83.0
+     - 32.8 to 30.8
+   * - ``wb0_normal``, ``wb1_normal``
+     - 151.4, 165.8 to 139.0, 154.0
+     - 71.8, 44.5 to 81.4, 53.2
+     - 21.1, 16.2 to 26.4, 21.1
+   * - ``wb_head``
+     - 71.0 to 60.3
+     - 43.4 to 50.8
+     - 20.5 to 24.3
+   * - ``wb_count[0]``
+     - 92.3 to 77.5
+     - 40.3 to 47.1
+     - 16.6 to 21.7
+
+The setup figures count from the top's own register arrivals, as the
+top's flow does, and keep the 60 ps that the flow holds for flat timing.
+In the shift mode ``scan_en`` selects every scan flop's ``SI``, so the new
+cells lie on no timed path into a flop: their paths end at ``D`` pins that
+the case analysis turns off. The chains themselves are untouched.
+
+What is frozen
+--------------
+
+The ECO's sign-off configuration (``signoff/dca_top_eco.toml``) compares
+the final layout with release 1.1's final top and keeps its ports, pin
+shapes, pin order, outline, clock tree and placement. The placement keeps
+every start cell but six fill cells, which are listed with that reason.
+The netlist and the logic are not kept, since the function changes, and
+no layer is kept whole, since the new nets are routed on the signal
+layers. The goals bound the cells added to 60 and the cells moved or
+resized to none.

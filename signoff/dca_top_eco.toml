@@ -1,0 +1,40 @@
+include = ["signoff/dca_top.limits.toml", "signoff/dca_top.common.toml"]
+design = "build/eco/design.json"
+patience = 3
+
+# The ECO'd top of release 1.2: the routed top of release 1.1 with WRITE_COUNT's event narrowed to the
+# beats that carry strobes. The patched RTL's synthesis is the netlist that the layout is proved against.
+[files]
+synth = "build/eco/synth/dca_top.v"
+def = "build/dca_top_eco/final/dca_top.def"
+gds = "build/dca_top_eco/final/dca_top.gds"
+
+# FROZEN
+# The ECO starts from release 1.1's final top. Its gates and hold buffers take the places of fill
+# cells of their own width, and no other start cell moves or changes.
+[frozen]
+start = "build/dca_top/final/dca_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells taken out where the ECO's gates and hold buffers are placed"
+
+# GOALS
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# FAULTS
+# The patched bench on release 1.1's slave, which still counts beats with all strobes low in
+# WRITE_COUNT. The bench must fail there.
+[[fault]]
+name = "unpatched_write_count"
+build = "cp rtl/dca_axi_slave.sv build/eco/src/rtl/dca_axi_slave.sv"
+fails = "bench"
