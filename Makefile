@@ -11,6 +11,7 @@ include flow/levels.mk
 include flow/scan.mk
 include model/model.mk
 include eco/eco.mk
+include eco/views.mk
 include tools/eco_equiv.mk
 
 .PHONY: ci bench early-top lock signoff handoff top-signoff
@@ -38,7 +39,7 @@ ci:
 SIGNOFF_STEPS_1_1 := bank-gds bank-views bank-scan-sim bank-signoff top-gds top-views top-scan-sim top-signoff \
 	vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state
 SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_1_1) \
-	eco-gds eco-rtl-equiv eco-scan-sim eco-signoff $(addprefix eco-,$(ECO_LEVEL_CHECKS))
+	eco-gds eco-views eco-lef-check eco-rtl-equiv eco-scan-sim eco-signoff $(addprefix eco-,$(ECO_LEVEL_CHECKS))
 
 signoff:
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -10,6 +10,29 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := make_platform.py check_no_256x128.py
 HANDOFF_THREADS ?= 4
 
+# RELEASE
+# The top is handed off as release 1.2, the ECO'd top. RELEASE=1.1 on make's command line hands off
+# release 1.1's top in its place; the partition is the same in both.
+RELEASE := 1.2
+ifeq ($(RELEASE),1.2)
+HANDOFF_TOP_VIEWS_DIR := $(BUILD_DIR)/dca_top_eco/views
+HANDOFF_TOP_GDS := $(ECO_FINAL_GDS)
+else ifeq ($(RELEASE),1.1)
+HANDOFF_TOP_VIEWS_DIR := $(TOP_VIEWS_DIR)
+HANDOFF_TOP_GDS := $(TOP_FINAL_GDS)
+else
+$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+endif
+HANDOFF_TOP_VIEWS := $(patsubst $(TOP_VIEWS_DIR)/%,$(HANDOFF_TOP_VIEWS_DIR)/%,$(TOP_VIEWS))
+
+# The sources of the top's copies are recorded, so that a change of release remakes the copies and
+# constraints even where the other release's views are older than them.
+HANDOFF_TOP_SOURCES := $(HANDOFF_WORK)/dca_top.sources
+$(HANDOFF_TOP_SOURCES): FORCE
+	@mkdir -p $(dir $@)
+	@echo "release $(RELEASE): $(HANDOFF_TOP_VIEWS_DIR) $(HANDOFF_TOP_GDS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc))
@@ -30,13 +53,13 @@ top-handoff-sdc-check: $(HANDOFF_WORK)/dca_top.sdc_check.rpt
 $(HANDOFF_DIR)/dca_bank/dca_bank.gds: $(BANK_FINAL_GDS)
 	mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_DIR)/dca_top/dca_top.gds: $(TOP_FINAL_GDS)
+$(HANDOFF_DIR)/dca_top/dca_top.gds: $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SOURCES)
 	mkdir -p $(dir $@) && cp $< $@
 
 $(filter-out %.gds,$(call handoff_views,dca_bank)): $(HANDOFF_DIR)/dca_bank/%: $(BANK_VIEWS_DIR)/%
 	mkdir -p $(dir $@) && cp $< $@
 
-$(filter-out %.gds,$(call handoff_views,dca_top)): $(HANDOFF_DIR)/dca_top/%: $(TOP_VIEWS_DIR)/%
+$(filter-out %.gds,$(call handoff_views,dca_top)): $(HANDOFF_DIR)/dca_top/%: $(HANDOFF_TOP_VIEWS_DIR)/% $(HANDOFF_TOP_SOURCES)
 	mkdir -p $(dir $@) && cp $< $@
 
 # The platform script is handed off with the check whose name pattern it imports.
@@ -53,9 +76,9 @@ HANDOFF_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(BANK_MACROS) $(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef)
 BANK_HANDOFF_LEVEL = --design dca_bank --netlist $(BANK_VIEWS_DIR)/dca_bank.v --lef $(HANDOFF_LEFS)
-TOP_HANDOFF_LEVEL = --design dca_top --netlist $(TOP_VIEWS_DIR)/dca_top.v --lef $(HANDOFF_LEFS) $(BANK_VIEWS_DIR)/dca_bank.lef
+TOP_HANDOFF_LEVEL = --design dca_top --netlist $(HANDOFF_TOP_VIEWS_DIR)/dca_top.v --lef $(HANDOFF_LEFS) $(BANK_VIEWS_DIR)/dca_bank.lef
 bank_handoff_corner = --corner $(1) $(BANK_VIEWS_DIR)/dca_bank_$(1).spef $(call levels_libs,$(1))
-top_handoff_corner = --corner $(1) $(TOP_VIEWS_DIR)/dca_top_$(1).spef $(call levels_libs,$(1)) $(BANK_VIEWS_DIR)/dca_bank_$(1).lib
+top_handoff_corner = --corner $(1) $(HANDOFF_TOP_VIEWS_DIR)/dca_top_$(1).spef $(call levels_libs,$(1)) $(BANK_VIEWS_DIR)/dca_bank_$(1).lib
 
 $(call handoff_sdc,dca_bank): $(HANDOFF_DIR)/dca_bank/dca_bank.%.sdc: $(BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
 		$(PROJECT_DIR)/constraints/dca_bank.func.sdc $(PROJECT_DIR)/constraints/dca_bank.shift.sdc
@@ -63,7 +86,7 @@ $(call handoff_sdc,dca_bank): $(HANDOFF_DIR)/dca_bank/dca_bank.%.sdc: $(BANK_VIE
 	    $(call bank_handoff_corner,$(call handoff_corner,$*)) \
 	    --sdc $(PROJECT_DIR)/constraints/dca_bank.$(call handoff_mode,$*).sdc --out $@ --work $(HANDOFF_WORK)/dca_bank.$*
 
-$(call handoff_sdc,dca_top): $(HANDOFF_DIR)/dca_top/dca_top.%.sdc: $(TOP_VIEWS) $(BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
+$(call handoff_sdc,dca_top): $(HANDOFF_DIR)/dca_top/dca_top.%.sdc: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
 		$(PROJECT_DIR)/constraints/dca_top.func.sdc $(PROJECT_DIR)/constraints/dca_top.shift.sdc
 	$(PYTHON) $(PROJECT_DIR)/scripts/standalone_sdc.py $(TOP_HANDOFF_LEVEL) \
 	    $(call top_handoff_corner,$(call handoff_corner,$*)) \
