@@ -926,8 +926,10 @@ after one that made an access is answered not_ready and makes no access.
        opcode (0 for data). [12:7] CQID (0 for a snoop). [31:24] number of
        unexpected messages, saturating at 255
 
-``WRITE_COUNT`` counts the beats that write host memory. In release 1.1
-it also counted the accepted beats with all strobes low.
+``WRITE_COUNT`` counts a W beat as it is accepted, if its burst is
+well-formed and at least one of its strobes is set. In release 1.1 it also
+counted the accepted beats with all strobes low. A beat accepted within one
+``clk`` cycle of a change of ``counters_enable`` may or may not be counted.
 
 Bits not listed read as 0. The counters count only while
 ``counters_enable`` is 1 and wrap at 2\ :sup:`32`. A write of any value to

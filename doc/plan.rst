@@ -1388,88 +1388,125 @@ Gates
 -----
 
 The layout script (``flow/dca_top/eco.tcl``) finds the registers by query
-and adds five cells:
+and adds six cells, all RVT:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 24 16 60
 
    * - Cell
      - Type
      - Function and place
-   * - ``eco_write_tail``
-     - XOR2x2 (RVT)
-     - ``wb_head ^ wb_count[0]`` from the two ``QN``, beside ``wb_count[0]``
-   * - ``eco_write_tail_n``
-     - XNOR2x2 (RVT)
-     - its complement, beside it
-   * - ``eco_write_flag0``, ``eco_write_flag1``
-     - BUFx4f (RVT)
-     - a copy of each flag register's ``QN``, beside the register
    * - ``eco_write_event``
-     - AO221x2 (RVT)
+     - AO221x2
      - ``ev_n | tail & wb0_n | tail_n & wb1_n``, the complement of the gated
        event, beside the counter's logic
+   * - ``eco_write_tail``, ``eco_write_tail_n``
+     - XOR2x1, XNOR2x1
+     - ``wb_head ^ wb_count[0]`` and its complement, beside the AO221
+   * - ``eco_write_count``
+     - BUFx4f
+     - a copy of ``wb_count[0]``'s ``QN``, beside that register
+   * - ``eco_write_flag0``, ``eco_write_flag1``
+     - BUFx4f
+     - a copy of each strobe flag's ``QN``, beside its register
 
 The flops have only ``QN``, so the AO221 gives the gated event's
 complement, which is what the counter's logic took from ``ev_write_q``
 before. Its two functional loads (the ``C`` input of one OR3 and the ``A``
-input of another) move to the AO221's output. The ``SI`` load of
-``ev_write_q``'s ``QN`` stays, so the scan chains are unchanged. The nets
-that gain a load are the ``QN`` of ``wb_head``, ``wb_count[0]``,
-``wb0_normal``, ``wb1_normal`` and ``ev_write_q``.
+input of another) move to the AO221's output. The script stops if one of
+them is a buffer or an inverter, which could lead on to an ``SI`` pin. The
+``SI`` load of ``ev_write_q``'s ``QN`` stays, so the chain shifts the
+register as before.
 
-Each gate takes the nearest run of fill cells within 20 um of its anchor.
-Those fill cells come out, every start cell keeps its place and size, and
-the rest of each run is filled again. The nets whose pins changed lose
-their wires and are routed again incrementally, and the router keeps every
-other wire.
+The tail's path runs on into the counter's 32-bit increment, some 720 ps
+of logic at SS, so it has the least slack to give. The tail gates
+therefore sit beside the AO221, and their inputs arrive over buffered
+wires: ``wb_head``'s ``QN`` through the existing BUFx6f copy of it with the
+most setup slack, ``wb_count[0]``'s through a new BUFx4f. Loaded directly,
+the head's critical ``QN`` net lost 13 to 24 ps of setup, and
+``wb_count[0]``'s SDFHx1 lost 80 ps. The strobe flags are the smallest
+scan flops, 120 um from the counter, and each drives its wire through a
+BUFx4f. The stage fails when a path through a watched register falls
+below the top's 60 ps, or below its start value where that was lower.
+
+Each cell takes the nearest run of fill cells within 20 um of its anchor,
+preferring a run of exactly its width, so that no gap is filled again.
+Every start cell keeps its place and size. The nets whose pins changed
+lose their wires and are routed again incrementally, and the router
+keeps every other wire.
+
+Hold pass
+---------
+
+Release 1.1's top held 5 ps of hold on the flow's estimate, but the
+sign-off read 0.2 ps at FF on a scan step (``u_axi.rq_data1[449]`` QN to
+``u_axi.rq_data0[444]`` SI). Both extract with the same rules, and R and C
+agree within 1% per net. The sign-off's extraction puts each coupling
+capacitance at the far end of a long wire piece, so its long clock wires
+run about 40% slower. On this path the capture branch gained 8.7 ps and
+the launch branch 4.5 ps, which took 4.1 ps of the margin, and the flow's
+larger capacitance on the data net another 1.2 ps. Swapping the two
+parasitic files between the two timing sessions moved the whole gap with
+them.
+
+The ECO's second stage (``flow/dca_top/eco_hold.tcl``) therefore judges
+hold on the open tool's extraction of the DEF (``eco_extract.tcl``), which
+reads 0.3 ps on that path. Every end under 5 ps at SS or FF gets one
+BUFx2 ahead of its pin, beside its register, where its setup has 90 ps to
+give. In the build of run r28 that is 50 ends: AXI write data and CXL
+data inputs, merge-SRAM write masks and scan steps between AXI request
+registers, none of them on the ECO's own paths. The scan steps keep their
+chain order. The stage extracts the result once more and reports. Release
+1.1's route repair is left as it is, so that make still rebuilds 1.1's
+layout.
 
 Timing of the new paths
 -----------------------
 
-The paths through the new cells, on the flow's extraction of the ECO'd
-layout (run r28), against the start:
+The paths through the registers that the gates load, on the flow's
+extraction before and after the gate stage (run r28):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Paths from
+   * - Paths through
      - setup at SS (ps)
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``ev_write_q``
-     - 323.0 to 265.8
-     - 86.4 to 83.0
-     - 32.8 to 30.8
+     - 323.0 to 263.0
+     - 86.4 to 81.9
+     - 32.8 to 30.3
    * - ``wb0_normal``, ``wb1_normal``
-     - 151.4, 165.8 to 139.0, 154.0
-     - 71.8, 44.5 to 81.4, 53.2
-     - 21.1, 16.2 to 26.4, 21.1
+     - 151.4, 165.8 to 138.9, 156.2
+     - 71.8, 44.5 to 81.6, 51.1
+     - 21.1, 16.2 to 26.5, 20.1
    * - ``wb_head``
-     - 71.0 to 60.3
-     - 43.4 to 50.8
-     - 20.5 to 24.3
+     - 71.0 to 70.1
+     - 43.4 to 43.4
+     - 20.5 to 20.5
    * - ``wb_count[0]``
-     - 92.3 to 77.5
-     - 40.3 to 47.1
-     - 16.6 to 21.7
+     - 92.3 to 80.8
+     - 40.3 to 45.0
+     - 16.6 to 20.2
 
 The setup figures count from the top's own register arrivals, as the
 top's flow does, and keep the 60 ps that the flow holds for flat timing.
 In the shift mode ``scan_en`` selects every scan flop's ``SI``, so the new
-cells lie on no timed path into a flop: their paths end at ``D`` pins that
-the case analysis turns off. The chains themselves are untouched.
+gates lie on no timed path into a flop there: their paths end at ``D``
+pins that the case analysis turns off.
 
 What is frozen
 --------------
 
 The ECO's sign-off configuration (``signoff/dca_top_eco.toml``) compares
 the final layout with release 1.1's final top and keeps its ports, pin
-shapes, pin order, outline, clock tree and placement. The placement keeps
-every start cell but six fill cells, which are listed with that reason.
-The netlist and the logic are not kept, since the function changes, and
-no layer is kept whole, since the new nets are routed on the signal
-layers. The goals bound the cells added to 60 and the cells moved or
-resized to none.
+shapes, pin order, outline, clock tree and placement, and the wires of M8
+and M9, which carry only the power grid. Fill cells are not start cells
+to the check, so the runs taken out need no exception. The netlist and the
+logic are not kept, since the function changes, and the signal layers are
+not kept, since the new nets are routed on them. The goals bound the
+cells added to 60 and the cells moved, resized and removed to none, and
+record the nets routed again.

@@ -1,9 +1,11 @@
 --- a/rtl/dca_axi_slave.sv
 +++ b/rtl/dca_axi_slave.sv
-@@ -59,6 +59,7 @@
+@@ -58,7 +58,8 @@
+   output logic [511:0] wh_data,
    output logic [63:0]  wh_strb,
    output logic [4:0]   wh_seq,
-   output logic         w_beat_taken,    // a beat of a well-formed burst left the buffer (event counter)
+-  output logic         w_beat_taken,    // a beat of a well-formed burst left the buffer (event counter)
++  output logic         w_beat_taken,    // a beat of a well-formed burst entered the buffer (event counter)
 +  output logic         w_beat_strobed,  // the beat taken in the cycle before carried strobes
  
    // write response order

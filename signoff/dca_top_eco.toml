@@ -11,12 +11,12 @@ gds = "build/dca_top_eco/final/dca_top.gds"
 
 # FROZEN
 # The ECO starts from release 1.1's final top. Its gates and hold buffers take the places of fill
-# cells of their own width, and no other start cell moves or changes.
+# cells of their own width, which the check does not count as start cells, so nothing is excepted.
 [frozen]
 start = "build/dca_top/final/dca_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells taken out where the ECO's gates and hold buffers are placed"
+# M8 and M9 carry only the power grid, which the ECO leaves as it is.
+layers = ["M8", "M9"]
 
 # GOALS
 [[goal]]
@@ -38,3 +38,11 @@ max = 0
 name = "unpatched_write_count"
 build = "cp rtl/dca_axi_slave.sv build/eco/src/rtl/dca_axi_slave.sv"
 fails = "bench"
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The nets routed again are recorded, and each is explained in the run's record.
+[[goal]]
+figure = "nets_rerouted"

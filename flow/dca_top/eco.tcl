@@ -48,6 +48,20 @@ set counter [one_inst {ev_write_q*}]
 set flags [list [one_inst {u_axi.wb0_normal*}] [one_inst {u_axi.wb1_normal*}]]
 set head [one_inst {u_axi.wb_head*}]
 set count_low [one_inst {u_axi.wb_count\[0\]*}]
+# The worst setup through each watched pin at the slow corner. A pin that ends above the top's 60 ps
+# may not fall under it, and one already under it may not lose more.
+proc watched_setup {} {
+    set slacks [dict create]
+    foreach pin $::watched_pins {
+        set worst 1e9
+        foreach end [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]] {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        dict set slacks $pin $worst
+    }
+    return $slacks
+}
+
 proc qn_net {inst} {
     return [[$inst findITerm QN] getNet]
 }
@@ -65,6 +79,14 @@ foreach iterm [$event_n getITerms] {
 if {[llength $event_loads] == 0} {
     utl::error FLW 71 "eco: the event register drives no logic"
 }
+# A buffer or inverter among them could lead on to an SI pin, and the chain would then shift the
+# gated event: the stage stops rather than guess.
+foreach iterm $event_loads {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || [$cell is_buffer] || [$cell is_inverter]} {
+        utl::error FLW 76 "eco: the event register's load [$iterm getName] is a buffer or inverter"
+    }
+}
 puts "eco: event net [$event_n getName], loads [llength $event_loads]: [lmap iterm $event_loads {$iterm getName}]"
 set watched_pins {}
 foreach register [list $counter {*}$flags $head $count_low] {
@@ -73,6 +95,45 @@ foreach register [list $counter {*}$flags $head $count_low] {
 
 extract [file rootname $output].before.spef
 report_touched before
+set setup_before [watched_setup]
+
+# The head and count registers' QN nets carry setup-critical logic. Where a net already has a buffer
+# copy of its value, the tail gates load the copy whose output has the most setup slack.
+proc net_setup {net} {
+    set slack 1e9
+    foreach corner $::corners {
+        foreach end [find_timing_paths -path_delay max -corner $corner -through [get_nets [$net getName]]] {
+            set slack [expr {min($slack, [get_property $end slack])}]
+        }
+    }
+    return $slack
+}
+
+proc tail_source {register} {
+    set net [qn_net $register]
+    set best $net
+    set best_slack [net_setup $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![$cell is_buffer]} {
+            continue
+        }
+        set copy [[[$iterm getInst] getFirstOutput] getNet]
+        set slack [net_setup $copy]
+        if {$slack > $best_slack} {
+            set best $copy
+            set best_slack $slack
+        }
+    }
+    puts "eco: tail gates take [$best getName] for [$register getName] ([format %.1f $best_slack] ps of setup)"
+    return $best
+}
+set head_source [tail_source $head]
+set count_source [tail_source $count_low]
+set source_copies {}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -94,11 +155,21 @@ proc add_gate {master name pins} {
     }
     return $inst
 }
+# A register with no buffer copy of its own gets one beside it, which drives the wire to the tail
+# gates by the counter's logic.
+foreach register [list $head $count_low] source_name {head_source count_source} name {head count} {
+    if {[set $source_name] eq [qn_net $register]} {
+        set copy [odb::dbNet_create $block eco_${name}_n]
+        add_gate BUFx4f_ASAP7_75t_R eco_write_$name [dict create A [qn_net $register] Y $copy]
+        set $source_name $copy
+        lappend source_copies [list eco_write_$name $register]
+    }
+}
 set tail [odb::dbNet_create $block eco_tail]
 set tail_n [odb::dbNet_create $block eco_tail_n]
 set gated_n [odb::dbNet_create $block eco_event_n]
-add_gate XOR2x2_ASAP7_75t_R eco_write_tail [dict create A [qn_net $head] B [qn_net $count_low] Y $tail]
-add_gate XNOR2x2_ASAP7_75t_R eco_write_tail_n [dict create A [qn_net $head] B [qn_net $count_low] Y $tail_n]
+add_gate XOR2x1_ASAP7_75t_R eco_write_tail [dict create A $head_source B $count_source Y $tail]
+add_gate XNOR2x1_ASAP7_75t_R eco_write_tail_n [dict create A $head_source B $count_source Y $tail_n]
 foreach iterm $event_loads {
     $iterm disconnect
     $iterm connect $gated_n
@@ -116,13 +187,17 @@ add_gate AO221x2_ASAP7_75t_R eco_write_event [dict create A1 $tail A2 [lindex $f
 global_connect
 
 # PLACEMENT
-# The tail gates go by count[0], whose register is the weaker driver, the flag buffers by their
-# registers and the AO221 by the counter's logic. The rest of each run of fill cells is filled again.
-lassign [$count_low getLocation] x y
-place_gate [$block findInst eco_write_tail] $x $y
-place_gate [$block findInst eco_write_tail_n] $x $y
+# The tail gates and the AO221 go by the counter's logic, since the tail's path on into the counter's
+# increment is the one with the least slack to give, and the buffer copies by their registers.
 lassign [centre [list $counter {*}[lmap iterm $event_loads {$iterm getInst}]]] x y
 place_gate [$block findInst eco_write_event] $x $y
+place_gate [$block findInst eco_write_tail] $x $y
+place_gate [$block findInst eco_write_tail_n] $x $y
+foreach entry $source_copies {
+    lassign $entry name register
+    lassign [$register getLocation] x y
+    place_gate [$block findInst $name] $x $y
+}
 foreach register $flags index {0 1} {
     lassign [$register getLocation] x y
     place_gate [$block findInst eco_write_flag$index] $x $y
@@ -147,14 +222,23 @@ set unrouted [expr {![design_is_routed]}]
 
 extract [file rootname $output].after.spef
 report_touched after
+set setup_floor [setting ECO_SETUP_MARGIN 60]
+set setup_lost {}
+dict for {pin slack} [watched_setup] {
+    set before [dict get $setup_before $pin]
+    puts [format "eco setup through %-36s %7.1f -> %7.1f" $pin $before $slack]
+    if {$slack < min($before, $setup_floor)} {
+        lappend setup_lost "$pin [format %.1f $slack]"
+    }
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 set moved [write_changes $report_file $cells_before $rerouted $drc_count $antennas $unrouted $time_start]
-if {$drc_count || $antennas || $unrouted || $moved} {
+if {$drc_count || $antennas || $unrouted || $moved || [llength $setup_lost]} {
     write_db [file rootname $output]-failed.odb
-    utl::error FLW 74 "eco: $drc_count routing violations, $antennas antenna violations, unrouted $unrouted, $moved start cells moved"
+    utl::error FLW 74 "eco: $drc_count routing violations, $antennas antenna violations, unrouted $unrouted, $moved start cells moved, setup lost at: $setup_lost"
 }
 write_db $output
 write_def [file rootname $output].def
