@@ -12,6 +12,7 @@ include flow/scan.mk
 include model/model.mk
 include eco/eco.mk
 include eco/views.mk
+include eco/bench.mk
 include tools/eco_equiv.mk
 
 .PHONY: ci bench early-top lock signoff handoff top-signoff
@@ -25,7 +26,7 @@ lock:
 
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/run_steps.sh runs them all and prints the count.
-CI_STEPS := bench check-cases bank-ci top-early
+CI_STEPS := bench eco-bench check-cases bank-ci top-early
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)

@@ -477,3 +477,102 @@ figures. The findings and what was done with each:
        SS and FF, hold the top to it, and the flat timing covers the path
        with both levels' clocks.
      - the top's sign-off hold at SS and FF and ``make flat-timing``, run r26
+
+Review of the release 1.2 ECO
+=============================
+
+Release 1.2 narrows ``WRITE_COUNT`` by an ECO on the routed top. The plan's
+section on the ECO, the interface's register section, the RTL patch and the
+two layout scripts were given with the requirements to one reviewer who had
+no part in them. The review came after the first trial layouts of run r28,
+not before them as intended, and before the layout that was signed off. The
+reviewer worked the cases by hand and from the build's logs, and ran no
+tool. The findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-01
+     - serious
+     - No test or model covered 1.2: with no bench or model patch yet, a
+       2-beat burst with beat 0 at ``wstrb`` 0 and beat 1 full gives 1 on
+       the patched RTL, 2 in the model, and the bench passed on both RTLs.
+     - The model and bench patches in ``eco/`` count only strobed beats,
+       and the patched bench checks the cases of the ``write_count`` run.
+     - ``make eco-bench`` (run ``ring``, cases ``write_count_*``),
+       ``make eco-bench-unpatched``
+   * - ER-02
+     - serious
+     - The fault that put 1.1's slave into the patched copy could not
+       compile, since the patched top connects ``w_beat_strobed``, and a
+       crash is no catch.
+     - The fault keeps the port and ties ``w_beat_strobed`` high.
+     - the ECO sign-off's faults check
+   * - ER-03
+     - minor
+     - The tail gates on ``wb_head``'s critical ``QN`` net took its setup
+       from 71.0 to 58.3 ps, under the top's 60 ps, and no stage failed.
+     - The tail gates sit by the counter's logic and take a buffered copy
+       of each register (70.1 and 80.8 ps), and the stage fails when a
+       watched path falls under 60 ps or its start value.
+     - ``flow/dca_top/eco.tcl`` in r28, ``make eco-flat-timing``
+   * - ER-04
+     - minor
+     - The plan cited run r28, which had no record, and its figures were
+       not those of the build.
+     - The run is recorded, and the plan's table is taken from it.
+     - runs/r28
+   * - ER-05
+     - minor
+     - The plan said five cells and six fill cells, where the build added
+       55 cells and took out 110 fill cells, and said the chains were
+       untouched, where scan steps got delay cells. The frozen table waived
+       every fill cell.
+     - The plan describes the hold pass and its 50 delay cells, and that
+       the chains keep their order. The frozen table has no exception,
+       keeps M8 and M9, bounds removed cells and records the nets routed
+       again. Padding only ends that the ECO changed was not taken,
+       because the hold finding of 1.1 is fixed at its cause.
+     - the ECO sign-off's frozen check and goals, ``make eco-scan-sim``
+   * - ER-06
+     - minor
+     - The interface called ``WRITE_COUNT`` both the strobed beats accepted
+       and the beats that write host memory, which differ for a GO-Err
+       write.
+     - It is worded once, as the strobed beats of well-formed bursts
+       accepted.
+     - interface, register ring
+   * - ER-07
+     - minor
+     - A beat accepted in the cycle before ``counters_enable`` falls is not
+       counted, since the enable is applied twice (already so in 1.1).
+     - The interface says that such a beat may or may not be counted.
+     - interface, register ring
+   * - ER-08
+     - minor
+     - The 1.1 comment of ``w_beat_taken`` says the beat left the buffer,
+       where it entered it, and the patch's reasoning rests on entering.
+     - The patch corrects the comment.
+     - ``eco/rtl.patch``
+   * - ER-09
+     - minor
+     - The script chose the counter's loads by skipping ``SI`` pins only,
+       so a hold buffer between ``QN`` and the next ``SI`` would have moved
+       the chain onto the gated event.
+     - The script stops if a moved load is a buffer or an inverter.
+     - ``flow/dca_top/eco.tcl``, ``make eco-scan-sim``
+
+The reviewer found correct: the flag index in every buffer state (empty,
+one beat, a beat taken as one leaves, full, a skipped all-low beat, squash,
+one-beat, back-to-back and malformed bursts), both resets with the
+unreset strobe flags, the four-state reading after reset, the clearing
+write, and the gate structure against the RTL (``QN`` polarity, the tail
+from two ``QN``, the AO221). Left unchecked by the reviewer and covered by
+runs: the sign-off, shift-mode timing, DRC, LVS, drop, gate and four-state
+simulation, the views and the hand-off, and the wires outside the ECO.

@@ -1384,6 +1384,17 @@ The patch adds no port of the block, no register and no clock. An
 equivalence run between the 1.1 RTL and the patched RTL shows that only the
 next state of the ``WRITE_COUNT`` register differs (``make eco-rtl-equiv``).
 
+Model and bench
+---------------
+
+The reference model counts only beats with a strobe set (``eco/model.patch``). The patched bench
+(``eco/tb.patch``) adds four cases to the run ``ring``, since the bench already has the twelve runs
+that the sign-off allows: mixed and all-low bursts, malformed bursts, beats with
+``counters_enable`` low, and clearing writes during bursts. Where a clearing write meets a counted
+beat, which the ports do not show, a monitor in the bench reads the register block and checks that
+the count is then 1. The bench must fail on 1.1's RTL (``make eco-bench-unpatched``, and the ECO
+configuration's fault that holds ``w_beat_strobed`` high).
+
 Gates
 -----
 

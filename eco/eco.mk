@@ -6,12 +6,10 @@
 # 1.1 and make still rebuilds its layout. The copy's design file names the patched sources.
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(PROJECT_DIR)/eco/rtl.patch $(wildcard $(PROJECT_DIR)/eco/model.patch) $(wildcard $(PROJECT_DIR)/eco/tb.patch)
+ECO_PATCHES := $(addprefix $(PROJECT_DIR)/eco/,rtl.patch model.patch tb.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SOURCES := $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(wildcard $(PROJECT_DIR)/tb/*.sv) \
 	$(wildcard $(PROJECT_DIR)/model/*.py) $(PROJECT_DIR)/design.json
-# Bench runs that the patched bench adds to those of the design file
-ECO_PLUSARGS ?=
 
 eco-src: $(ECO_DESIGN)
 $(ECO_DESIGN): $(call content,eco_src,$(ECO_PATCHES) $(ECO_SOURCES) $(PROJECT_DIR)/eco/eco.mk)
@@ -21,13 +19,12 @@ $(ECO_DESIGN): $(call content,eco_src,$(ECO_PATCHES) $(ECO_SOURCES) $(PROJECT_DI
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	$(PYTHON) -c "import json, sys; \
+	$(PYTHON) -c "import json; \
 	    design = json.load(open('$(PROJECT_DIR)/design.json')); \
 	    src = '$(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC))/'; \
 	    design['files'] = [src + name for name in design['files']]; \
 	    design['bench']['files'] = [src + name for name in design['bench']['files']]; \
-	    design['bench']['plusargs'] += [arg for arg in sys.argv[1:] if arg]; \
-	    json.dump(design, open('$@', 'w'), indent=2)" $(ECO_PLUSARGS)
+	    json.dump(design, open('$@', 'w'), indent=2)"
 
 ECO_RTL = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))" 2>/dev/null))
 
@@ -125,3 +122,11 @@ ECO_LEVEL_VARS = LEVELS_TOP_FINAL_DIR=$(ECO_FINAL_DIR) LEVELS_DIR=$(ECO_DIR)/lev
 .PHONY: $(addprefix eco-,$(ECO_LEVEL_CHECKS))
 $(addprefix eco-,$(ECO_LEVEL_CHECKS)): eco-%: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory $* $(ECO_LEVEL_VARS)
+
+# PICTURE OF THE ECO REGION
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/dca_top_eco.region.png
+$(ECO_DIR)/dca_top_eco.region.png: $(ECO_FINAL_DEF) $(TOP_FLOW_DIR)/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PLATFORM_DIR=$(PLATFORM_COPY) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_DEF=$< \
+	    TOP_IMAGE=$@ openroad -gui -exit -no_init $(TOP_FLOW_DIR)/eco_image.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/picture.log; exit 1; }

@@ -328,3 +328,15 @@ The commit is the one whose sources the run used.
      - 812 (GRT)
      - 0, DRC pass
      - SIGNOFF PASS; layout equal to r26; 119,534 cells over all levels, 257 mW
+   * - `r28 <r28_eco_1_2.rst>`_
+     - dca_top (ECO)
+     - a373234
+     - ECO of release 1.2 on 1.1's routed top: four trial layouts of the gates, the hold pass, one
+       whole sign-off of the ECO's configuration on a trial layout
+     - +59.9 (sign-off, trial layout)
+     - 0
+     - +5.0 (sign-off, trial layout)
+     - 0 (incremental route)
+     - 0
+     - SIGNOFF FAIL (frozen exception unmatched, fault did not elaborate; both mended); 56 cells added
+

@@ -26,3 +26,18 @@ dca_top,setup_slack_ns,0.060964
 dca_top,synth_cells,51581
 dca_top,timed_endpoints,56762
 dca_top,wire_length_um,1.52695e+06
+dca_top_eco,bench_hit_throughput_gbps,51.2
+dca_top_eco,bench_read_hit_latency_cycles,9
+dca_top_eco,cell_area_um2,9442.72
+dca_top_eco,core_area_um2,114335
+dca_top_eco,die_area_um2,114335
+dca_top_eco,excepted_endpoints,224
+dca_top_eco,exceptions,10
+dca_top_eco,hold_slack_ns,0.005014
+dca_top_eco,max_delays_ns,11.25
+dca_top_eco,period_ns,1.25
+dca_top_eco,power_mw,257.247
+dca_top_eco,setup_slack_ns,0.05993
+dca_top_eco,synth_cells,51575
+dca_top_eco,timed_endpoints,56762
+dca_top_eco,wire_length_um,1.52806e+06

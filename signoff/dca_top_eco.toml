@@ -31,14 +31,6 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# FAULTS
-# The patched bench on release 1.1's slave, which still counts beats with all strobes low in
-# WRITE_COUNT. The bench must fail there.
-[[fault]]
-name = "unpatched_write_count"
-build = "cp rtl/dca_axi_slave.sv build/eco/src/rtl/dca_axi_slave.sv"
-fails = "bench"
-
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -46,3 +38,11 @@ max = 0
 # The nets routed again are recorded, and each is explained in the run's record.
 [[goal]]
 figure = "nets_rerouted"
+
+# FAULTS
+# The patched RTL with the strobe flag held high, so that WRITE_COUNT counts beats with all strobes
+# low as release 1.1 did. The patched bench must fail there.
+[[fault]]
+name = "write_count_counts_unstrobed_beats"
+build = 'perl -pi -e "s/assign w_beat_strobed = .*;/assign w_beat_strobed = 1\x27b1;/" build/eco/src/rtl/dca_axi_slave.sv && grep -q "w_beat_strobed = 1.b1;" build/eco/src/rtl/dca_axi_slave.sv'
+fails = "bench"

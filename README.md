@@ -16,6 +16,13 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
+Release 1.2 is being made: an ECO on release 1.1's routed top narrows `WRITE_COUNT` to the W beats
+that carry a strobe (the plan's section Release 1.2 ECO, run r28). The RTL, model and bench changes
+are patches in [eco/](eco/) that make applies to a copy under `build/eco`; `rtl/` and `tb/` stay
+those of 1.1. The ECO's configuration `signoff/dca_top_eco.toml` ran whole once in r28 on a
+trial layout, with two failures since mended (frozen, faults); its release run is not made yet, so
+release 1.2 is not signed off. The figures below are release 1.1's.
+
 Both levels are signed off. Release 1.1 is commit `8e12b50`: its release run r27, `make signoff`
 with the release bars from a clean clone of that commit and then `make handoff`, ended SIGNOFF PASS
 on both levels, with the project's own checks passing and the hand-off views of both levels written
