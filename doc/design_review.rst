@@ -504,7 +504,8 @@ tool. The findings and what was done with each:
        2-beat burst with beat 0 at ``wstrb`` 0 and beat 1 full gives 1 on
        the patched RTL, 2 in the model, and the bench passed on both RTLs.
      - The model and bench patches in ``eco/`` count only strobed beats,
-       and the patched bench checks the cases of the ``write_count`` run.
+       and the patched bench's ``ring`` run checks the cases named, a
+       clearing write against beats placed one and two edges before it.
      - ``make eco-bench`` (run ``ring``, cases ``write_count_*``),
        ``make eco-bench-unpatched``
    * - ER-02

@@ -1390,9 +1390,12 @@ Model and bench
 The reference model counts only beats with a strobe set (``eco/model.patch``). The patched bench
 (``eco/tb.patch``) adds four cases to the run ``ring``, since the bench already has the twelve runs
 that the sign-off allows: mixed and all-low bursts, malformed bursts, beats with
-``counters_enable`` low, and clearing writes during bursts. Where a clearing write meets a counted
-beat, which the ports do not show, a monitor in the bench reads the register block and checks that
-the count is then 1. The bench must fail on 1.1's RTL (``make eco-bench-unpatched``, and the ECO
+``counters_enable`` low, and a clearing write that meets a counted beat. The bench drives only the
+ports, and the ring's access step is not visible there. Ring frames leave the master exactly 64
+``clk`` cycles apart, since the clocks are locked, so a sweep of reads, each with one beat placed an
+edge later than the last, finds the access edge of the first frame. Beats are then taken two edges
+and one edge before the clearing write's access and once after it, and the read that follows must
+count 2. The bench must fail on 1.1's RTL (``make eco-bench-unpatched``, and the ECO
 configuration's fault that holds ``w_beat_strobed`` high).
 
 Gates

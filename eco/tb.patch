@@ -1,29 +1,35 @@
 --- a/tb/dca_tb.sv
 +++ b/tb/dca_tb.sv
-@@ -216,6 +216,22 @@
+@@ -216,6 +216,28 @@
      $finish;
    end
  
-+  // CLEARING WRITE MEETS A COUNTED BEAT
-+  // The ring's access step is not visible at the ports, so this monitor watches the register block:
-+  // in each cycle where a clearing write of WRITE_COUNT meets a counted beat, the count must then
-+  // read 1.
-+  int clear_hits;
-+  bit clear_hit_seen;
++  // STROBED W BEATS
++  // Rising edges of clk counted here, and the edges of W handshakes with strobes while recording
++  longint clk_edges;
++  bit     record_beats;
++  longint beat_edges [$];
++  w_beat_t held_beats [$];            // beats of a burst handed to the NIC model one at a time
 +
-+  always @(negedge clk) begin
-+    if (clear_hit_seen && dut.u_ring.u_regs.write_count !== 32'd1)
-+      fail($sformatf("WRITE_COUNT is %0d after a clearing write in the cycle of a counted beat, expected 1",
-+                     dut.u_ring.u_regs.write_count));
-+    clear_hit_seen = dut.u_ring.u_regs.clear_write === 1'b1 && dut.u_ring.u_regs.write_event === 1'b1;
-+    if (clear_hit_seen)
-+      clear_hits++;
++  always @(posedge clk) begin
++    clk_edges++;
++    if (record_beats && axi_wvalid === 1'b1 && axi_wready === 1'b1 && axi_wstrb !== '0)
++      beat_edges.push_back(clk_edges);
 +  end
++
++  function automatic int beats_until(longint last);
++    int count;
++    count = 0;
++    foreach (beat_edges[i])
++      if (beat_edges[i] <= last)
++        count++;
++    return count;
++  endfunction
 +
    // HELPERS
    task automatic wait_cycles(int count);
      repeat (count) @(negedge clk);
-@@ -1072,6 +1088,76 @@
+@@ -1072,6 +1094,150 @@
      wait_quiet();
      ring_write(REG_CONTROL, CONTROL_RESET);
      check_memory();
@@ -40,9 +46,15 @@
 +  endtask
 +
 +  task automatic test_write_count();
++    localparam int SWEEP = 56;
++    ring_frame_t frame;
 +    strb_t strobes [$];
 +    line_t line;
-+    int hits_start;
++    longint first_edge;
++    longint access_edge;
++    longint clear_edge;
++    int found;
++    bit fits;
 +
 +    set_case("write_count_strobes");
 +    wait_quiet();
@@ -76,31 +88,99 @@
 +    wait_quiet();
 +    ring_expect(REG_WRITE, 6, "WRITE_COUNT once counting again");
 +
-+    // Clearing writes while bursts of 48 beats run, every other beat strobed, each clear a few cycles
-+    // later than the last, until at least four clears have met a counted beat (the monitor above
-+    // checks the count after each).
++    // A clearing write that meets a counted beat. A read returns the count before its access edge,
++    // so it holds the beats taken up to two edges earlier, and a beat taken one edge before the
++    // clearing write's access is the event of the clearing cycle. The frames leave the ring master 8
++    // ring cycles apart, which is exactly 64 clk cycles since the clocks are locked, and a read and a
++    // write are made at the same step of the register handshake. So every frame's access edge is the
++    // first one's plus 64 per frame. The first SWEEP reads find that edge: the beat beside read k is
++    // taken one edge later relative to its frame than the one beside read k - 1, so the reads count
++    // it up to some k and not after, and exactly one first access edge fits every read. Beats are
++    // then taken two edges and one edge before the clearing write and once after it. The read that
++    // follows must count the last two.
 +    set_case("write_count_clear");
-+    line = fresh_line(3, 43) & ~40'h3F;
-+    hits_start = clear_hits;
-+    for (int round = 0; round < 200 && clear_hits - hits_start < 4; round++) begin
-+      strobes.delete();
-+      for (int b = 0; b < 48; b++)
-+        strobes.push_back(b % 2 ? '0 : strb_t'(1) << ((round + b) % 64));
-+      write_burst(round % 8, line, strobes);
-+      wait_cycles(round % 16);
-+      ring_write(REG_WRITE, 32'(round));
-+    end
-+    if (clear_hits - hits_start < 4)
-+      fail($sformatf("only %0d clearing writes met a counted beat", clear_hits - hits_start));
-+    $display("[%0d] write_count_clear: %0d clearing writes met a counted beat", cycle, clear_hits - hits_start);
-+    wait_quiet();
 +    ring_write(REG_WRITE, 0);
-+    ring_expect(REG_WRITE, 0, "WRITE_COUNT cleared after the stream");
++    ring_expect(REG_WRITE, 0, "WRITE_COUNT cleared");
++    line = fresh_line(3, 43) & ~40'h3F;
++    strobes.delete();
++    for (int b = 0; b < SWEEP + 3; b++)
++      strobes.push_back(strb_t'(1) << b);
++    @(posedge clk);
++    #(period_ns / 4.0);
++    write_burst(9, line, strobes);
++    held_beats = w_queue;
++    w_queue.delete();
++    while (writes_open > 0 && aw_queue.size() > 0)
++      @(negedge clk);
++    wait_cycles(4);
++    beat_edges.delete();
++    record_beats = 1;
++    first_edge = clk_edges + 4;
++    ring_answers.delete();
++    frame.data = 0;
++    frame.not_ready_ok = 0;
++    frame.passthrough = 0;
++    for (int k = 0; k < SWEEP + 4; k++) begin
++      frame.header = ring_header(0, k == SWEEP + 2, 0, REG_WRITE);
++      ring_queue.push_back(frame);
++    end
++    for (int k = 0; k < SWEEP; k++)
++      take_beat_at(first_edge + 65 * k);
++    while (ring_answers.size() < SWEEP)
++      @(negedge clk);
++    found = 0;
++    for (longint candidate = first_edge - 8; candidate <= first_edge + 80; candidate++) begin
++      fits = 1;
++      for (int k = 0; k < SWEEP; k++)
++        if (ring_answers[k].data !== 32'(beats_until(candidate + 64 * k - 2)))
++          fits = 0;
++      if (fits) begin
++        found++;
++        access_edge = candidate;
++      end
++    end
++    if (found != 1) begin
++      fail($sformatf("%0d first access edges fit the WRITE_COUNT reads of the sweep", found));
++      access_edge = first_edge;
++    end
++    clear_edge = access_edge + 64 * (SWEEP + 2);
++    note($sformatf("first access at edge %0d, beats from %0d, clear at %0d", access_edge, first_edge, clear_edge));
++    take_beat_at(clear_edge - 2);
++    take_beat_at(clear_edge - 1);
++    take_beat_at(clear_edge + 8);
++    while (ring_answers.size() < SWEEP + 4)
++      @(negedge clk);
++    if (beat_edges.size() != SWEEP + 3)
++      fail($sformatf("%0d beats taken, %0d sent", beat_edges.size(), SWEEP + 3));
++    else if (beat_edges[SWEEP] != clear_edge - 2 || beat_edges[SWEEP + 1] != clear_edge - 1
++             || beat_edges[SWEEP + 2] != clear_edge + 8)
++      fail($sformatf("beats taken at edges %0d %0d %0d around a clear at %0d", beat_edges[SWEEP], beat_edges[SWEEP + 1],
++                     beat_edges[SWEEP + 2], clear_edge));
++    if (ring_answers[SWEEP + 1].data !== 32'(beats_until(clear_edge - 66)))
++      fail($sformatf("WRITE_COUNT reads %0d before the clear, %0d beats were taken", ring_answers[SWEEP + 1].data,
++                     beats_until(clear_edge - 66)));
++    if (ring_answers[SWEEP + 3].data !== 32'd2)
++      fail($sformatf("WRITE_COUNT reads %0d after a clear with beats one and two edges before it and one after, expected 2",
++                     ring_answers[SWEEP + 3].data));
++    record_beats = 0;
++    ring_answers.delete();
++    wait_quiet();
++    ring_expect(REG_WRITE, 2, "WRITE_COUNT after the clear");
 +    check_memory();
++  endtask
++
++  // The beat is handed to the NIC model after the edge before the planned one, so that it is
++  // presented at the falling edge between them and taken at the planned edge.
++  task automatic take_beat_at(longint planned);
++    while (clk_edges < planned - 2)
++      @(negedge clk);
++    @(posedge clk);
++    #(period_ns / 4.0);
++    w_queue.push_back(held_beats.pop_front());
    endtask
  
    // RESETS
-@@ -2159,6 +2245,7 @@
+@@ -2159,6 +2325,7 @@
        "ordering": test_ordering();
        "errors": test_errors();
        "ring": test_ring();

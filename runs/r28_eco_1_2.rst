@@ -91,15 +91,17 @@ Bench
 
 The patched bench adds four cases to the run ``ring``: bursts that mix strobed and unstrobed beats
 with an all-low burst and a one-beat all-low burst (5 counted), malformed bursts (none counted),
-beats with ``counters_enable`` low (none counted, then one), and clearing writes during bursts of
-48 beats, every other one strobed. The ring's access step cannot be seen at the ports, so a monitor
-in the bench watches the register block and checks, after every cycle in which a clearing write
-meets a counted beat, that the count reads 1; the case fails unless four such cycles were met.
-A first form of that case, which timed ring reads against an unbroken stream of strobed beats,
-stalled: the W channel does not take a beat at every edge once entries merge, and with the close
-timer off the entries never closed. On the patched RTL the bench passes; on 1.1's RTL the first
-three cases fail (``WRITE_COUNT`` reads 12 where 5 is expected), and a register block that clears to
-0 in that cycle fails the monitor.
+beats with ``counters_enable`` low (none counted, then one), and a clearing write that meets a
+counted beat. The bench drives only the ports, so the last case first finds the ring's access edge:
+frames leave the ring master exactly 64 ``clk`` cycles apart, and a sweep of 56 reads, each with one
+beat placed an edge later relative to its frame, fits exactly one first access edge. Beats are then
+taken two edges and one edge before the clearing write and once after it, and the read that follows
+must count 2. Two earlier forms failed: one timed the reads against an unbroken stream of strobed
+beats, which stalled (the W channel does not take a beat at every edge, and with the close timer
+off the entries never closed); the other watched the register block from the bench, which the
+sign-off's design check refuses (``bench/inside``). On the patched RTL the bench passes; on 1.1's
+RTL the first three cases fail (``WRITE_COUNT`` reads 12 where 5 is expected), and a register block
+that clears to 0 in the clearing cycle fails the last case (it reads 1 where 2 is expected).
 
 Other checks on the ECO'd top (kept layout): ``eco-scan-sim`` flushes all chains and fails with one
 cut, ``eco-vt-all`` SLVT 2.4% over all levels, ``eco-cells-all`` passes (119,589 cells at the third
