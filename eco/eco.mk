@@ -66,7 +66,7 @@ eco-route: $(ECO_ROUTED_DB)
 $(ECO_ROUTED_DB): $(TOP_ROUTED_DB) $(call content,eco_layout,$(ECO_LAYOUT_SCRIPTS) $(TOP_FLOW_DIR)/config.mk \
 	    $(TOP_FLOW_DIR)/route.mk)
 	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) $(ECO_TOP_LOGS)
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_DIR)
 	cp $(TOP_ROUTED_DB) $(ECO_TOP_RESULTS)/5_0_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
