@@ -15,7 +15,7 @@ include eco/views.mk
 include eco/bench.mk
 include tools/eco_equiv.mk
 
-.PHONY: ci bench early-top lock signoff handoff top-signoff
+.PHONY: ci bench benches early-top lock signoff handoff top-signoff
 
 # FUNCTION
 bench:
@@ -26,7 +26,12 @@ lock:
 
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/run_steps.sh runs them all and prints the count.
-CI_STEPS := bench eco-bench check-cases bank-ci top-early
+CI_STEPS := benches check-cases bank-ci top-early
+
+# The release 1.1 bench and the patched one build their simulations one core each, so they run side
+# by side.
+benches:
+	$(MAKE) --no-print-directory -j2 bench eco-bench
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
