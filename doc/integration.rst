@@ -525,6 +525,27 @@ platform with that shape removed from every view, made by the handed-off
 shapes. The simulation models of the three macros are the project's own,
 written from their LEF pins.
 
+Release 1.2
+===========
+
+Release 1.2 changes one register: ``WRITE_COUNT`` counts only the W beats
+of well-formed bursts that carry at least one strobe (the interface,
+register ring). It is made as an ECO on release 1.1's routed top, so for
+integration:
+
+- Unchanged: the LEF abstract (outline, pins, pin order, obstructions),
+  which ``make eco-lef-check`` finds equal to 1.1's line for line; the
+  ports, clocks, resets, scan chains and their order, power grid and bump
+  sites; the partition and all of its views.
+- Changed: the top's GDS, netlist, Liberty and SPEF, and its stand-alone
+  constraints, which are written again from the ECO'd layout. The ECO adds
+  six cells for the counter and 50 delay cells on hold ends of the top
+  (AXI write data, CXL data inputs, merge-SRAM write inputs and ten scan
+  steps), each in place of fill cells of its own width. No start cell
+  moved or changed size.
+- ``make handoff`` hands off the ECO'd top; ``make handoff RELEASE=1.1``
+  hands off release 1.1's top from the same tree.
+
 Open items
 ==========
 

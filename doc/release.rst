@@ -2,6 +2,17 @@
 Glenbrook-DCA releases
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 narrows ``WRITE_COUNT`` to the W beats of well-formed bursts that carry a strobe, as an
+ECO on release 1.1's routed top (the plan's section Release 1.2 ECO). It is not yet released: its
+release run r29 from a clean clone of ``37c5a94`` ended before the ECO'd top's sign-off finished.
+What it showed: the partition and release 1.1's top SIGNOFF PASS with ``--release``; the ECO adds
+56 cells (6 for the counter, 50 delay cells on hold ends), moves and resizes none, keeps the
+abstract line for line, and its hand-off passed its checks. Run r28's whole sign-off of a trial
+layout gave setup +59.9 ps and hold +5.0 ps at the top, against +61.0 and +0.2 ps in 1.1.
+
 Release 1.1
 ===========
 

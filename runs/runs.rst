@@ -339,4 +339,13 @@ The commit is the one whose sources the run used.
      - 0 (incremental route)
      - 0
      - SIGNOFF FAIL (frozen exception unmatched, fault did not elaborate; both mended); 56 cells added
-
+   * - `r29 <r29_release_1_2.rst>`_
+     - dca_top (ECO)
+     - 37c5a94
+     - release run of 1.2 from a clean clone; ended by the session during the ECO'd top's sign-off
+     - +44.2 flat (1.1)
+     - 0
+     - +3.9 flat (1.1)
+     - 0
+     - not reached
+     - partition and 1.1 top SIGNOFF PASS with --release; ECO'd top's sign-off not finished

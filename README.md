@@ -17,11 +17,14 @@ and the run records in [runs/](runs/runs.rst).
 ## Status
 
 Release 1.2 is being made: an ECO on release 1.1's routed top narrows `WRITE_COUNT` to the W beats
-that carry a strobe (the plan's section Release 1.2 ECO, run r28). The RTL, model and bench changes
-are patches in [eco/](eco/) that make applies to a copy under `build/eco`; `rtl/` and `tb/` stay
-those of 1.1. The ECO's configuration `signoff/dca_top_eco.toml` ran whole once in r28 on a
-trial layout, with two failures since mended (frozen, faults); its release run is not made yet, so
-release 1.2 is not signed off. The figures below are release 1.1's.
+that carry a strobe (the plan's section Release 1.2 ECO, runs r28 and r29). The RTL, model and bench
+changes are patches in [eco/](eco/) that make applies to a copy under `build/eco`; `rtl/` and `tb/`
+stay those of 1.1. `make signoff` now also builds and signs off the ECO'd top
+(`signoff/dca_top_eco.toml`, with `[frozen]` and its goals); `make signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_1)"`
+as the Makefile names it gives release 1.1 alone, and `make handoff RELEASE=1.1` its hand-off.
+Release 1.2 is not signed off: its release run r29 (commit `37c5a94`) passed the partition and 1.1
+top with `--release`, the ECO's layout, abstract, equivalence and scan checks and its hand-off, but
+ended before the ECO'd top's sign-off finished. The figures below are release 1.1's.
 
 Both levels are signed off. Release 1.1 is commit `8e12b50`: its release run r27, `make signoff`
 with the release bars from a clean clone of that commit and then `make handoff`, ended SIGNOFF PASS
@@ -98,7 +101,9 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   which `func` times too), and its drop on VDD is 1.432% of its 1.5% share. The partition's hold at FF, +1.4 ps in 1.0, is +5.7 ps.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI takes 15 minutes on an idle machine of 15 cores at its stock settings (15.1 minutes, 4 of 4
+- CI now runs the patched bench beside release 1.1's (`make benches`); `.ci/run` of `d40148c`
+  passed 5 of 5 steps in 45.6 minutes with the two benches in sequence on a machine shared with run
+  r29. Before, CI took 15 minutes on an idle machine of 15 cores at its stock settings (15.1 minutes, 4 of 4
   steps passed, `.ci/run` from a clean clone of commit `35613bc` with an empty home folder), and 30 to 32 minutes when layout and
   sign-off runs share the cores (`SIGNOFF_CORES=4`), against an aim of 20.
 
