@@ -94,7 +94,9 @@ $(LEVELS_DIR)/flat.%.rpt: $(LEVELS_FLOW_DIR)/flat_timing.tcl levels-force
 # Every session gives one setup and one hold line, and each functional session one insertion and one
 # skew line for each of clk and ring_clk. A missing line fails like a failing figure.
 flat-timing: $(foreach session,$(LEVELS_SESSIONS),$(LEVELS_DIR)/flat.$(session).rpt)
-	@grep -hE "^[a-z]+ [a-z]+ (parasitics|setup|hold):" $^
+	@grep -hE "^[a-z]+ [a-z]+ ([a-z_]+ port reference|parasitics|setup|hold):" $^
+	@test $$(grep -hE "^[a-z]+ [a-z]+ (clk|ring_clk) port reference: " $^ | wc -l) -eq 8 \
+	    || { echo "FAIL: flat timing, a session names no port reference for clk or ring_clk"; exit 1; }
 	@echo "worst paths in $(LEVELS_DIR)/flat.MODE.CORNER.paths.max and .min"
 	@test $$(grep -hE "^[a-z]+ [a-z]+ (setup|hold):.* PASS$$" $^ | wc -l) -eq 8 \
 	    && echo "PASS: flat timing, setup and hold in both modes at both corners" \

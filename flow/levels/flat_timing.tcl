@@ -20,10 +20,58 @@ foreach bank $banks {
     read_spef -path $bank $::env(FLAT_BANK_SPEF)
 }
 
+# PORT BUDGETS
+# The top's constraints count each port budget from the register clock pin nearest the mean clock
+# arrival (at_mean_arrival). Alone, the top sees its own registers only, since the partitions and the
+# merge SRAMs are macros there: the top's sign-off and its hand-off constraints take the reference
+# from those. Flat, the same call would also count the four partitions' registers, whose tree ends
+# some 30 ps later at FF, and would time the top's ports against a reference that neither of them
+# uses. The constraints are therefore read with the call replaced by top_mean_arrival, which picks
+# the reference as the sign-off does (the pin whose arrival, midway between early and late, lies
+# nearest the mean) among the registers of the top alone. Each pick is printed and summarized.
+set ::port_references {}
+proc top_mean_arrival {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set times {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        # A register inside a partition has a hierarchical name; a macro is no register of the top.
+        if {[string first / [get_full_name $cell]] >= 0} continue
+        if {[string match fake* [get_property $cell ref_name]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        lappend times [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+    if {![llength $times]} {
+        error "flat timing: no register of the top alone is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap time $times { lindex $time 0 }]] / [llength $times]}]
+    set ranked [lmap time $times { list [expr {abs([lindex $time 0] - $mean)}] [lindex $time 1] }]
+    set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    lappend ::port_references [format "%s %s %s port reference: %s at %.1f ps, mean %.1f ps over %d registers of the top" \
+        $::mode $::corner $clock $reference [lindex [lsearch -exact -inline -index 1 $times $reference] 0] $mean [llength $times]]
+    return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set file [open $::env(FLAT_SDC)]
+set constraints [read $file]
+close $file
+set calls [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
+if {$calls == 0} {
+    error "flat timing: the constraints call at_mean_arrival nowhere"
+}
+set flat_sdc $::env(FLAT_REPORT).sdc
+set file [open $flat_sdc w]
+puts $file $constraints
+close $file
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+if {[llength $::port_references] != $calls} {
+    error "flat timing: [llength $::port_references] port references for $calls calls"
+}
 # The top's constraints derate only the top's own SRAMs. The partitions' SRAMs have a typical view
 # alone too, so they get the same 10% that the partition's constraints give them.
 set bank_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
@@ -33,7 +81,7 @@ set_timing_derate -late -cell_delay 1.10 $bank_srams
 # ANNOTATION
 # A driver left without parasitics is timed with no wire at all. They are counted for the reader,
 # because the partition alone leaves some (tie cells and open outputs) and the count is no verdict.
-set lines {}
+set lines $::port_references
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat timing: no annotation report"
