@@ -20,8 +20,10 @@ Release 1.2 is being made: an ECO on release 1.1's routed top narrows `WRITE_COU
 that carry a strobe (the plan's section Release 1.2 ECO, runs r28 and r29). The RTL, model and bench
 changes are patches in [eco/](eco/) that make applies to a copy under `build/eco`; `rtl/` and `tb/`
 stay those of 1.1. `make signoff` now also builds and signs off the ECO'd top
-(`signoff/dca_top_eco.toml`, with `[frozen]` and its goals); `make signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_1)"`
-as the Makefile names it gives release 1.1 alone, and `make handoff RELEASE=1.1` its hand-off.
+(`signoff/dca_top_eco.toml`, with `[frozen]` and its goals); `make signoff SIGNOFF_STEPS="bank-gds bank-views
+bank-scan-sim bank-signoff top-gds top-views top-scan-sim top-signoff vt-all cells-all no-256x128
+channels-all flat-timing clock-skew four-state"` (the Makefile's `SIGNOFF_STEPS_1_1`) gives
+release 1.1 alone, and `make handoff RELEASE=1.1` its hand-off.
 Release 1.2 is not signed off: its release run r29 (commit `37c5a94`) passed the partition and 1.1
 top with `--release`, the ECO's layout, abstract, equivalence and scan checks and its hand-off, but
 ended before the ECO'd top's sign-off finished. The figures below are release 1.1's.
