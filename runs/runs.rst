@@ -349,3 +349,35 @@ The commit is the one whose sources the run used.
      - 0
      - not reached
      - partition and 1.1 top SIGNOFF PASS with --release; ECO'd top's sign-off not finished
+   * - `r30 <r30_release_1_2.rst>`_
+     - dca_bank
+     - 31b8335
+     - release run of 1.2 from a clean clone, whole sign-off with ``--release``, hand-off
+     - +5.7 (+61.7 from no scan port)
+     - 0
+     - +5.7
+     - 11 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; layout equal to r26; 13,634 cells
+   * - `r30 <r30_release_1_2.rst>`_
+     - dca_top (1.1)
+     - 31b8335
+     - release run of 1.2, release 1.1's top, whole sign-off with ``--release``
+     - +61.0 (+44.2 flat)
+     - 0
+     - +0.2 (+3.9 flat)
+     - 812 (GRT)
+     - 0, DRC pass
+     - SIGNOFF PASS; layout equal to r26
+   * - `r30 <r30_release_1_2.rst>`_
+     - dca_top (ECO)
+     - 31b8335, flat timing at b4c0292
+     - release run of 1.2, the ECO'd top, whole sign-off with ``--release``, own checks, hand-off;
+       flat timing failed in the first pass (port reference) and passed after its fix
+     - +61.0 (+44.2 flat)
+     - 0
+     - +5.0 (+5.0 flat)
+     - 0 (incremental route)
+     - 0, DRC pass
+     - SIGNOFF PASS, frozen 8 of 8, goals 7 of 7; 56 cells added, 151 nets rerouted; 119,590 cells
+       over all levels, 257 mW
