@@ -535,7 +535,7 @@ tool. The findings and what was done with each:
        55 cells and took out 110 fill cells, and said the chains were
        untouched, where scan steps got delay cells. The frozen table waived
        every fill cell.
-     - The plan describes the hold pass and its 50 delay cells, and that
+     - The plan describes the hold pass and its 50 hold buffers, and that
        the chains keep their order. The frozen table has no exception,
        keeps M8 and M9, bounds removed cells and records the nets routed
        again. Padding only ends that the ECO changed was not taken,
@@ -577,3 +577,10 @@ write, and the gate structure against the RTL (``QN`` polarity, the tail
 from two ``QN``, the AO221). Left unchecked by the reviewer and covered by
 runs: the sign-off, shift-mode timing, DRC, LVS, drop, gate and four-state
 simulation, the views and the hand-off, and the wires outside the ECO.
+
+In the release run r30 the checks named in the last column passed: the
+ECO sign-off's bench, faults, frozen and goals checks, ``make eco-scan-sim``
+and ``make eco-flat-timing`` (after the flat timing's port reference was
+fixed, as the run records); ``make eco-bench-unpatched`` failed the
+patched bench on 1.1's RTL, as it must (``write_count_strobes`` read 12
+where 5 was expected).

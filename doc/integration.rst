@@ -539,36 +539,43 @@ integration:
   sites; the partition and all of its views.
 - Changed: the top's GDS, netlist, Liberty and SPEF, and its stand-alone
   constraints, which are written again from the ECO'd layout. The ECO adds
-  six cells for the counter and 50 delay cells on hold ends of the top
+  six cells for the counter and 50 BUFx2 buffers on hold ends of the top
   (AXI write data, CXL data inputs, merge-SRAM write inputs and ten scan
   steps), each in place of fill cells of its own width. No start cell
-  moved or changed size.
+  moved or changed size. The hand-off of run r30 matched the stand-alone
+  constraints to the project's on all 2,545 ports to 0.000 ps in both
+  modes at SS, TT and FF.
 - ``make handoff`` hands off the ECO'd top; ``make handoff RELEASE=1.1``
   hands off release 1.1's top from the same tree.
 
 Open items
 ==========
 
-Both levels are signed off: the release run r27 of release 1.1 (commit
-``8e12b50``; the tag ``v1.1`` is still to be made on it) ended SIGNOFF PASS
-on each level with the release bars, as did the release run r24 of release
-1.0 (commit ``fe848e2``, tag ``v1.0`` still to be made). The hand-off views
-of 1.1 come from run r27. Nothing stands in the project's pending list. What the figures
-rest on, and where the margins are thin:
+Release 1.2 is signed off: its release run r30 (commit ``b4c0292``; the tag
+``v1.2`` is still to be made on it) ended SIGNOFF PASS on the partition,
+release 1.1's top and the ECO'd top with the release bars, and its
+hand-off views come from that run. Release 1.1 (commit ``8e12b50``, run
+r27) and release 1.0 (commit ``fe848e2``, run r24) were signed off the same
+way; their tags are still to be made too. Nothing stands in the project's
+pending list. What the figures rest on, and where the margins are thin:
 
 - The SRAM timing views are typical only, derated by 10% at every corner,
   so every timing and power figure through an SRAM is an estimate.
 - The sign-off DRC samples windows (42 of the partition's 209, 238 of the
-  top's 1,189 in runs r24 and r27). The kit has no LVS deck: the layout's metal and
-  vias are traced to the cells' pins, and the partition to its pins at the
-  top.
-- In release 1.1 the top's hold at FF is +0.2 ps alone (a scan step
-  between two AXI request registers) and +3.9 ps
-  over both levels flat; the top's drop on ``VDD`` is 1.432% of its 1.5%
-  share.
+  top's 1,189 in runs r27 and r30). The kit has no LVS deck: the layout's
+  metal and vias are traced to the cells' pins, and the partition to its
+  pins at the top.
+- The ECO'd top's hold at FF is +5.0 ps alone (scan steps between AXI
+  request registers) and +5.0 ps over both levels flat; in release 1.1 it
+  was +0.2 ps. The top's drop on ``VDD`` is 1.432% of its 1.5% share.
+- The top's port budgets count from a register of the top nearest the
+  mean clock arrival of the top's registers, which the stand-alone
+  constraints name at each corner (306.4 ps at FF on the views'
+  parasitics). The partitions' registers are clocked later (their mean
+  lies some 30 ps later at FF); the budgets do not count them.
 - Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan
   shift simulation flushes every chain of the routed netlists.
-- The placed total of release 1.1 is 119,534 cells (top 64,998,
-  partition 13,634 four times), 6.7% above the requirements' estimate of
+- The placed total of release 1.2 is 119,590 cells (top 65,054,
+  partition 13,634 four times), 6.8% above the requirements' estimate of
   about 112,000 and 2.2% under the plan's derivation of 122,224. Release
-  1.0 placed 139,276.
+  1.1 placed 119,534 and release 1.0 139,276.

@@ -1512,6 +1512,13 @@ In the shift mode ``scan_en`` selects every scan flop's ``SI``, so the new
 gates lie on no timed path into a flop there: their paths end at ``D``
 pins that the case analysis turns off.
 
+At the sign-off of the release run r30, the counter's worst setup path
+starts at ``wb_head`` and runs through the tail gates and the AO221 into
+``write_count[31]`` with +126.2 ps at SS (in 1.1, +339.1 ps from
+``ev_write_q``); hold into the counter is +37.4 ps at FF, as in 1.1, and
+the top's worst paths are +61.0 ps of setup and +5.0 ps of hold at FF in
+both modes.
+
 What is frozen
 --------------
 

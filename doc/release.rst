@@ -5,13 +5,109 @@ Glenbrook-DCA releases
 Release 1.2
 ===========
 
-Release 1.2 narrows ``WRITE_COUNT`` to the W beats of well-formed bursts that carry a strobe, as an
-ECO on release 1.1's routed top (the plan's section Release 1.2 ECO). It is not yet released: its
-release run r29 from a clean clone of ``37c5a94`` ended before the ECO'd top's sign-off finished.
-What it showed: the partition and release 1.1's top SIGNOFF PASS with ``--release``; the ECO adds
-56 cells (6 for the counter, 50 delay cells on hold ends), moves and resizes none, keeps the
-abstract line for line, and its hand-off passed its checks. Run r28's whole sign-off of a trial
-layout gave setup +59.9 ps and hold +5.0 ps at the top, against +61.0 and +0.2 ps in 1.1.
+Release 1.2 is commit ``b4c0292``; the repository holds no tag, and ``v1.2`` is to be made on that
+commit where releases are published. It narrows ``WRITE_COUNT`` to the W beats of well-formed
+bursts that carry at least one strobe, as an ECO on release 1.1's routed top (the plan's section
+Release 1.2 ECO). The RTL, model and bench changes are patches in ``eco/``; ``rtl/`` and ``tb/``
+are those of 1.1, and make still rebuilds 1.1's databases, on which the ECO runs as a scripted
+stage. Its release run, r30, was ``make signoff`` from a clean clone with an empty build folder
+and the release bars (``signoff run --release`` on each configuration), then ``make handoff``. The
+clone was of ``31b8335``; there the flat timing check failed on the ECO'd top at an output port
+(-2.2 ps at FF), because it took the reference of the top's port budgets among the partitions'
+registers too. Commit ``7c3a061`` makes it take the reference as the top's sign-off does, and the
+clone, advanced to ``b4c0292`` (only that check and the README change), ran the four steps that
+read it again. Run r30 gives both passes.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dca_bank``
+     - SIGNOFF PASS with ``--release``, 28 checks passed, record 14 of 14 within 2%
+     - as in 1.1: setup +5.7 ps at SS (+61.7 ps from no scan port), hold +7.4 ps at SS and +5.7 ps
+       at FF, IR 0.185%, 13,634 cells
+   * - ``dca_top`` (release 1.1)
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record 17 of 17 within 2%
+     - as in 1.1: setup +61.0 ps, hold +0.2 ps at FF; its layout is r27's byte for byte
+   * - ``dca_top_eco`` (release 1.2)
+     - SIGNOFF PASS with ``--release``, 32 checks passed, record 17 of 17 within 2%, frozen 8 of 8,
+       goals 7 of 7
+     - setup +61.0 ps at SS, hold +14.5 ps at SS and +5.0 ps at FF, IR 1.432% (VDD) and 1.331%
+       (VSS), mutants 29 of 30 and 18 of 20, coverage 99.3% and 98.4% on the patched RTL and bench,
+       read hit 9 cycles, 51.2 GB/s, 257.25 mW; 56 cells added, none moved, resized or removed, 151
+       nets rerouted
+
+The project's own scripts passed on both tops in the same run: scan shift simulation, SLVT (2.4%
+over all levels), placed cells (119,590 against the derived 122,224), no 256x128, channels and
+aspect, flat timing (the ECO'd top: setup +44.2 ps at SS, hold +5.0 ps at FF on the sign-off's
+parasitics), clock insertion and skew (574.5 ps and 74.5 ps at SS) and the four-state reset check
+on the patched RTL. The ECO'd abstract equals 1.1's line for line, and the equivalence of 1.1's
+and the patched RTL differs only in the 32 bits of ``WRITE_COUNT``'s next state. The patched bench
+checks the new count on mixed, all-low, malformed and disabled bursts and on a clearing write,
+and fails on 1.1's RTL. ``tb/`` equals the locked testbench (the sign-off's lock check).
+
+Against 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run r27)
+     - Release 1.2 (run r30)
+   * - ``WRITE_COUNT``
+     - every W beat of a well-formed burst
+     - only beats with at least one strobe
+   * - Placed cells, all levels
+     - 119,534
+     - 119,590 (56 added at the top)
+   * - Setup at SS, top
+     - +61.0 ps
+     - +61.0 ps
+   * - Hold at SS and FF, top
+     - +5.7 ps, +0.2 ps
+     - +14.5 ps, +5.0 ps
+   * - Flat setup and hold
+     - +44.2 ps, +3.9 ps (the views' parasitics)
+     - +44.2 ps, +5.0 ps (the sign-off's parasitics)
+   * - Insertion and skew at SS
+     - 571.6 ps, 79.9 ps
+     - 574.5 ps, 74.5 ps (the sign-off's parasitics)
+   * - Power at TT, workload run
+     - 257.25 mW
+     - 257.25 mW
+   * - IR drop, top VDD
+     - 1.432%
+     - 1.432%
+
+What changed for integration: the top's GDS, netlist, Liberty, SPEF and stand-alone constraints.
+What did not: the LEF abstract, ports, pins, clocks, scan chains and their order, power grid and
+the partition with all its views (the integration notes, section Release 1.2).
+
+What is delivered: the hand-off folders ``build/handoff/dca_bank/`` and ``build/handoff/dca_top/``
+of ``make handoff``, rebuilt from commit ``b4c0292``; the top is the ECO'd one.
+``make handoff RELEASE=1.1`` hands off 1.1's top from the same tree.
+
+What stays open in 1.2
+----------------------
+
+Nothing stands in the project's pending list. What the figures rest on:
+
+- The top's hold at FF is +5.0 ps, on scan steps between AXI request registers that ``func``
+  times too, and its drop on ``VDD`` is 1.432% of its 1.5% share.
+- The SRAM timing views are typical only and derated by 10%.
+- The sign-off DRC ran on sampled windows (42 of the partition's 209, 238 of the top's 1,189). The
+  kit has no LVS deck.
+- The placed total of 119,590 cells is 6.8% above the requirements' estimate of about 112,000.
+- Of the 151 rerouted nets, 150 are explained by a comparison of the two DEFs (56 new, 55 with
+  other pins, 39 moved by the router, one of them a clock leaf net); one was not traced.
+- The review of the ECO was made after its first trial layouts. The patched bench's clearing-write
+  case assumes that reads and writes of the register ring take the same access step.
 
 Release 1.1
 ===========
