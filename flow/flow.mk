@@ -273,7 +273,7 @@ bank-scan-sim: $(BANK_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(
 # sites are taken in the partition's own frame.
 bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
 	$(PYTHON) $(BANK_FLOW_DIR)/via_sites.py --def $(BANK_FINAL_DEF) --layer M5 --pitch 6.0 \
-	    --first VDD=3.3 VSS=6.3 --config $(PROJECT_DIR)/signoff/dca_bank.toml
+	    --first VDD=3.3 VSS=6.3 --config $(PROJECT_DIR)/signoff/dca_bank.common.toml
 
 # BANK SIGN-OFF
 # A whole run takes about 20 minutes. Run one at a time on the machine.

@@ -9,6 +9,15 @@ synth = "build/eco/synth/dca_top.v"
 def = "build/dca_top_eco/final/dca_top.def"
 gds = "build/dca_top_eco/final/dca_top.gds"
 
+# PARTITION
+# The bank partition, hardened once and placed four times. Its views come from its own routed run,
+# each corner written in a session of its own.
+[[macro]]
+name = "dca_bank"
+lef = "build/dca_bank/views/dca_bank.lef"
+gds = "build/dca_bank/final/dca_bank.gds"
+lib = { slow = "build/dca_bank/views/dca_bank_SS.lib", typical = "build/dca_bank/views/dca_bank_TT.lib", fast = "build/dca_bank/views/dca_bank_FF.lib" }
+
 # FROZEN
 # The ECO starts from release 1.1's final top. Its gates and hold buffers take the places of fill
 # cells of their own width, which the check does not count as start cells, so nothing is excepted.
