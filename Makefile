@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/views.mk
 include eco/bench.mk
 include tools/eco_equiv.mk
+include flow/spare.mk
 
 .PHONY: ci bench benches early-top lock signoff handoff top-signoff
 
@@ -37,15 +38,23 @@ ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
 # SIGN-OFF OF EVERY LEVEL
-# Rebuilds both levels to GDS and their views, runs the sign-off command on the partition and then
-# the top, and the project's own checks across the levels. Then the ECO of release 1.2 is applied to
-# the routed top and signed off with the same checks. Every step runs, and the count of failed steps
-# is the next work. The top's whole run needs most of the machine's memory, so it runs alone.
-# Release 1.1 alone is 'make signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_1)"'.
+# Rebuilds both levels of release 1.1 to GDS and their views, applies the ECO of release 1.2 to the
+# routed top, and puts the spare cells of release 1.3 into the partition of 1.1 and the top of 1.2.
+# The sign-off command then runs on both levels of 1.3, the partition first, with the project's own
+# checks on the 1.3 layouts. Every step runs, and the count of failed steps is the next work. The
+# top's whole run needs most of the machine's memory, so it runs alone.
+# An earlier release is signed off by its own list: make signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_1)"
+# or "$(SIGNOFF_STEPS_1_2)", as the README gives them in full.
 SIGNOFF_STEPS_1_1 := bank-gds bank-views bank-scan-sim bank-signoff top-gds top-views top-scan-sim top-signoff \
 	vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state
-SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_1_1) \
+SIGNOFF_STEPS_1_2 := $(SIGNOFF_STEPS_1_1) \
 	eco-gds eco-views eco-lef-check eco-rtl-equiv eco-scan-sim eco-signoff $(addprefix eco-,$(ECO_LEVEL_CHECKS))
+SIGNOFF_STEPS_1_3 := bank-gds bank-views top-gds top-views eco-gds eco-views \
+	bank-spare-gds bank-spare-views bank-spare-lef-check bank-spare-grid-check bank-spare-floorplan-check \
+	bank-spare-scan-sim bank-spare-signoff \
+	top-spare-gds top-spare-views top-spare-lef-check top-spare-grid-check top-spare-scan-check \
+	top-spare-scan-sim top-spare-signoff $(addprefix spare-,$(SPARE_LEVEL_CHECKS))
+SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_1_3)
 
 signoff:
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -12,8 +12,16 @@ LEVELS_TOP_FINAL_DEF := $(LEVELS_TOP_FINAL_DIR)/dca_top.def
 LEVELS_TOP_FINAL_GDS := $(LEVELS_TOP_FINAL_DIR)/dca_top.gds
 LEVELS_TOP_CELLS = $(firstword $(wildcard $(LEVELS_TOP_FINAL_NETLIST)) $(TOP_PLACED_DEF))
 LEVELS_TOP_DEF = $(firstword $(wildcard $(LEVELS_TOP_FINAL_DEF)) $(TOP_PLACED_DEF))
-LEVELS_BANK_CELLS = $(firstword $(wildcard $(BANK_FINAL_NETLIST)) $(BANK_PLACED_NETLIST))
-LEVELS_BANK_DEF = $(firstword $(wildcard $(BANK_FINAL_DEF)) $(BANK_PLACED_DEF))
+LEVELS_TOP_VIEWS_DIR ?= $(TOP_VIEWS_DIR)
+LEVELS_BANK_FINAL_DIR ?= $(BANK_FINAL_DIR)
+LEVELS_BANK_FINAL_NETLIST = $(LEVELS_BANK_FINAL_DIR)/dca_bank.v
+LEVELS_BANK_FINAL_DEF = $(LEVELS_BANK_FINAL_DIR)/dca_bank.def
+LEVELS_BANK_FINAL_GDS = $(LEVELS_BANK_FINAL_DIR)/dca_bank.gds
+LEVELS_BANK_VIEWS_DIR ?= $(BANK_VIEWS_DIR)
+LEVELS_BANK_CELLS = $(firstword $(wildcard $(LEVELS_BANK_FINAL_NETLIST)) $(BANK_PLACED_NETLIST))
+LEVELS_BANK_DEF = $(firstword $(wildcard $(LEVELS_BANK_FINAL_DEF)) $(BANK_PLACED_DEF))
+# Spare cells, where a release has them, are counted apart from the functional cells.
+LEVELS_SPARE_PREFIX ?=
 
 # CELLS AND THRESHOLD VOLTAGES
 # The top stands once in the block and the partition four times.
@@ -21,7 +29,8 @@ vt-all:
 	@$(PYTHON) $(PROJECT_DIR)/scripts/count_vt.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4
 
 cells-all:
-	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cells.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4
+	@$(PYTHON) $(PROJECT_DIR)/scripts/count_cells.py dca_top=$(LEVELS_TOP_CELLS) dca_bank=$(LEVELS_BANK_CELLS)*4 \
+	    $(if $(LEVELS_SPARE_PREFIX),--spare-prefix $(LEVELS_SPARE_PREFIX))
 
 # CELL CLASSES AND POWER GROUPS
 # Each level's placed cells by class, where its hold buffers end, and, once a whole sign-off has run,
@@ -36,10 +45,10 @@ cell-classes:
 
 # WITHDRAWN SRAM SHAPE
 LEVELS_LAYOUT_FILES = $(BANK_NETLIST) $(BANK_PLACED_NETLIST) $(BANK_PLACED_DEF) \
-	$(BANK_FINAL_NETLIST) $(BANK_FINAL_DEF) $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR) \
+	$(LEVELS_BANK_FINAL_NETLIST) $(LEVELS_BANK_FINAL_DEF) $(LEVELS_BANK_FINAL_GDS) $(LEVELS_BANK_VIEWS_DIR) \
 	$(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF) \
 	$(LEVELS_TOP_FINAL_NETLIST) $(LEVELS_TOP_FINAL_DEF) $(LEVELS_TOP_FINAL_GDS) \
-	$(foreach label,SS FF,$(TOP_VIEWS_DIR)/dca_top_$(label).spef)
+	$(foreach label,SS FF,$(LEVELS_TOP_VIEWS_DIR)/dca_top_$(label).spef)
 
 # The placed and floorplan views are made here if the flow went straight to GDS.
 no-256x128: $(BANK_PLACED_DEF) $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF)
@@ -68,6 +77,9 @@ levels_mode = $(word 1,$(subst ., ,$(1)))
 LEVELS_TOP_SPEF_DIR ?= $(TOP_VIEWS_DIR)
 LEVELS_TOP_SPEF_NAME ?= dca_top_%.spef
 levels_top_spef = $(LEVELS_TOP_SPEF_DIR)/$(subst %,$(1),$(LEVELS_TOP_SPEF_NAME))
+LEVELS_BANK_SPEF_DIR ?= $(LEVELS_BANK_VIEWS_DIR)
+LEVELS_BANK_SPEF_NAME ?= dca_bank_%.spef
+levels_bank_spef = $(LEVELS_BANK_SPEF_DIR)/$(subst %,$(1),$(LEVELS_BANK_SPEF_NAME))
 levels_label = $(if $(filter slow,$(word 2,$(subst ., ,$(1)))),SS,FF)
 
 levels-force:
@@ -76,14 +88,14 @@ $(LEVELS_DIR)/flat.%.rpt: $(LEVELS_FLOW_DIR)/flat_timing.tcl levels-force
 	@mkdir -p $(LEVELS_DIR)
 	@rm -f $@
 	@for file in $(LEVELS_TOP_FINAL_NETLIST) $(call levels_top_spef,$(call levels_label,$*)) \
-	        $(BANK_FINAL_NETLIST) $(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef; do \
+	        $(LEVELS_BANK_FINAL_NETLIST) $(call levels_bank_spef,$(call levels_label,$*)); do \
 	    test -s $$file || { echo "FAIL: flat timing $*, no $$file"; exit 1; }; \
 	done
 	@FLAT_MODE=$(call levels_mode,$*) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
 	    FLAT_LIBS='$(call levels_libs,$(call levels_label,$*))' \
 	    FLAT_TOP_NETLIST=$(LEVELS_TOP_FINAL_NETLIST) \
 	    FLAT_TOP_SPEF=$(call levels_top_spef,$(call levels_label,$*)) \
-	    FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) FLAT_BANK_SPEF=$(BANK_VIEWS_DIR)/dca_bank_$(call levels_label,$*).spef \
+	    FLAT_BANK_NETLIST=$(LEVELS_BANK_FINAL_NETLIST) FLAT_BANK_SPEF=$(call levels_bank_spef,$(call levels_label,$*)) \
 	    FLAT_SDC=$(PROJECT_DIR)/constraints/dca_top.$(call levels_mode,$*).sdc \
 	    FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 FLAT_REPORT=$@ FLAT_PATHS=$(LEVELS_DIR)/flat.$*.paths \
 	    $(PNR_EXE) -exit -no_init -threads $(LEVELS_THREADS) $(LEVELS_FLOW_DIR)/flat_timing.tcl \
