@@ -22,6 +22,8 @@ BANK_CELLS = "dca_bank=tests/cases/cells/bank_small.v*4"
 CLASSES = ["scripts/count_cell_classes.py", "--level", "dca_bank", "--synth", "tests/cases/cells/classes_synth.v",
            "--def"]
 
+SPARE = ["scripts/compare_spare_checks.py", "tests/cases/spare_checks/start.rpt"]
+
 TOP_GOOD = "tests/cases/floorplan/top_good.def"
 CASE_LIST = [
     ("top outline 1.40 to 1 with mirrored east column", TOP + [TOP_GOOD], 0,
@@ -70,6 +72,17 @@ CASE_LIST = [
      [("FAIL", "dca_bank: 1 cells of no known class")]),
     ("cell classes of a layout without nets", CLASSES + ["tests/cases/cells/classes_no_nets.def"], 1,
      [("FAIL", "dca_bank: .* no nets section")]),
+    ("spare stage that keeps the start's hold end", SPARE + ["tests/cases/spare_checks/kept_hold_end.rpt"], 0,
+     [("spare timing PASS:", "no worst slack lost")]),
+    ("spare stage with a new hold end", SPARE + ["tests/cases/spare_checks/new_hold_end.rpt"], 1,
+     [(r"spare timing FAIL:", r"hold end u_axi.aw_line\[1\]\[32\]\S+ 4.6 ps, under the margin, new")]),
+    ("supply strap moved", ["scripts/def_net_changes.py", "tests/cases/def_changes/start.def",
+                            "tests/cases/def_changes/moved_strap.def", "--supply-unchanged"], 1,
+     [("FAIL:", "supply nets' special wiring changed on VDD")]),
+    ("signal wire moved, supply kept", ["scripts/def_net_changes.py", "tests/cases/def_changes/start.def",
+                                        "tests/cases/def_changes/moved_wire.def", "--supply-unchanged"], 0,
+     [("PASS:", "supply nets' special wiring unchanged"), ("wires", "n0")]),
+    ("spare stage report that does not end", SPARE + ["tests/cases/spare_checks/unended.rpt"], 1, []),
 ]
 
 

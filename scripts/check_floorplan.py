@@ -47,6 +47,23 @@ def lef_sizes(folder):
     return sizes
 
 
+def lef_outputs(folders):
+    outputs = {}
+    for folder in folders:
+        for path in Path(folder).glob("*.lef"):
+            macro = pin = None
+            for line in path.read_text(errors="replace").splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                    outputs[macro].add(pin)
+    return outputs
+
+
 def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
@@ -84,8 +101,49 @@ def read_def(path):
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(M\d|Pad)\b", " ".join(special)))
     signal_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\b", " ".join(section("NETS"))))
     strap_widths = set(float(w) / units for w in re.findall(r"(?:ROUTED|NEW)\s+M5\s+(\d+)\s+\+\s+SHAPE\s+STRIPE", " ".join(special)))
+    nets = {}
+    for entry in section("NETS"):
+        name = entry.split()[1]
+        connections = entry.split("+")[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     return {"die": die, "components": components, "pins": pins, "special_layers": special_layers,
-            "signal_layers": signal_layers, "strap_widths": strap_widths}
+            "signal_layers": signal_layers, "strap_widths": strap_widths, "nets": nets}
+
+
+def scan_membership(check, layout, outputs, chains_text, prefix):
+    """Spare flops by their prefix, and every other scan flop on a chain: its SI driven by a cell or port."""
+    cells = {c["name"]: c["master"] for c in layout["components"]}
+    scan = [name for name, master in cells.items() if master.startswith("SDFH")]
+    spare = [name for name in scan if prefix and name.startswith(prefix)]
+    functional = [name for name in scan if not (prefix and name.startswith(prefix))]
+    si_net = {}
+    drivers = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                drivers.setdefault(net, []).append(f"port {pin}")
+            elif pin == "SI" and inst in cells:
+                si_net[inst] = net
+            elif inst in cells and pin in outputs.get(cells[inst], ()):
+                drivers.setdefault(net, []).append(inst)
+
+    def held_by(name):
+        net = si_net.get(name)
+        return [] if net is None else drivers.get(net, [])
+
+    off_chain = [name for name in functional
+                 if not [d for d in held_by(name) if d.startswith("port ") or not cells[d].startswith("TIE")]]
+    check.expect(functional and not off_chain, "scan membership",
+                 f"{len(functional)} scan flops, each SI driven by a cell or port" if not off_chain
+                 else f"{len(off_chain)} scan flops on no chain, such as {off_chain[:3]}")
+    if prefix:
+        tied = [name for name in spare
+                if held_by(name) and all(d.startswith(prefix) and cells[d].startswith("TIE") for d in held_by(name))]
+        check.expect(len(tied) == len(spare), "spare flops",
+                     f"{len(spare)} flops of prefix {prefix} on no chain, each SI tied in its cluster"
+                     if len(tied) == len(spare) else f"{len(spare) - len(tied)} of {len(spare)} spare flops not tied by a spare tie cell")
+    lengths = [int(n) for n in re.findall(r"^chain \d+: clk, (\d+) (?:top )?flops", chains_text, re.M)]
+    return functional, lengths
 
 
 def box_of(component, sizes):
@@ -106,14 +164,25 @@ def grow(box, margin):
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed bank and the flow's settings to the floorplan and scan rules.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
-    parser.add_argument("--floorplan", required=True, help="the floorplan rules (floorplan.mk)")
-    parser.add_argument("--outline", required=True, help="the derived outline (outline.mk)")
+    parser.add_argument("--config", help="the flow's config.mk")
+    parser.add_argument("--floorplan", help="the floorplan rules (floorplan.mk)")
+    parser.add_argument("--outline", help="the derived outline (outline.mk)")
     parser.add_argument("--lef-dir", required=True, help="LEF folder of the platform copy")
     parser.add_argument("--chains", required=True, help="scan chain report of the flow")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, whose flops are on no chain")
+    parser.add_argument("--scan-only", action="store_true", help="only the scan rules, for a level other than the bank")
     args = parser.parse_args()
 
     check = Check()
+    if args.scan_only:
+        layout = read_def(args.def_file)
+        chains = Path(args.chains).read_text() if Path(args.chains).is_file() else ""
+        functional, lengths = scan_membership(check, layout, lef_outputs([args.lef_dir]), chains, args.spare_prefix)
+        check.expect(lengths and sum(lengths) == len(functional), "scan chains",
+                     f"{len(lengths)} chains of {sum(lengths)} flops for {len(functional)} scan flops")
+        return report(check)
+    if not (args.config and args.floorplan and args.outline):
+        parser.error("--config, --floorplan and --outline are needed unless --scan-only")
     config = make_variables(args.config)
     rules = make_variables(args.floorplan)
     outline = make_variables(args.outline)
@@ -224,9 +293,9 @@ def main():
     check.expect(not plain and scan, "scan flops", f"{len(scan)} SDFH, {len(plain)} flops or latches without scan"
                  + (f" such as {plain[:3]}" if plain else ""))
     chains = Path(args.chains).read_text() if Path(args.chains).is_file() else ""
-    lengths = [int(n) for n in re.findall(r"^chain \d+: clk, (\d+) flops", chains, re.M)]
-    check.expect(len(lengths) == 2 and sum(lengths) == len(scan) and max(lengths) - min(lengths) <= 1, "scan chains",
-                 f"{len(lengths)} chains on clk of {lengths} flops for {len(scan)} scan flops")
+    functional, lengths = scan_membership(check, layout, lef_outputs([args.lef_dir]), chains, args.spare_prefix)
+    check.expect(len(lengths) == 2 and sum(lengths) == len(functional) and max(lengths) - min(lengths) <= 1, "scan chains",
+                 f"{len(lengths)} chains on clk of {lengths} flops for {len(functional)} scan flops")
 
     return report(check)
 

@@ -4,7 +4,9 @@ import math
 import sys
 from pathlib import Path
 
-from count_vt import count, masters_of_def, masters_of_verilog
+import re
+
+from count_vt import CELL, DEF_COMPONENT, PHYSICAL, VERILOG_INSTANCE, count, masters_of_def, masters_of_verilog, open_text
 
 PLANNED_MACROS = 45
 # The plan is an estimate, and each level is held to it within a tenth.
@@ -60,6 +62,32 @@ def macros(path):
     return sum(1 for master in masters if master.startswith("fake"))
 
 
+def spare_cells(path, prefix):
+    """Standard cells whose instance name starts with the spare prefix."""
+    name = path.name.removesuffix(".gz")
+    found = 0
+    with open_text(path) as stream:
+        if name.endswith(".def"):
+            inside = False
+            for line in stream:
+                if line.startswith("COMPONENTS"):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside:
+                    match = DEF_COMPONENT.match(line)
+                    if match and match.group(1).startswith(prefix) and CELL.search(match.group(2)) \
+                            and not PHYSICAL.match(match.group(2)):
+                        found += 1
+        else:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", stream.read(), flags=re.S)
+            for match in VERILOG_INSTANCE.finditer(text):
+                instance = match.group(2).lstrip("\\")
+                if CELL.search(match.group(1)) and not PHYSICAL.match(match.group(1)) and instance.startswith(prefix):
+                    found += 1
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Placed standard cells of each level against its planned count, "
                                      "and SRAM macros over all levels.")
@@ -69,6 +97,7 @@ def main():
                         help="a planned count that replaces the derived one of a level")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="largest deviation in percent")
     parser.add_argument("--macros", type=int, default=PLANNED_MACROS)
+    parser.add_argument("--spare-prefix", default="", help="spare cells, counted apart from the functional cells")
     args = parser.parse_args()
 
     planned = {}
@@ -84,6 +113,7 @@ def main():
 
     failed = False
     total_cells = 0
+    total_spare = 0
     total_planned = 0
     total_macros = 0
     for level in args.levels:
@@ -99,7 +129,9 @@ def main():
             print(f"FAIL {name}: no plan for this level")
             failed = True
             continue
-        cells = sum(count(path).values())
+        placed = sum(count(path).values())
+        spare = spare_cells(path, args.spare_prefix) if args.spare_prefix else 0
+        cells = placed - spare
         if not cells:
             print(f"FAIL {name}: {path} holds no ASAP7 standard cell")
             failed = True
@@ -108,9 +140,11 @@ def main():
         deviation = 100.0 * (cells - planned[name]) / planned[name]
         ok = abs(deviation) <= args.tolerance
         failed = failed or not ok
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {cells:,} cells and {level_macros} macros a copy from {path}, "
-              f"{deviation:+.1f}% against the planned {planned[name]:,} (tolerance {args.tolerance:.0f}%), x{copies}")
+        spare_text = f" and {spare:,} spare ({placed:,} placed)" if args.spare_prefix else ""
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {cells:,} functional cells{spare_text} and {level_macros} macros a copy "
+              f"from {path}, {deviation:+.1f}% against the planned {planned[name]:,} (tolerance {args.tolerance:.0f}%), x{copies}")
         total_cells += cells * copies
+        total_spare += spare * copies
         total_planned += planned[name] * copies
         total_macros += level_macros * copies
 
@@ -118,8 +152,9 @@ def main():
         deviation = 100.0 * (total_cells - total_planned) / total_planned
         ok = abs(deviation) <= args.tolerance
         failed = failed or not ok
-        print(f"{'PASS' if ok else 'FAIL'} all levels: {total_cells:,} cells, {deviation:+.1f}% against the planned "
-              f"{total_planned:,}")
+        spare_text = f" and {total_spare:,} spare ({total_cells + total_spare:,} placed)" if args.spare_prefix else ""
+        print(f"{'PASS' if ok else 'FAIL'} all levels: {total_cells:,} functional cells{spare_text}, {deviation:+.1f}% "
+              f"against the planned {total_planned:,}")
     macros_ok = total_macros == args.macros
     failed = failed or not macros_ok
     print(f"{'PASS' if macros_ok else 'FAIL'} macros: {total_macros} SRAM macros over all levels, planned {args.macros}")
