@@ -584,3 +584,109 @@ and ``make eco-flat-timing`` (after the flat timing's port reference was
 fixed, as the run records); ``make eco-bench-unpatched`` failed the
 patched bench on 1.1's RTL, as it must (``write_count_strobes`` read 12
 where 5 was expected).
+
+Review of the spare cells
+=========================
+
+The plan's section Spare cells was given, with the requirements, to a
+reader who had no part in it, with the task of breaking it by concrete
+cases: a metal-only fix that needs a state bit, an inverter pair or a
+three-input function in the top's AXI slave region and in the
+partition's tag pipeline, fill gaps too short for a cluster, tie nets and
+their antennas, spare flops against the scan shift simulation, the
+four-state simulation, equivalence and the RTL comparison, and IR drop
+and power. The reading came after the partition's first trial insertions
+and before the top's, and worked from the section, the scripts, the
+partition's first result and both levels' start layouts. Its findings
+and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-01
+     - medium
+     - The 1.2 ECO cannot be redone metal-only: its two strobe flags stand
+       5.0 and 6.1 um from ``spare_c3_4``, which held one BUFx4f and a
+       BUFx2, so the second 120 um flag wire got a weaker driver or a
+       36 um stub to the next cluster.
+     - Each cluster holds two BUFx4f in place of a BUFx4f and a BUFx2
+       (3 sites more a cluster).
+     - the spare-cell maps of both levels
+   * - SP-02
+     - low
+     - The cost table held no shares, and its total area was summed from
+       rounded figures.
+     - The table is filled from the release run's cell counts.
+     - the plan's section Cost, the run's record
+   * - SP-03
+     - low
+     - The timing comparison counted the hold ends under the margin but
+       did not name them, so an end that left the list and a new one
+       that joined it passed, while the report said no new end.
+     - The comparison fails on any end under the margin that the start
+       did not have there, or that lies more than 1 ps below its start,
+       and a case shows it fail.
+     - ``make check-cases`` (case spare stage with a new hold end)
+   * - SP-04
+     - low
+     - Each tie cell drives 17 inputs, not about 14, and tie nets run 10
+       to 16 um on M2 to M4, not a few microns on M1 to M3.
+     - The plan gives the measured figures; 17 gate inputs within one
+       cluster need no fourth tie cell.
+     - the partition's layout report, the sign-off's electrical check
+   * - SP-05
+     - low
+     - The count of the top's clusters did not add up (22 + 7 + 1 for
+       29), and ``spare_c5_5`` was placed in a channel that holds no
+       logic, where it stands in a 4.75 um island of band rows with 30
+       crossbar port buffers.
+     - The plan counts six strip clusters besides the band's and places
+       ``spare_c5_5`` where it stands.
+     - the top's layout report and spare-cell map
+   * - SP-06
+     - low
+     - The units of a tile were counted on all its cells, most of which
+       are flattened gates and buffers with no unit name, so the shares
+       claimed for the partition's own pipeline were unsupported.
+     - The stage counts a tile's units on its flops, which keep their
+       names, and the plan quotes those shares.
+     - the layout reports of both levels
+   * - SP-07
+     - low
+     - A spare flop hung on a leaf later does not cost a few microns
+       everywhere: in the partition's lower row the nearest free-running
+       leaf is 32.8 and 40.9 um away (gated ones within 1 um), some 6 fF
+       on a leaf of 13 to 27 fF, and the plan did not say which clock,
+       gating and chain a spare flop joins.
+     - The spare-cell map lists each cluster's nearest free-running and
+       gated leaf with its clock and gate, and the plan states that a
+       spare flop joins the leaf of the logic it serves and that clock's
+       chain, with the wire cost where it is tens of microns.
+     - the spare-cell maps, the integration notes
+
+The reader found sound, by its own computation from the layouts: the
+cluster's cell count, sites and area; the grid figures at 40 and 45 um;
+reach, cells and clock leaves for the three cases in the top's AXI slave
+region and the partition's tag pipeline; room to legalise every cluster
+within 4 um of its anchor, where each anchor has at least 11 free gaps of
+an SDFHx1's width; ties that stay within their cluster; the spare flops
+against the scan shift simulation (it traces chains from the scan-in
+ports), the four-state check (it runs on the RTL), equivalence and the
+RTL comparison (the partition's first sign-off proved every point); the
+leakage of all 61 clusters (about 0.22 uW at TT) and its effect on drop;
+and the partition's unchanged abstract. Left unchecked by the reader: the
+top's stage itself (it had run only its survey), whether cutting a used
+cell off a tie net could leave other inputs floating, the AO221x1 against
+the 1.2 ECO's AO221x2 on its tight path, and routing room for a later
+fix on M2 to M4.
+
+The top's first insertion then put five hold ends under the 5 ps margin
+on the open tool's extraction (worst ``u_axi.aw_line[1][32]`` at 3.2 ps),
+which the stage's comparison caught. The stage now pads the ends that it
+moves under the margin, as the plan's section Timing and power says.

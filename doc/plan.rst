@@ -1531,3 +1531,263 @@ logic are not kept, since the function changes, and the signal layers are
 not kept, since the new nets are routed on them. The goals bound the
 cells added to 60 and the cells moved, resized and removed to none, and
 record the nets routed again.
+
+Spare cells
+===========
+
+Release 1.3 puts clusters of spare cells into the base layers of both
+levels, on the released routed databases: the partition of release 1.1
+and the ECO'd top of release 1.2. A fix found after the base layers are
+made can then be a metal-only change, which keeps every cell and fill
+cell in its place and uses only cells that the base already holds. The
+release changes no RTL, port, pin or clock.
+
+Cluster mix
+-----------
+
+The mix follows what a fix in this block has needed. The 1.2 ECO took an
+XOR2, an XNOR2, an AO221 and three BUFx4f buffers for a counter's event.
+A typical late fix gates or qualifies an enable, inverts a polarity,
+selects between two sources or adds a state bit. One cluster holds these
+cells, all RVT and of small drive, with one stronger buffer for a long
+wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx1
+     - 2
+     - a polarity change, or an inverter pair for delay
+   * - INVx2
+     - 1
+     - an inverter with more drive, or the select's complement of a mux
+   * - BUFx4f
+     - 2
+     - a copy of a loaded net, or a driver for a wire of up to about
+       120 um, two of them as the 1.2 ECO's two flag wires needed
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - gating and qualifying terms
+   * - NAND3x1
+     - 1
+     - a three-input term
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or terms with their complement
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - parity, compare and toggle terms, as in the 1.2 ECO
+   * - AO221x1
+     - 1
+     - the 1.2 ECO's select-and-OR in one gate
+   * - AO22x1
+     - 1
+     - a two-input multiplexer, with its select and complement
+   * - SDFHx1
+     - 2
+     - a state bit, the design's own scan flop
+   * - TIELOx1
+     - 3
+     - the cluster's tie cells
+
+That is 20 spare cells and 3 tie cells, 2.90 um2 and 199 sites (10.7 um
+of row) a cluster. The x1 gates avoid the ``xp`` sizes, which the layout
+flow does not use, so a fix may take any spare cell without a new
+exception.
+
+Grid
+----
+
+The 1.2 ECO's flag registers stood 120 um from the counter, and each of
+their wires needed a buffer of its own. A spare gate more than about
+40 um from its loads costs a fix a similar wire. We therefore start from
+clusters at most 50 um apart wherever rows hold logic.
+
+The stage (``flow/spare.tcl``) cuts each level's core into equal tiles
+no larger than 40 um on a side. A tile that holds at least 30 logic cells
+(not fill, decap, tap or tie cells) gets a cluster, anchored at its logic
+cell nearest the tile's centre, so that an anchor always lies in rows
+among the logic it serves. Tiles over macros only, or over the
+partitions in the top, hold no logic and get no cluster. The stage
+reports each cluster's anchor, its count of logic cells and the units
+that hold them, and two figures: the largest distance from any logic cell
+to its nearest anchor, and from any anchor to its nearest neighbour.
+
+A 45 um tile gave the top 31 clusters, one of them 50.6 um from its
+nearest neighbour at the band's west end, where the tile rows split the
+band unevenly. With 40 um tiles the band holds two rows of clusters
+along its length and every figure falls well inside the 50 um, so we
+keep 40 um at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 24 24
+
+   * - Level
+     - Tiles
+     - Clusters
+     - Logic cell to nearest anchor
+     - Anchor to nearest anchor
+   * - Partition
+     - 5 by 3 of 35.8 by 34.6 um
+     - 8
+     - at most 32.5 um
+     - at most 34.8 um
+   * - Top
+     - 11 by 8 of 36.4 by 35.7 um
+     - 29
+     - at most 26.3 um
+     - at most 36.2 um
+
+In the partition the bottom row of tiles holds the eight data macros and
+no logic. Two rows of four clusters stand above them. Synthesis keeps
+unit names only on flops, so the stage counts a tile's units on its
+flops. The lower row (y = 53 to 56 um) lies in the output register's
+band above the data macros: the tag buffer and replacement state at the
+west end, then the victim and fill buffers and the data array's lane
+registers. The upper row (y = 87 to 88 um) lies beside the tag macro,
+among the tag buffer (65% of the flops of ``spare_c1_2``) and the victim
+and fill buffers. The west column's few cells are served from x = 55 um.
+
+In the top, 22 clusters stand in two rows along the band (y = 125 and
+160 um), one every 36.4 um. By their flops, they serve the ring node at
+the west end, the AXI slave and its write buffer, the CXL port's data
+path and the crossbar at the middle, the replay queue, and the
+pending-request table at the east end. The two easternmost of them and
+six more, one every 35.7 um from the south to the north edge, stand in
+the east strip among the table's entries and the CXL port's registers.
+One more (``spare_c5_5``) stands in a 4.75 um island of band rows at the
+band's north edge (x = 184.4 to 189.1 um), which holds 30 of the
+crossbar's port buffers to the north partitions. It comes from the rule,
+since the tile's edge cuts the band's top rows there, and is kept: it
+lies 21.9 um from its nearest neighbour and serves those buffers. The
+hand-off's spare-cell map lists every cluster with its place.
+
+Placement and ties
+------------------
+
+The stage takes out the fill, creates each cluster's cells in a small
+block of rows around its anchor, locks every start cell and legalises
+only the new cells, within 8 um of the anchor in x and y. Each cell
+takes free sites of its own width, so the stage needs no gap as long as a
+whole cluster, and the fill goes back into what is left. The stage fails,
+naming the cluster, when a cell lands outside its square, and fails when
+a start cell moved, changed or went, or a cell other than a spare or tie
+cell was added.
+
+Every input of a spare cell, the flops' ``CLK``, ``D``, ``SE`` and
+``SI`` included, is tied low by one of its own cluster's three TIELOx1
+cells, in turn. A cluster has 51 inputs, so each tie cell drives 17
+within its cluster and no tie net leaves its cluster. Outputs are left open. Every
+spare cell, tie cell and tie net is named ``spare_c<column>_<row>_``
+followed by the cell's kind, and the checks and the hand-off find them
+by the prefix ``spare_``. The spare gates are marked do-not-touch, so
+that no later repair takes them. The flops are not, because the tree
+builder refuses a marked flop.
+
+A tie net runs 10 to 16 um on M2 to M4 (the partition's first run), all
+gate inputs of one cluster, and the tie cell's diffusion discharges it.
+The stage runs the router's antenna check. A metal-only fix that takes a
+spare cell cuts its inputs off the tie net and leaves the rest of the net
+tied.
+
+Spare flops and the clock
+-------------------------
+
+The spare flops' clock pins are tied low, not hung on the nearest leaf
+net. The released trees then keep their sinks, loads and skew. The frozen
+check counts each added flop as a change of the clock tree, so the
+exception for the spare prefix covers the 16 flops of the partition and
+the 58 of the top, and no other change of the tree is allowed. Hung on
+leaf nets now, the two flops of each cluster would add sinks to every
+release from now on, for a state bit that may never be used.
+
+A metal-only fix that uses a spare flop joins its ``CLK`` to a leaf of the
+clock and gating of the logic it serves, and stitches it into that
+clock's chain. The spare-cell map gives each cluster's nearest flop on a
+free-running leaf and behind a clock gate, with the leaf net, its clock
+and its gate. Most clusters have both within 17 um. In the partition's
+lower row the nearest free-running leaf is 32.5 um (``spare_c3_1``) and
+41.0 um (``spare_c4_1``) away, while gated leaves lie within 1 um. At
+about 0.15 fF a micron, a 41 um branch and a 0.5 fF pin add some 6 fF to
+a leaf of 13 to 27 fF, which moves that leaf's arrival by several
+picoseconds. The fix's own sign-off judges it. The insertion delay and
+skew of 1.3 are those of the start, and the own skew check shows them.
+
+The spare flops are on no scan chain. The scan shift simulation flushes
+the same chains as before, and the floorplan and scan check names the
+spare flops by their prefix and fails on any other flop that is on no
+chain. A fix that gives a spare flop a function stitches it into a chain
+in the same change.
+
+Timing and power
+----------------
+
+Spare cells drive nothing and their inputs are constant, so they lie on
+no timed path. The new tie nets can move neighbouring wires when the
+router makes room for them. The stage therefore extracts its start and
+its result with the same open-tool extraction that the 1.2 hold stage
+judges on, times both with the same views. In the top's first run the rerouted
+neighbours put five hold ends under the 5 ps margin, the worst
+``u_axi.aw_line[1][32]`` at 3.2 ps. Each end that the stage puts under
+the margin, new or more than 1 ps below its start, therefore gets one
+BUFx2 ahead of its pin where setup has 90 ps to give
+(``flow/spare_hold.tcl``), as in the 1.2 hold stage. Ends that the start
+already had under the margin are the release's own and stay. The result
+is extracted again, and the stage fails when a worst setup or hold slack
+at either corner falls more than 1 ps below the start's, or when an end
+under the margin is new or more than 1 ps below its start. Its report
+gives the ten worst hold ends of each clock at FF of the start and of
+the result, and the sign-offs of 1.2 and 1.3 give theirs.
+
+With all inputs tied, a spare cell only leaks. The sign-off's power check
+gives the power of each level before and after, and the static drop
+follows it.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Spare cells
+     - Tie cells
+     - Area (um2)
+     - Share of placed cells
+   * - Partition (one copy)
+     - 160
+     - 24
+     - 22.9
+     - COST_BANK
+   * - Top
+     - 580
+     - 87
+     - 82.9
+     - COST_TOP
+   * - All levels (four partitions)
+     - 1,220
+     - 183
+     - 174.5
+     - COST_ALL
+
+Leakage is given by the sign-off's power check before and after, in the
+run's record.
+
+Main flow's hold step
+---------------------
+
+The main flow's post-route hold repair judges on the router's own
+extraction, which reads long clock wires about 40% fast against the
+sign-off (section Release 1.2 ECO, Hold pass). Release 1.1's top read
++5.7 ps on the scan step ``u_axi.rq_data1[449]`` to
+``u_axi.rq_data0[444]`` in the flow, +0.3 ps on the open tool's
+extraction and +0.2 ps at the sign-off. Release 1.3 makes no layout from
+RTL, and its own check uses the open tool's extraction. The main flow's
+hold step stays open for the next layout made from RTL, with that gap of
+about 5.5 ps on the worst path.

@@ -11,33 +11,50 @@ HANDOFF_SCRIPTS := make_platform.py check_no_256x128.py
 HANDOFF_THREADS ?= 4
 
 # RELEASE
-# The top is handed off as release 1.2, the ECO'd top. RELEASE=1.1 on make's command line hands off
-# release 1.1's top in its place; the partition is the same in both.
-RELEASE := 1.2
-ifeq ($(RELEASE),1.2)
+# Both levels are handed off as release 1.3, with their spare cells. RELEASE=1.2 or 1.1 on make's
+# command line hands off an earlier release in its place: release 1.2 is the ECO'd top on the
+# partition of 1.1, and release 1.1 the top and partition of 1.1.
+RELEASE := 1.3
+ifeq ($(RELEASE),1.3)
+HANDOFF_BANK_VIEWS_DIR := $(BANK_SPARE_VIEWS_DIR)
+HANDOFF_BANK_GDS := $(BANK_SPARE_FINAL_GDS)
+HANDOFF_TOP_VIEWS_DIR := $(TOP_SPARE_VIEWS_DIR)
+HANDOFF_TOP_GDS := $(TOP_SPARE_FINAL_GDS)
+else ifeq ($(RELEASE),1.2)
+HANDOFF_BANK_VIEWS_DIR := $(BANK_VIEWS_DIR)
+HANDOFF_BANK_GDS := $(BANK_FINAL_GDS)
 HANDOFF_TOP_VIEWS_DIR := $(BUILD_DIR)/dca_top_eco/views
 HANDOFF_TOP_GDS := $(ECO_FINAL_GDS)
 else ifeq ($(RELEASE),1.1)
+HANDOFF_BANK_VIEWS_DIR := $(BANK_VIEWS_DIR)
+HANDOFF_BANK_GDS := $(BANK_FINAL_GDS)
 HANDOFF_TOP_VIEWS_DIR := $(TOP_VIEWS_DIR)
 HANDOFF_TOP_GDS := $(TOP_FINAL_GDS)
 else
-$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
+HANDOFF_BANK_VIEWS := $(patsubst $(BANK_VIEWS_DIR)/%,$(HANDOFF_BANK_VIEWS_DIR)/%,$(BANK_VIEWS))
 HANDOFF_TOP_VIEWS := $(patsubst $(TOP_VIEWS_DIR)/%,$(HANDOFF_TOP_VIEWS_DIR)/%,$(TOP_VIEWS))
 
-# The sources of the top's copies are recorded, so that a change of release remakes the copies and
+# The sources of each level's copies are recorded, so that a change of release remakes the copies and
 # constraints even where the other release's views are older than them.
+HANDOFF_BANK_SOURCES := $(HANDOFF_WORK)/dca_bank.sources
 HANDOFF_TOP_SOURCES := $(HANDOFF_WORK)/dca_top.sources
+$(HANDOFF_BANK_SOURCES): FORCE
+	@mkdir -p $(dir $@)
+	@echo "release $(RELEASE): $(HANDOFF_BANK_VIEWS_DIR) $(HANDOFF_BANK_GDS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(HANDOFF_TOP_SOURCES): FORCE
 	@mkdir -p $(dir $@)
-	@echo "release $(RELEASE): $(HANDOFF_TOP_VIEWS_DIR) $(HANDOFF_TOP_GDS)" > $@.new
+	@echo "release $(RELEASE): $(HANDOFF_TOP_VIEWS_DIR) $(HANDOFF_TOP_GDS) $(HANDOFF_BANK_VIEWS_DIR)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc))
 handoff_scripts = $(addprefix $(HANDOFF_DIR)/$(1)/scripts/,$(HANDOFF_SCRIPTS))
-handoff_files = $(call handoff_views,$(1)) $(call handoff_sdc,$(1)) $(call handoff_scripts,$(1))
+handoff_maps = $(if $(filter 1.3,$(RELEASE)),$(HANDOFF_DIR)/$(1)/$(1).spare_map.tsv)
+handoff_files = $(call handoff_views,$(1)) $(call handoff_sdc,$(1)) $(call handoff_scripts,$(1)) $(call handoff_maps,$(1))
 handoff_mode = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
 
@@ -50,13 +67,13 @@ bank-handoff-sdc-check: $(HANDOFF_WORK)/dca_bank.sdc_check.rpt
 top-handoff-sdc-check: $(HANDOFF_WORK)/dca_top.sdc_check.rpt
 
 # COPIES
-$(HANDOFF_DIR)/dca_bank/dca_bank.gds: $(BANK_FINAL_GDS)
+$(HANDOFF_DIR)/dca_bank/dca_bank.gds: $(HANDOFF_BANK_GDS) $(HANDOFF_BANK_SOURCES)
 	mkdir -p $(dir $@) && cp $< $@
 
 $(HANDOFF_DIR)/dca_top/dca_top.gds: $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SOURCES)
 	mkdir -p $(dir $@) && cp $< $@
 
-$(filter-out %.gds,$(call handoff_views,dca_bank)): $(HANDOFF_DIR)/dca_bank/%: $(BANK_VIEWS_DIR)/%
+$(filter-out %.gds,$(call handoff_views,dca_bank)): $(HANDOFF_DIR)/dca_bank/%: $(HANDOFF_BANK_VIEWS_DIR)/% $(HANDOFF_BANK_SOURCES)
 	mkdir -p $(dir $@) && cp $< $@
 
 $(filter-out %.gds,$(call handoff_views,dca_top)): $(HANDOFF_DIR)/dca_top/%: $(HANDOFF_TOP_VIEWS_DIR)/% $(HANDOFF_TOP_SOURCES)
@@ -65,6 +82,22 @@ $(filter-out %.gds,$(call handoff_views,dca_top)): $(HANDOFF_DIR)/dca_top/%: $(H
 # The platform script is handed off with the check whose name pattern it imports.
 $(call handoff_scripts,dca_bank) $(call handoff_scripts,dca_top): $(addprefix $(PROJECT_DIR)/scripts/,$(HANDOFF_SCRIPTS))
 	mkdir -p $(dir $@) && cp $(PROJECT_DIR)/scripts/$(notdir $@) $@
+
+# SPARE-CELL MAPS
+# Each spare and tie cell of release 1.3, read from the level's final database by flow/spare_map.tcl.
+$(HANDOFF_DIR)/dca_bank/dca_bank.spare_map.tsv: $(BANK_SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_map.tcl
+	mkdir -p $(dir $@)
+	$(BANK_SPARE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare_map.tcl RUN_LOG_NAME_STEM=spare_map \
+	    SPARE_MAP_DB=$(BANK_SPARE_RESULTS)/6_final.odb SPARE_PREFIX=$(SPARE_PREFIX) SPARE_MAP=$@ \
+	    > $(HANDOFF_WORK)/dca_bank.spare_map.log 2>&1 || { tail -5 $(HANDOFF_WORK)/dca_bank.spare_map.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/dca_bank.spare_map.log
+
+$(HANDOFF_DIR)/dca_top/dca_top.spare_map.tsv: $(TOP_SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_map.tcl
+	mkdir -p $(dir $@)
+	$(TOP_SPARE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare_map.tcl RUN_LOG_NAME_STEM=spare_map \
+	    SPARE_MAP_DB=$(TOP_SPARE_RESULTS)/6_final.odb SPARE_PREFIX=$(SPARE_PREFIX) SPARE_MAP=$@ \
+	    > $(HANDOFF_WORK)/dca_top.spare_map.log 2>&1 || { tail -5 $(HANDOFF_WORK)/dca_top.spare_map.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/dca_top.spare_map.log
 
 # STAND-ALONE CONSTRAINTS
 # The project's constraints take each port budget from the mean clock arrival through the sign-off's
@@ -75,18 +108,18 @@ $(call handoff_scripts,dca_bank) $(call handoff_scripts,dca_top): $(addprefix $(
 HANDOFF_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(BANK_MACROS) $(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef)
-BANK_HANDOFF_LEVEL = --design dca_bank --netlist $(BANK_VIEWS_DIR)/dca_bank.v --lef $(HANDOFF_LEFS)
-TOP_HANDOFF_LEVEL = --design dca_top --netlist $(HANDOFF_TOP_VIEWS_DIR)/dca_top.v --lef $(HANDOFF_LEFS) $(BANK_VIEWS_DIR)/dca_bank.lef
-bank_handoff_corner = --corner $(1) $(BANK_VIEWS_DIR)/dca_bank_$(1).spef $(call levels_libs,$(1))
-top_handoff_corner = --corner $(1) $(HANDOFF_TOP_VIEWS_DIR)/dca_top_$(1).spef $(call levels_libs,$(1)) $(BANK_VIEWS_DIR)/dca_bank_$(1).lib
+BANK_HANDOFF_LEVEL = --design dca_bank --netlist $(HANDOFF_BANK_VIEWS_DIR)/dca_bank.v --lef $(HANDOFF_LEFS)
+TOP_HANDOFF_LEVEL = --design dca_top --netlist $(HANDOFF_TOP_VIEWS_DIR)/dca_top.v --lef $(HANDOFF_LEFS) $(HANDOFF_BANK_VIEWS_DIR)/dca_bank.lef
+bank_handoff_corner = --corner $(1) $(HANDOFF_BANK_VIEWS_DIR)/dca_bank_$(1).spef $(call levels_libs,$(1))
+top_handoff_corner = --corner $(1) $(HANDOFF_TOP_VIEWS_DIR)/dca_top_$(1).spef $(call levels_libs,$(1)) $(HANDOFF_BANK_VIEWS_DIR)/dca_bank_$(1).lib
 
-$(call handoff_sdc,dca_bank): $(HANDOFF_DIR)/dca_bank/dca_bank.%.sdc: $(BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
+$(call handoff_sdc,dca_bank): $(HANDOFF_DIR)/dca_bank/dca_bank.%.sdc: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK_SOURCES) $(PROJECT_DIR)/scripts/standalone_sdc.py \
 		$(PROJECT_DIR)/constraints/dca_bank.func.sdc $(PROJECT_DIR)/constraints/dca_bank.shift.sdc
 	$(PYTHON) $(PROJECT_DIR)/scripts/standalone_sdc.py $(BANK_HANDOFF_LEVEL) \
 	    $(call bank_handoff_corner,$(call handoff_corner,$*)) \
 	    --sdc $(PROJECT_DIR)/constraints/dca_bank.$(call handoff_mode,$*).sdc --out $@ --work $(HANDOFF_WORK)/dca_bank.$*
 
-$(call handoff_sdc,dca_top): $(HANDOFF_DIR)/dca_top/dca_top.%.sdc: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
+$(call handoff_sdc,dca_top): $(HANDOFF_DIR)/dca_top/dca_top.%.sdc: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SOURCES) $(HANDOFF_BANK_VIEWS) $(PROJECT_DIR)/scripts/standalone_sdc.py \
 		$(PROJECT_DIR)/constraints/dca_top.func.sdc $(PROJECT_DIR)/constraints/dca_top.shift.sdc
 	$(PYTHON) $(PROJECT_DIR)/scripts/standalone_sdc.py $(TOP_HANDOFF_LEVEL) \
 	    $(call top_handoff_corner,$(call handoff_corner,$*)) \

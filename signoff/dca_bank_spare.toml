@@ -21,10 +21,11 @@ except = ["spare_*"]
 reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is release 1.1's"
 
 # GOALS
-# Eight clusters of 20 spare cells and 3 tie cells; the stage adds no hold cell.
+# Eight clusters of 20 spare cells and 3 tie cells (184), and at most 20 delay cells for hold ends
+# that the stage moves under its margin.
 [[goal]]
 figure = "cells_added"
-max = 184
+max = 204
 
 [[goal]]
 figure = "cells_moved"

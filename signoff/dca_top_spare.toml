@@ -29,10 +29,11 @@ except = ["spare_*"]
 reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is release 1.2's"
 
 # GOALS
-# TOP_CLUSTERS clusters of 20 spare cells and 3 tie cells; the stage adds no hold cell.
+# 29 clusters of 20 spare cells and 3 tie cells (667), and at most 20 delay cells for hold ends that
+# the stage moves under its margin.
 [[goal]]
 figure = "cells_added"
-max = TOP_CELLS
+max = 687
 
 [[goal]]
 figure = "cells_moved"
