@@ -142,7 +142,7 @@ def scan_membership(check, layout, outputs, chains_text, prefix):
         check.expect(len(tied) == len(spare), "spare flops",
                      f"{len(spare)} flops of prefix {prefix} on no chain, each SI tied in its cluster"
                      if len(tied) == len(spare) else f"{len(spare) - len(tied)} of {len(spare)} spare flops not tied by a spare tie cell")
-    lengths = [int(n) for n in re.findall(r"^chain \d+: clk, (\d+) (?:top )?flops", chains_text, re.M)]
+    lengths = [int(n) for n in re.findall(r"^chain \d+: \w+, (\d+) (?:top )?flops", chains_text, re.M)]
     return functional, lengths
 
 
