@@ -270,3 +270,19 @@ top-spare-grid-check: $(TOP_SPARE_FINAL_DEF) $(ECO_FINAL_DEF) $(PROJECT_DIR)/scr
 	$(PYTHON) $(PROJECT_DIR)/scripts/def_net_changes.py $(ECO_FINAL_DEF) $(TOP_SPARE_FINAL_DEF) \
 	    --prefix $(SPARE_PREFIX) --supply-unchanged > $(TOP_SPARE_DIR)/net_changes.txt; \
 	    status=$$?; head -3 $(TOP_SPARE_DIR)/net_changes.txt; tail -1 $(TOP_SPARE_DIR)/net_changes.txt; exit $$status
+
+# PICTURES
+# Each level's 1.3 layout with its spare and tie cells highlighted.
+.PHONY: spare-pictures
+SPARE_CELL_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare-pictures: $(BANK_SPARE_DIR)/dca_bank.spare.png $(TOP_SPARE_DIR)/dca_top.spare.png
+$(BANK_SPARE_DIR)/dca_bank.spare.png: $(BANK_SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen SPARE_IMAGE_LEFS='$(SPARE_CELL_LEFS) $(foreach macro,$(BANK_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef)' \
+	    SPARE_IMAGE_DEF=$< SPARE_IMAGE=$@ SPARE_IMAGE_RESOLUTION=0.08 \
+	    openroad -gui -exit -no_init $(PROJECT_DIR)/flow/spare_image.tcl > $(BANK_SPARE_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(BANK_SPARE_DIR)/picture.log; exit 1; }
+$(TOP_SPARE_DIR)/dca_top.spare.png: $(TOP_SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen SPARE_IMAGE_LEFS='$(SPARE_CELL_LEFS) $(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(BANK_SPARE_VIEWS_DIR)/dca_bank.lef' \
+	    SPARE_IMAGE_DEF=$< SPARE_IMAGE=$@ SPARE_IMAGE_RESOLUTION=0.2 \
+	    openroad -gui -exit -no_init $(PROJECT_DIR)/flow/spare_image.tcl > $(TOP_SPARE_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(TOP_SPARE_DIR)/picture.log; exit 1; }
