@@ -51,6 +51,10 @@ and layout of the top are made from the partition views.
      - ``scripts/make_platform.py``, ``scripts/check_no_256x128.py``
      - Make the ASAP7 platform copy without fakeram_256x128. The first
        imports the name pattern of the second
+   * - Spare-cell map
+     - ``LEVEL.spare_map.tsv``
+     - Release 1.3: every spare and tie cell with its cluster, place and
+       the tie cell on each input, and each cluster's nearest clock leaves
    * - Manifest
      - ``manifest.sha256``
      - The SHA-256 of every file above, readable by ``sha256sum -c``
@@ -547,6 +551,54 @@ integration:
   modes at SS, TT and FF.
 - ``make handoff`` hands off the ECO'd top; ``make handoff RELEASE=1.1``
   hands off release 1.1's top from the same tree.
+
+Release 1.3
+===========
+
+Release 1.3 puts spare-cell clusters into the base layers of both levels,
+so that a fix found after the base layers are made can be a metal-only
+change. Its function is release 1.2's. For integration:
+
+- Unchanged: the LEF abstracts of both levels (outline, pins, pin order,
+  obstructions), which ``make bank-spare-lef-check`` and
+  ``make top-spare-lef-check`` find equal to release 1.1's line for line;
+  the ports, clocks, resets, scan chains and their order, the power grid
+  and bump sites, whose special wiring ``make bank-spare-grid-check`` and
+  ``make top-spare-grid-check`` find unchanged; the timing views' arcs
+  beyond the figures of the new layouts.
+- Changed: the GDS, netlist, Liberty and SPEF of both levels and their
+  stand-alone constraints, written again from the 1.3 layouts, and a
+  spare-cell map for each level. The partition holds 8 clusters and the
+  top 29, each of 20 spare cells (INVx1 twice, INVx2, BUFx4f twice,
+  NAND2x1 and NOR2x1 twice each, NAND3x1, AOI21x1, OAI21x1, AOI22x1,
+  OAI22x1, XOR2x1, XNOR2x1, AO221x1, AO22x1 and SDFHx1 twice, all RVT)
+  and 3 TIELOx1. The top also has three BUFx2 hold cells named
+  ``hold13_*``. No start cell moved or changed size.
+- ``make handoff`` hands off release 1.3; ``RELEASE=1.2`` or
+  ``RELEASE=1.1`` hands off an earlier release from the same tree.
+
+A metal-only fix uses the spare cells as follows:
+
+- Every spare cell, tie cell and tie net is named ``spare_c<column>_<row>``
+  followed by the cell's kind and index, and the spare-cell map lists
+  them with the cell, the lower-left corner, the orientation and the tie
+  cell that holds each input. Every input of a spare cell is tied low and
+  every output is open.
+- The fix takes the spare cells of the nearest cluster, cuts their inputs
+  from the tie nets (the other inputs stay tied), and connects them with
+  new wires on the routing layers. No cell or fill cell may move, so the
+  result is checked against the 1.3 layout with the ``base_layers`` item
+  of the sign-off's frozen table.
+- A spare flop is an SDFHx1 whose ``CLK``, ``D``, ``SE`` and ``SI`` are
+  tied. A fix that gives it a function joins its ``CLK`` to a leaf of the
+  clock and gating of the logic it serves (the map gives each cluster's
+  nearest free-running and gated leaf, with its clock and gate) and
+  stitches it into that clock's scan chain. In the partition's lower row
+  the nearest free-running leaf lies 32.5 um and 41.0 um away from two
+  clusters, which costs that leaf several picoseconds.
+- The frozen check of the fix's own sign-off counts each cell that the
+  fix takes as a change of the logic, and each flop as one of the clock
+  tree; its ``[frozen]`` table lists the cells taken, with its reason.
 
 Open items
 ==========

@@ -1763,18 +1763,22 @@ Cost
    * - Partition (one copy)
      - 160
      - 24
-     - 22.9
-     - COST_BANK
+     - 23.2
+     - 1.33% of 13,818
    * - Top
      - 580
      - 87
-     - 82.9
-     - COST_TOP
+     - 84.1
+     - 1.01% of 65,724
    * - All levels (four partitions)
      - 1,220
      - 183
-     - 174.5
-     - COST_ALL
+     - 177.0
+     - 1.16% of 120,996
+
+The top's stage also adds three BUFx2 hold cells, which count as
+functional cells (65,057 in the top). The figures are those of the
+release run's layouts.
 
 Leakage is given by the sign-off's power check before and after, in the
 run's record.
