@@ -44,9 +44,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # CLOCK LEAVES
-# For each cluster, the nearest flop on a free-running leaf and the nearest behind a clock gate,
-# with the leaf net, its clock port and its gate: a spare flop that takes on a function joins the
-# leaf of the clock and gating of the logic it serves, and that clock's scan chain.
+# For each cluster and clock, the nearest flop on a free-running leaf and the nearest behind a clock
+# gate, with the leaf net and the gate: a spare flop that takes on a function joins the leaf of the
+# clock and gating of the logic it serves, and that clock's scan chain.
 proc clock_source {net} {
     global sources
     if {[info exists sources($net)]} {
@@ -95,36 +95,40 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend sinks [list $x $y [$net getName] $port $gate]
 }
-puts $out "# nearest clock leaves of each cluster: distance from the cluster's centre to the flop, in um"
-puts $out [join {cluster x_um y_um free_leaf free_um free_clock gated_leaf gated_um gated_clock gate} \t]
+puts $out "# nearest clock leaves of each cluster and clock: distance from the cluster's centre to the flop, in um"
+puts $out [join {cluster clock x_um y_um free_leaf free_um gated_leaf gated_um gate} \t]
+set clocks [lsort -unique [lmap sink $sinks {lindex $sink 3}]]
 foreach cluster [lsort [array names members]] {
     set x [expr {[tcl::mathop::+ {*}[lmap m $members($cluster) {lindex $m 0}]] / double([llength $members($cluster)])}]
     set y [expr {[tcl::mathop::+ {*}[lmap m $members($cluster) {lindex $m 1}]] / double([llength $members($cluster)])}]
-    set best(free) {}
-    set best(gated) {}
-    set distance(free) 1e18
-    set distance(gated) 1e18
-    foreach sink $sinks {
-        lassign $sink sx sy net port gate
-        set kind [expr {$gate eq "" ? "free" : "gated"}]
-        set d [expr {hypot($sx - $x, $sy - $y)}]
-        if {$d < $distance($kind)} {
-            set distance($kind) $d
-            set best($kind) [list $net $port $gate]
+    foreach clock $clocks {
+        set best(free) {}
+        set best(gated) {}
+        set distance(free) 1e18
+        set distance(gated) 1e18
+        foreach sink $sinks {
+            lassign $sink sx sy net port gate
+            if {$port ne $clock} {
+                continue
+            }
+            set kind [expr {$gate eq "" ? "free" : "gated"}]
+            set d [expr {hypot($sx - $x, $sy - $y)}]
+            if {$d < $distance($kind)} {
+                set distance($kind) $d
+                set best($kind) [list $net $gate]
+            }
         }
-    }
-    set line [list $cluster [format %.1f [expr {$x / $units}]] [format %.1f [expr {$y / $units}]]]
-    foreach kind {free gated} {
-        if {$best($kind) eq ""} {
-            lappend line - - -
-            if {$kind eq "gated"} { lappend line - }
-            continue
+        set line [list $cluster $clock [format %.1f [expr {$x / $units}]] [format %.1f [expr {$y / $units}]]]
+        foreach kind {free gated} {
+            if {$best($kind) eq ""} {
+                lappend line - -
+            } else {
+                lappend line [lindex $best($kind) 0] [format %.1f [expr {$distance($kind) / $units}]]
+            }
         }
-        lassign $best($kind) net port gate
-        lappend line $net [format %.1f [expr {$distance($kind) / $units}]] $port
-        if {$kind eq "gated"} { lappend line $gate }
+        lappend line [expr {$best(gated) eq "" ? "-" : [lindex $best(gated) 1]}]
+        puts $out [join $line \t]
     }
-    puts $out [join $line \t]
 }
 close $out
 if {$count == 0} {
