@@ -381,3 +381,26 @@ The commit is the one whose sources the run used.
      - 0, DRC pass
      - SIGNOFF PASS, frozen 8 of 8, goals 7 of 7; 56 cells added, 151 nets rerouted; 119,590 cells
        over all levels, 257 mW
+   * - `r31 <r31_spare_cells.rst>`_
+     - dca_bank (1.3)
+     - d549e00 to 59a6aee
+     - spare stage on release 1.1's partition; first sign-offs of ``dca_bank_spare``: netlist
+       name clash of tie cells and nets, frozen M5 failed on a moved signal via, then 29 of 30
+       (no record row)
+     - +5.0
+     - 0
+     - +5.7
+     - 0 (incremental route)
+     - 0, DRC pass
+     - 8 clusters, 184 cells added, 55 nets rerouted (all traced); 13,818 placed cells
+   * - `r31 <r31_spare_cells.rst>`_
+     - dca_top (1.3)
+     - d549e00 to 59a6aee
+     - spare stage on release 1.2's top: first insertion put five hold ends under 5 ps, the hold
+       pass padded three in the second; sign-off stopped after frozen, equivalence and LVS passed
+     - +60.2 (flow), +52.5 flat
+     - 0
+     - +5.0 (+5.0 flat)
+     - 0 (incremental route)
+     - not reached
+     - 29 clusters, 670 cells added, 482 nets differ; 120,996 placed cells over all levels
