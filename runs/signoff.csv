@@ -11,6 +11,18 @@ dca_bank,setup_slack_ns,0.005665
 dca_bank,synth_cells,10708
 dca_bank,timed_endpoints,17704
 dca_bank,wire_length_um,230871
+dca_bank_spare,cell_area_um2,2288.16
+dca_bank_spare,core_area_um2,10352.6
+dca_bank_spare,die_area_um2,19241.1
+dca_bank_spare,excepted_endpoints,0
+dca_bank_spare,exceptions,2
+dca_bank_spare,hold_slack_ns,0.005668
+dca_bank_spare,period_ns,1.25
+dca_bank_spare,power_mw,46.919
+dca_bank_spare,setup_slack_ns,0.005048
+dca_bank_spare,synth_cells,10708
+dca_bank_spare,timed_endpoints,17704
+dca_bank_spare,wire_length_um,231171
 dca_top,bench_hit_throughput_gbps,51.2
 dca_top,bench_read_hit_latency_cycles,9
 dca_top,cell_area_um2,9438.36
@@ -41,3 +53,18 @@ dca_top_eco,setup_slack_ns,0.05993
 dca_top_eco,synth_cells,51575
 dca_top_eco,timed_endpoints,56762
 dca_top_eco,wire_length_um,1.52806e+06
+dca_top_spare,bench_hit_throughput_gbps,51.2
+dca_top_spare,bench_read_hit_latency_cycles,9
+dca_top_spare,cell_area_um2,9527.23
+dca_top_spare,core_area_um2,114335
+dca_top_spare,die_area_um2,114335
+dca_top_spare,excepted_endpoints,224
+dca_top_spare,exceptions,10
+dca_top_spare,hold_slack_ns,0.004997
+dca_top_spare,max_delays_ns,11.25
+dca_top_spare,period_ns,1.25
+dca_top_spare,power_mw,257.252
+dca_top_spare,setup_slack_ns,0.060474
+dca_top_spare,synth_cells,51575
+dca_top_spare,timed_endpoints,56762
+dca_top_spare,wire_length_um,1.52934e+06
