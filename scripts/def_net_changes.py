@@ -47,6 +47,17 @@ def read_nets(path):
     return nets
 
 
+def segments(wires):
+    """A net's routing statements as a sorted list, so that wires written in another order compare equal."""
+    found = []
+    for line in wires:
+        text = re.sub(r"\b(ROUTED|NEW)\b", " ", line.rstrip(";"))
+        text = " ".join(text.replace("+", " ").split())
+        if text:
+            found.append(text)
+    return sorted(found)
+
+
 def read_special(path):
     """The SPECIALNETS section as text, one entry a net."""
     nets = {}
@@ -92,13 +103,16 @@ def main():
     gone = sorted(set(start) - set(final))
     common = sorted(set(final) & set(start))
     pins = [n for n in common if sorted(start[n]["pins"]) != sorted(final[n]["pins"])]
-    wires = [n for n in common if n not in pins and start[n]["wires"] != final[n]["wires"]]
+    moved = [n for n in common if n not in pins and start[n]["wires"] != final[n]["wires"]]
+    wires = [n for n in moved if segments(start[n]["wires"]) != segments(final[n]["wires"])]
+    reordered = [n for n in moved if n not in wires]
     print(f"new {len(new)}, gone {len(gone)}, pins changed {len(pins)}, wires alone changed {len(wires)}, "
-          f"total {len(new) + len(gone) + len(pins) + len(wires)}")
+          f"total {len(new) + len(gone) + len(pins) + len(wires)}; same wires written in another order "
+          f"{len(reordered)}, not counted")
     if prefix:
         own = [n for n in new if n.startswith(prefix)]
         print(f"new nets of prefix {prefix}: {len(own)}, other new nets: {len(new) - len(own)}")
-    for label, names in (("new", new), ("gone", gone), ("pins", pins), ("wires", wires)):
+    for label, names in (("new", new), ("gone", gone), ("pins", pins), ("wires", wires), ("reordered", reordered)):
         for name in names:
             print(f"{label} {name}")
     if supply_unchanged:
