@@ -690,3 +690,7 @@ The top's first insertion then put five hold ends under the 5 ps margin
 on the open tool's extraction (worst ``u_axi.aw_line[1][32]`` at 3.2 ps),
 which the stage's comparison caught. The stage now pads the ends that it
 moves under the margin, as the plan's section Timing and power says.
+
+In the release run r32 the checks named in the last column passed: the
+stage's reports and spare-cell maps of both levels, ``make check-cases``,
+and the sign-offs' electrical checks.

@@ -573,7 +573,10 @@ change. Its function is release 1.2's. For integration:
   NAND2x1 and NOR2x1 twice each, NAND3x1, AOI21x1, OAI21x1, AOI22x1,
   OAI22x1, XOR2x1, XNOR2x1, AO221x1, AO22x1 and SDFHx1 twice, all RVT)
   and 3 TIELOx1. The top also has three BUFx2 hold cells named
-  ``hold13_*``. No start cell moved or changed size.
+  ``hold13_*``. No start cell moved or changed size. The hand-off of run
+  r32 matched the stand-alone constraints to the project's on all 1,154
+  partition ports and 2,545 top ports to 0.000 ps in both modes at SS, TT
+  and FF.
 - ``make handoff`` hands off release 1.3; ``RELEASE=1.2`` or
   ``RELEASE=1.1`` hands off an earlier release from the same tree.
 
@@ -603,31 +606,28 @@ A metal-only fix uses the spare cells as follows:
 Open items
 ==========
 
-Release 1.2 is signed off: its release run r30 (commit ``b4c0292``; the tag
-``v1.2`` is still to be made on it) ended SIGNOFF PASS on the partition,
-release 1.1's top and the ECO'd top with the release bars, and its
-hand-off views come from that run. Release 1.1 (commit ``8e12b50``, run
-r27) and release 1.0 (commit ``fe848e2``, run r24) were signed off the same
-way; their tags are still to be made too. Nothing stands in the project's
-pending list. What the figures rest on, and where the margins are thin:
+Release 1.3 is signed off: its release run r32 (commit ``57745de``; the tag ``v1.3`` is still to
+be made on it) ended SIGNOFF PASS on both levels of 1.3 with the release bars, and its hand-off
+views and spare-cell maps come from that run. Release 1.2 (commit ``b4c0292``, run r30), release
+1.1 (commit ``8e12b50``, run r27) and release 1.0 (commit ``fe848e2``, run r24) were signed off
+the same way; their tags are still to be made too. Nothing stands in the project's pending list.
+What the figures rest on, and where the margins are thin:
 
-- The SRAM timing views are typical only, derated by 10% at every corner,
-  so every timing and power figure through an SRAM is an estimate.
-- The sign-off DRC samples windows (42 of the partition's 209, 238 of the
-  top's 1,189 in runs r27 and r30). The kit has no LVS deck: the layout's
-  metal and vias are traced to the cells' pins, and the partition to its
-  pins at the top.
-- The ECO'd top's hold at FF is +5.0 ps alone (scan steps between AXI
-  request registers) and +5.0 ps over both levels flat; in release 1.1 it
-  was +0.2 ps. The top's drop on ``VDD`` is 1.432% of its 1.5% share.
-- The top's port budgets count from a register of the top nearest the
-  mean clock arrival of the top's registers, which the stand-alone
-  constraints name at each corner (306.4 ps at FF on the views'
-  parasitics). The partitions' registers are clocked later (their mean
-  lies some 30 ps later at FF); the budgets do not count them.
-- Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan
-  shift simulation flushes every chain of the routed netlists.
-- The placed total of release 1.2 is 119,590 cells (top 65,054,
-  partition 13,634 four times), 6.8% above the requirements' estimate of
-  about 112,000 and 2.2% under the plan's derivation of 122,224. Release
-  1.1 placed 119,534 and release 1.0 139,276.
+- The SRAM timing views are typical only, derated by 10% at every corner, so every timing and power
+  figure through an SRAM is an estimate.
+- The sign-off DRC samples windows (42 of the partition's 209, 238 of the top's 1,189 in run r32).
+  The kit has no LVS deck: the layout's metal and vias are traced to the cells' pins, and the
+  partition to its pins at the top.
+- The top's hold at FF is +5.0 ps alone (scan steps between AXI request registers) and +5.0 ps
+  over both levels flat. The top's drop on ``VDD`` is 1.432% of its 1.5% share.
+- The top's port budgets count from a register of the top nearest the mean clock arrival of the
+  top's registers, which the stand-alone constraints name at each corner. The partitions'
+  registers are clocked later (their mean lies some 30 ps later at FF); the budgets do not count
+  them.
+- Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan shift simulation flushes
+  every chain of the routed netlists.
+- The placed total of release 1.3 is 120,996 cells: 119,593 functional (top 65,057, partition
+  13,634 four times), 6.8% above the requirements' estimate of about 112,000 and 2.2% under the
+  plan's derivation of 122,224, and 1,403 spare and tie cells (top 667, partition 184 four times).
+- A metal-only fix that gives a spare flop a function in the partition's lower row pays a leaf
+  branch of up to 41 um, several picoseconds on that leaf.

@@ -1777,11 +1777,14 @@ Cost
      - 1.16% of 120,996
 
 The top's stage also adds three BUFx2 hold cells, which count as
-functional cells (65,057 in the top). The figures are those of the
-release run's layouts.
+functional cells (65,057 in the top). The figures are those of run r32,
+the release run of 1.3.
 
-Leakage is given by the sign-off's power check before and after, in the
-run's record.
+The sign-off's power on the workload run at TT is 46.92 mW for the
+partition and 257.25 mW for the block, as in releases 1.1 and 1.2 to the
+hundredth of a milliwatt. With every input tied, a spare cell only leaks;
+the design review's section on the spare cells estimates about 0.22 uW
+for all 61 clusters at TT.
 
 Main flow's hold step
 ---------------------

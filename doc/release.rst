@@ -2,6 +2,116 @@
 Glenbrook-DCA releases
 ======================
 
+Release 1.3
+===========
+
+Release 1.3 is commit ``57745de``; ``v1.3`` is to be made on that commit where releases are
+published. It puts spare-cell clusters into the base layers of both levels, on the released routed
+databases (the partition of 1.1 and the ECO'd top of 1.2), so that a fix found after the base
+layers are made can be a metal-only change (the plan's section Spare cells). Its function is
+release 1.2's: ``rtl/``, ``model/`` and ``tb/`` are unchanged, the patches in ``eco/`` are 1.2's,
+and make still rebuilds the layouts of 1.1 and 1.2, on which the spare stage runs as a scripted
+stage. Its release run, r32, is described in its record: a clean clone of ``59a6aee`` with an
+empty build folder built every layout, its sign-offs were refused with ``--record`` beside
+``--release``, and the clone, advanced to ``57745de`` (the record rows of the new configurations,
+written by runs of their own, the spare-cell map's clock columns and documents), ran
+``make signoff`` with the release bars, then ``make handoff``.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dca_bank_spare``
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record 14 of 14 within 2%, frozen 8 of 8,
+       goals 4 of 4
+     - setup +5.0 ps at SS, hold +6.8 ps at SS and +5.7 ps at FF, IR 0.185%, 46.92 mW; 184 cells
+       added (8 clusters), none moved, resized or removed, 55 nets rerouted
+   * - ``dca_top_spare``
+     - SIGNOFF PASS with ``--release``, 31 checks passed, record 17 of 17 within 2%, frozen 10 of
+       10, goals 7 of 7, levels 1 of 1
+     - setup +60.5 ps at SS, hold +14.3 ps at SS and +5.0 ps at FF (both modes), IR 1.432% (VDD)
+       and 1.331% (VSS), mutants 29 of 30 and 18 of 20, coverage 99.3% and 98.4% on the patched
+       RTL and bench, read hit 9 cycles, 51.2 GB/s, 257.25 mW; 670 cells added (29 clusters and 3
+       hold cells), none moved, resized or removed, 481 nets rerouted
+
+The project's own scripts passed on the 1.3 layouts in the same run: both abstracts equal release
+1.1's, the supply wiring of both levels is unchanged, the floorplan and scan check names the 16 and
+58 spare flops and fails on a copy with one functional flop off its chain, the scan shift
+simulation flushes every chain of both levels, SLVT is 2.3% over all levels, placed cells are
+119,593 functional and 1,403 spare and tie, no 256x128, channels and aspect, flat timing on the
+sign-off's parasitics of both levels (setup +52.5 ps at SS, hold +5.0 ps at FF), clock insertion
+and skew (573.4 ps and 66.9 ps at SS) and the four-state reset check on the patched RTL. Every
+rerouted net that the sign-off counts is traced by ``scripts/def_net_changes.py``. ``rtl/`` is
+unchanged since the RTL freeze and ``tb/`` equals the locked testbench.
+
+Against 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run r30)
+     - Release 1.3 (run r32)
+   * - Spare cells
+     - none
+     - 8 clusters a partition and 29 at the top, of 20 spare cells and 3 tie cells each
+   * - Placed cells, all levels
+     - 119,590
+     - 120,996: 119,593 functional (3 hold cells added at the top) and 1,403 spare and tie
+   * - Setup at SS, partition and top
+     - +5.7 ps, +61.0 ps
+     - +5.0 ps, +60.5 ps
+   * - Hold at FF, partition and top
+     - +5.7 ps, +5.0 ps
+     - +5.7 ps, +5.0 ps
+   * - Flat setup and hold
+     - +44.2 ps, +5.0 ps (sign-off's parasitics of the top, views' of the partition)
+     - +52.5 ps, +5.0 ps (sign-off's parasitics of both levels)
+   * - Insertion and skew at SS, the views' parasitics
+     - 572.2 ps, 80.5 ps (run r31)
+     - 571.2 ps, 79.4 ps (run r31)
+   * - Power at TT, workload run
+     - 257.25 mW
+     - 257.25 mW
+   * - IR drop, top VDD
+     - 1.432%
+     - 1.432%
+
+What changed for integration: the GDS, netlist, Liberty, SPEF and stand-alone constraints of both
+levels, and a spare-cell map for each. What did not: the LEF abstracts, ports, pins, clocks, scan
+chains and their order, and the power grid (the integration notes, section Release 1.3).
+
+What is delivered: the hand-off folders ``build/handoff/dca_bank/`` and ``build/handoff/dca_top/``
+of ``make handoff``, rebuilt from commit ``57745de``. ``make handoff RELEASE=1.2`` and
+``RELEASE=1.1`` hand off the earlier releases from the same tree.
+
+What stays open in 1.3
+----------------------
+
+Nothing stands in the project's pending list. What the figures rest on:
+
+- The top's hold at FF is +5.0 ps, on scan steps between AXI request registers that ``func``
+  times too, and its drop on ``VDD`` is 1.432% of its 1.5% share.
+- The SRAM timing views are typical only and derated by 10%.
+- The sign-off DRC ran on sampled windows (42 of the partition's 209, 238 of the top's 1,189). The
+  kit has no LVS deck.
+- The placed total has 119,593 functional cells, 6.8% above the requirements' estimate of about
+  112,000, and 1,403 spare and tie cells.
+- The partition's frozen table keeps no layer, since no layer there carries power alone; its
+  supply wiring is compared by the project's own check. The spare flops' clocks are tied, and a fix
+  that uses one pays a leaf branch of up to 41 um in the partition's lower row.
+- The router moved the wires of two clock leaf nets at the top, with their pins unchanged. Of
+  release 1.2's 151 rerouted nets, one is still not traced.
+- The review of the spare cells came after the partition's first trial insertions. The record
+  rows of the two new configurations were written by runs of their own before the release run,
+  since a release run writes none.
+
 Release 1.2
 ===========
 

@@ -32,7 +32,9 @@ No layer of the partition carries power alone, since its rails and straps share 
 signal wires. The partition's frozen table keeps no layer, and ``make bank-spare-grid-check``
 compares the supply nets' special wiring, which is unchanged. The next run passed every check but
 ``record``, which has no row for a new configuration (``runs/signoff.csv has no row for
-dca_bank_spare: run once with --record``); the release run records it. That run's figures:
+dca_bank_spare: run once with --record``); a run of its own with ``--record`` wrote the rows
+(run r32 says why), and the whole run after them passed 30 checks with record 14 of 14. The
+figures of these runs:
 
 - frozen 8 of 8 (16 flops under the spare exception in ``clock_tree`` and ``logic``), goals 4 of 4:
   184 cells added, none moved, resized or removed, 55 nets rerouted;
@@ -108,9 +110,9 @@ wiring is unchanged, and the abstract equals release 1.1's (2,547 pins, 400.248 
 
 The sign-off of ``dca_top_spare`` in this build passed lock, placement, size, structure, grid,
 design, crossings, frozen (10 of 10, M8 and M9 unchanged), equivalence, macros and LVS, and read
-hold +5.0 ps at FF in ``func`` on the same scan step as release 1.2. It was stopped when the release
-run r32 reached its own sign-off of the top, since two runs of the top do not fit the machine's
-memory together.
+hold +5.0 ps at FF in ``func`` on the same scan step as release 1.2, and passed coverage and the
+bench. It was stopped before its end to make room for the record runs that the release run needed,
+since two runs of the top do not fit the machine's memory together.
 
 Checks across the levels
 ------------------------

@@ -404,3 +404,27 @@ The commit is the one whose sources the run used.
      - 0 (incremental route)
      - not reached
      - 29 clusters, 670 cells added, 482 nets differ; 120,996 placed cells over all levels
+   * - `r32 <r32_release_1_3.rst>`_
+     - dca_bank (1.3)
+     - 59a6aee, sign-off at 57745de
+     - release run of 1.3 from a clean clone: first sign-off refused ``--record`` beside
+       ``--release``; after the record rows, whole sign-off with ``--release``, own checks,
+       hand-off
+     - +5.0
+     - 0
+     - +5.7
+     - 0 (incremental route)
+     - 0, DRC pass
+     - SIGNOFF PASS, frozen 8 of 8, goals 4 of 4; 184 cells added, 55 nets rerouted; 13,818 placed
+       cells (184 spare and tie)
+   * - `r32 <r32_release_1_3.rst>`_
+     - dca_top (1.3)
+     - 59a6aee, sign-off at 57745de
+     - release run of 1.3, whole sign-off with ``--release``, own checks, hand-off
+     - +60.5 (+52.5 flat)
+     - 0
+     - +5.0 (+5.0 flat)
+     - 0 (incremental route)
+     - 0, DRC pass
+     - SIGNOFF PASS, frozen 10 of 10, goals 7 of 7; 670 cells added, 481 nets rerouted; 120,996
+       placed cells over all levels (1,403 spare and tie), 257 mW

@@ -16,30 +16,43 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.2 is signed off. It is an ECO on release 1.1's routed top that narrows `WRITE_COUNT` to
-the W beats that carry a strobe (the plan's section Release 1.2 ECO, runs r28 to r30). The RTL,
-model and bench changes are patches in [eco/](eco/) that make applies to a copy under `build/eco`;
-`rtl/` and `tb/` stay those of 1.1. Release 1.2 is commit `b4c0292`: its release run r30,
-`make signoff` with the release bars from a clean clone and then `make handoff`, ended SIGNOFF PASS
-on the partition, release 1.1's top and the ECO'd top (`signoff/dca_top_eco.toml`, with its
-`[frozen]` table and goals), with the project's own checks passing on both tops and the hand-off
-views written and checked. The clone was of `31b8335`; the flat timing check failed there on the
-ECO'd top at an output port, its reference for port budgets was fixed in `7c3a061`, and the clone,
-advanced to `b4c0292` (which changes only that check and this file), ran the four steps that read
-it again (run r30 gives both). The figures below come from run r30 and are the ECO'd top's unless
-stated.
+Release 1.3 puts spare-cell clusters into the base layers of both levels, so that a fix found after
+the base layers are made can be a metal-only change (the plan's section Spare cells). It is a
+scripted stage (`flow/spare.tcl`) on the released routed databases: the partition of release 1.1
+and the ECO'd top of release 1.2. The partition holds 8 clusters and the top 29, each of 20 RVT
+spare cells and 3 tie cells, on a grid of tiles no larger than 40 um, with every logic cell within
+32.5 um of a cluster. Every spare cell's inputs are tied low within its cluster, its outputs are
+open, and all are named `spare_`. No start cell moved or changed, the abstracts and pins of both
+levels equal release 1.1's, and the function is release 1.2's. The spare-cell maps of the hand-off
+list every spare cell and each cluster's nearest clock leaves.
 
-`make signoff` builds both levels of 1.1, applies the ECO and signs off all three configurations.
-Release 1.1 alone is `make signoff SIGNOFF_STEPS="bank-gds bank-views bank-scan-sim bank-signoff
-top-gds top-views top-scan-sim top-signoff vt-all cells-all no-256x128 channels-all flat-timing
-clock-skew four-state"` (the Makefile's `SIGNOFF_STEPS_1_1`), and `make handoff RELEASE=1.1` its
-hand-off.
+Release 1.3 is signed off. Its release run, r32, built every layout from a clean clone with an
+empty build folder (the clone was of `59a6aee`; its first sign-offs were refused, since the new
+configurations had no record rows and a release run writes none), and after the rows were
+committed ran `make signoff` with the release bars at commit `57745de`, then `make handoff`. It
+ended SIGNOFF PASS on both levels of 1.3 (`signoff/dca_bank_spare.toml` and
+`signoff/dca_top_spare.toml`, each with its `[frozen]` table against its release's final layout
+and its goals), with the project's own checks passing on the 1.3 layouts and the hand-off views
+and spare-cell maps written and checked. Release 1.3 is commit `57745de`, and the figures below
+come from run r32 unless stated.
 
-Release 1.1 is commit `8e12b50` (run r27) and release 1.0 is commit `fe848e2` (run r24). The
-repository holds no release tag: the tags `v1.0`, `v1.1` and `v1.2` are to be made where releases
-are published (`git tag -a v1.0 fe848e2`, `git tag -a v1.1 8e12b50`, `git tag -a v1.2 b4c0292`).
-Each stays buildable: a fresh clone, `git checkout` of its commit and the `make signoff` command
-below rebuild a release with an empty build folder.
+`make signoff` builds both levels of 1.1, applies the ECO of 1.2 and the spare stage of 1.3 to
+both levels, and signs off both levels of 1.3 with the project's own checks on the 1.3 layouts.
+Release 1.2 is signed off by its own step list, `SIGNOFF_STEPS_1_2` in the Makefile:
+
+    make signoff SIGNOFF_STEPS="bank-gds bank-views bank-scan-sim bank-signoff top-gds top-views
+      top-scan-sim top-signoff vt-all cells-all no-256x128 channels-all flat-timing clock-skew
+      four-state eco-gds eco-views eco-lef-check eco-rtl-equiv eco-scan-sim eco-signoff eco-vt-all
+      eco-cells-all eco-no-256x128 eco-channels-all eco-flat-timing eco-clock-skew eco-four-state"
+
+and release 1.1 by the first fifteen of those steps (`SIGNOFF_STEPS_1_1`, up to `four-state`).
+`make handoff RELEASE=1.2` and `RELEASE=1.1` hand off the earlier releases from the same tree.
+
+Release 1.2 is commit `b4c0292` (run r30), release 1.1 is commit `8e12b50` (run r27) and release
+1.0 is commit `fe848e2` (run r24). The repository holds no release tag: the tags `v1.0` to `v1.3`
+are to be made where releases are published (`git tag -a v1.2 b4c0292` and so on). Each stays
+buildable: a fresh clone, `git checkout` of its commit and its `make signoff` rebuild a release
+with an empty build folder.
 
 The RTL is frozen at commit `6d32be0` and unchanged since, and `tb/` equals the locked testbench.
 The outline is 400.248 x 285.660 um (114,335 um2, 1.40 to 1, wide side north), within the
@@ -49,27 +62,28 @@ run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r30 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +5.7 ps (`scan_in[0]`; +61.7 ps from no scan port), top +61.0 ps (`func`, from a partition pin) | slack, r30 |
-| Hold at SS and FF | slack >= 0 | bank +7.4 ps at SS, +5.7 ps at FF; top +14.5 ps at SS, +5.0 ps at FF (1.1: +5.7 ps, +0.2 ps) | slack, r30 |
-| Flat timing over both levels | slack >= 0 | setup +44.2 ps at SS, hold +5.0 ps at FF (`func` and `shift`, the sign-off's parasitics of the top) | flat-timing, r30 |
-| SLVT share | at most 35% of cells | top 4.3%, bank 0.1%, all levels 2.4% | vt-all, r30 |
-| Core clock insertion | at most 600 ps | 574.5 ps at SS, 361.5 ps at FF, over 26,655 clock pins of all five instances | clock-skew, r30 |
-| Core clock skew | at most 100 ps, planned SRAM offsets included | 74.5 ps at SS, 45.9 ps at FF | clock-skew, r30 |
-| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS); top 1.432% (VDD), 1.331% (VSS) | ir, r30 |
-| Read hit latency | at most 10 cycles | 9 cycles | patched bench's workload run, r30 |
-| Hit throughput | at least 51 GB/s | 51.2 GB/s | patched bench's workload run, r30 |
-| No fakeram_256x128 | none in any netlist or layout | none | no-256x128, r30 |
-| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | channels-all, r30 |
-| Plain channels | at most 12 um | 10.818 um, no rows | channels-all, r30 |
-| Placed cells | about 112,000; release 1.1 at most 120,000 | 119,590: top 65,054 (56 added by the ECO), bank 13,634 (x4); planned 122,224 | cells-all, r30 |
-| Hold cells | release 1.1: a quarter of 1.0's 21,820 at most | 2,655: 1.1's 2,605 (top 1,321, bank 321 x4) and the ECO's 50 | cell-classes, r27; the ECO's cells by name, r30 |
-| ECO size | at most 60 cells added; none moved, resized or removed | 56 added, 0 moved, resized or removed; 151 nets rerouted | frozen and goals, r30 |
-| Frozen | ports, pins, pin order, outline, clock tree, placement, M8 and M9 of 1.1 | 0 changes in each | frozen, r30 |
-| Synthesized top cells | at most 104,000 | 51,514 without buffers and ties (patched RTL) | size, r30 |
-| Coverage | 90% of lines and branches | top 99.3% / 98.4% (patched RTL and bench), bank 100% / 100% (its own bench) | coverage, r30 |
-| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r30 |
-| Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257.25 mW with the four partitions, bank 46.9 mW, TT, workload run | power, r30 |
+| Clock | 800 MHz (1.25 ns), 38 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in `func`; `shift` at 100 MHz | slack, r32 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | bank +5.0 ps (`scan_in[0]`; 1.1: +5.7 ps), top +60.5 ps (`func`, from a partition pin; 1.2: +61.0 ps) | slack, r32 |
+| Hold at SS and FF | slack >= 0 | bank +6.8 ps at SS, +5.7 ps at FF; top +14.3 ps at SS, +5.0 ps at FF (1.2: +14.5 ps, +5.0 ps) | slack, r32 |
+| Flat timing over both levels | slack >= 0 | setup +52.5 ps at SS, hold +5.0 ps at FF (`func` and `shift`, the sign-off's parasitics of both levels) | spare-flat-timing, r32 |
+| SLVT share | at most 35% of cells | top 4.3%, bank 0.1%, all levels 2.3% | spare-vt-all, r32 |
+| Core clock insertion | at most 600 ps | 573.4 ps at SS, 361.7 ps at FF, over 26,655 clock pins of all five instances | spare-clock-skew, r32 |
+| Core clock skew | at most 100 ps, planned SRAM offsets included | 66.9 ps at SS, 39.8 ps at FF (the views' parasitics: 79.4 ps at SS, 1.2: 80.5 ps) | spare-clock-skew, r32 and r31 |
+| Static IR drop | 2% per rail (0.5% a partition, 1.5% the top) | bank 0.185% (VDD), 0.183% (VSS); top 1.432% (VDD), 1.331% (VSS) | ir, r32 |
+| Read hit latency | at most 10 cycles | 9 cycles | patched bench's workload run, r32 |
+| Hit throughput | at least 51 GB/s | 51.2 GB/s | patched bench's workload run, r32 |
+| No fakeram_256x128 | none in any netlist or layout | none | spare-no-256x128, r32 |
+| Outline | about 1.4 to 1, at most 114,348 um2 | 400.248 x 285.660 um, 1.401 to 1, 114,335 um2 | spare-channels-all, r32 |
+| Plain channels | at most 12 um | 10.818 um, no rows | spare-channels-all, r32 |
+| Placed cells | about 112,000; release 1.1 at most 120,000 functional | 120,996: 119,593 functional (top 65,057 with 3 hold cells of 1.3, bank 13,634 x4) and 1,403 spare and tie (top 667, bank 184 x4); planned 122,224 functional | spare-cells-all, r32 |
+| Spare cells | clusters at most 50 um apart over the logic | 8 clusters a partition, 29 at the top, at most 36.2 um apart; every logic cell within 32.5 um of one | the stage's report, r32 |
+| Spare stage size | cells added at most spare, tie and 20 hold cells; none moved, resized or removed | bank 184 (bound 204), top 670 (bound 687); 0 moved, resized or removed; 55 and 481 nets rerouted, all traced | frozen and goals, r32 |
+| Frozen | ports, pins, pin order, outline, placement, clock tree, logic (spare cells excepted); the top's M8 and M9 | 0 changes in each | frozen, r32 |
+| Abstracts and supply | LEF and pins of both levels as release 1.1's | equal line for line; supply wiring unchanged | spare LEF and grid checks, r32 |
+| Synthesized top cells | at most 104,000 | 51,514 without buffers and ties (patched RTL) | size, r32 |
+| Coverage | 90% of lines and branches | top 99.3% / 98.4% (patched RTL and bench), bank 100% / 100% (its own bench) | coverage, r32 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20; bank 27 of 30, 19 of 20 (its own bench) | mutants, r32 |
+| Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257.25 mW with the four partitions, bank 46.92 mW, TT, workload run | power, r32 |
 
 Closed:
 
@@ -84,48 +98,54 @@ Closed:
 - The partition's own bench is its design bench, so both levels reach the mutant bars at a
   release.
 - The hand-off views of both levels (`make handoff`), with stand-alone constraints checked against
-  the project's to 1 ps on every port, and the no-256x128 check on every handed-off view.
+  the project's to 1 ps on every port, the no-256x128 check on every handed-off view, and the
+  spare-cell maps.
 - Release 1.2's ECO (`eco/`, `flow/dca_top/eco*.tcl`): six gates for the counter and 50 hold
-  buffers placed in fill sites of 1.1's routed top, with every start cell in place; the LEF
-  abstract and pins are 1.1's line for line (`make eco-lef-check`); the equivalence of the two RTLs
-  differs only in the 32 bits of `WRITE_COUNT`'s next state; the patched bench checks the new count
-  and fails on 1.1's RTL (`make eco-bench-unpatched`).
-- The top's hold at FF, +0.2 ps in 1.1 on a scan step that the flow read at +5.7 ps, is +5.0 ps:
-  the router's extraction puts long clock wires some 40% faster than the sign-off's, so the ECO's
-  hold stage judges on the open tool's extraction, which reads that step within 0.1 ps of the
-  sign-off (+15.8 ps after the ECO; the plan's section Release 1.2 ECO).
+  buffers placed in fill sites of 1.1's routed top; the patched bench checks the new count and
+  fails on 1.1's RTL (`make eco-bench-unpatched`).
+- Release 1.3's spare stage: clusters legalised into free sites within 8 um of their anchors with
+  every start cell locked, tie nets routed incrementally, and start and result timed on the same
+  extraction. The router's moves put three hold ends of the top under the 5 ps margin, which the
+  stage padded with a BUFx2 each. The floorplan and scan check names the spare flops and fails on
+  any other flop off its chain (shown on a copy with one flop taken off), and the abstracts, pins
+  and supply wiring of both levels are unchanged (`make bank-spare-lef-check top-spare-lef-check
+  bank-spare-grid-check top-spare-grid-check`).
 
 Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending)):
 
-- The placed total is 119,590 cells, 6.8% above the requirements' estimate of about 112,000, whose
-  logic estimate (40,000 cells) the synthesized logic (94,000) exceeds. The plan derives 122,224
-  from the synthesized cells, the repeaters, the clock buffers and the hold cells left by the clock
-  schedule; the total is 2.2% under that derivation.
+- The placed total is 120,996 cells: 119,593 functional, 6.8% above the requirements' estimate of
+  about 112,000, whose logic estimate (40,000 cells) the synthesized logic (94,000) exceeds, and
+  1,403 spare and tie cells. The plan derives 122,224 functional cells; the functional total is
+  2.2% under that derivation.
 - The SRAM timing views are typical only and derated by 10%: every timing and power figure that
   passes through an SRAM is an estimate.
 - The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
-  1,189 ran in r30. The kit has no LVS deck: the layout's metal and vias were traced to the cells'
-  pins, and the partition is traced to its pins at the top.
+  1,189 ran in r32. The kit has no LVS deck: the layout's metal and vias were
+  traced to the cells' pins, and the partition is traced to its pins at the top.
 - Equivalence and the RTL comparison run with `scan_en` at 0; the chains are covered by the scan
   shift simulation on the routed netlists.
 - Thin margins: the top's hold at FF is +5.0 ps (scan steps between AXI request registers, which
   `func` times too), and its drop on VDD is 1.432% of its 1.5% share.
-- The two flat timing checks read different parasitics of the top: release 1.1's those of its views
-  (the flow's extraction), the ECO'd top's the sign-off's, which give the top's clock some 7 ps more
-  at FF. Read with the sign-off's parasitics in the same build, 1.1's top gives flat setup +44.2 ps
-  and hold +0.3 ps at FF (run r30).
-- Of the 151 nets that the sign-off counts as rerouted by the ECO, a comparison of the two DEFs
-  explains 150 (56 new, 55 with other pins, 39 moved by the router, one of them a clock leaf net);
-  one was not traced. The cell-class count (`cell-classes`) has no class for the ECO's cells, so
-  its 50 hold buffers are counted by name.
-- The review of the ECO (the design review's section on release 1.2) was made after the first
-  trial layouts, not before them. The patched bench's clearing-write case assumes that reads and
-  writes of the register ring take the same access step of its handshake.
+- The partition's frozen table keeps no layer: its rails and straps share M1, M2 and M5 with
+  signal wires, which the router moved to make way for the tie nets (run r31). The supply nets'
+  special wiring is compared by `make bank-spare-grid-check` in its place. The stage's own check
+  for start cells that moved has not been seen to fail; the sign-off's frozen placement check and
+  the goals judge the same.
+- The spare flops' clocks are tied. A fix that uses one joins it to a leaf, which in the
+  partition's lower row lies 32.5 um and 41.0 um from two clusters (several picoseconds on that
+  leaf), and stitches it into a chain.
+- The router moved two clock leaf nets' wires in the top (their pins and sinks did not change),
+  as the 1.2 ECO moved one. Of release 1.2's 151 rerouted nets, one is still not traced.
+- The flow's own hold step judges on the router's extraction, about 5.5 ps optimistic on the worst
+  path of 1.1's top; the stages since 1.2 judge on the open tool's, and the next layout made from
+  RTL should too (the plan's section Spare cells).
+- The review of the spare cells came after the partition's first trial insertions; the reviews of
+  the 1.2 ECO came after its first trial layouts. The patched bench's clearing-write case assumes
+  that reads and writes of the register ring take the same access step.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI runs the patched bench beside release 1.1's (`make benches`). At the landing of `31b8335` it
-  passed in 894 s (14.9 minutes); `.ci/run` of `d40148c` took 45.6 minutes with the two benches in
-  sequence on a machine shared with a release run, against an aim of 20.
+- CI runs the patched bench beside release 1.1's (`make benches`). `.ci/run` of `a08c150` with an
+  empty HOME passed in 15.9 minutes.
 
 ## Building and testing
 
@@ -147,13 +167,19 @@ targets:
 | `make bank-ci`, `make top-ci` | each level's flow through placement and its checks |
 | `make bank-gds bank-views`, `make top-gds top-views` | each level to GDS and its views |
 | `make bank-signoff`, `make top-signoff` | each level's whole sign-off (`SIGNOFF_ARGS=--release` for the release bars) |
-| `make signoff` | both levels of 1.1 from a clean checkout to GDS, the ECO, the sign-off of the partition, 1.1's top and the ECO'd top, and the own checks on both tops |
+| `make signoff` | both levels of 1.1 from a clean checkout to GDS, the ECO of 1.2, the spare stage of 1.3 at both levels, the sign-off of both levels of 1.3 and the own checks on the 1.3 layouts (`SIGNOFF_STEPS_1_1` and `SIGNOFF_STEPS_1_2` for the earlier releases) |
 | `make eco-src eco-synth eco-route eco-gds eco-views` | the patched copy under `build/eco`, its synthesis, the ECO on 1.1's routed top, its GDS and views |
 | `make eco-signoff` | the ECO'd top's whole sign-off (`signoff/dca_top_eco.toml`) |
 | `make eco-bench`, `make eco-bench-unpatched` | the ECO configuration's lock, design and bench checks on the patched copy; the patched bench on 1.1's RTL, which must fail |
 | `make eco-lef-check eco-rtl-equiv eco-scan-sim eco-picture` | the ECO'd abstract against 1.1's, the ECO's scope by equivalence, the scan flush, the picture of the ECO region |
 | `make eco-vt-all eco-cells-all eco-no-256x128 eco-channels-all eco-flat-timing eco-clock-skew eco-four-state` | the own checks on the ECO'd top |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, stand-alone constraints and a manifest for each level (the ECO'd top; `RELEASE=1.1` for 1.1's), with their checks |
+| `make bank-spare bank-spare-gds bank-spare-views`, `make top-spare top-spare-gds top-spare-views` | the spare stage of 1.3 on each level's released routed database, its GDS and views (`-survey` targets report the tiles and anchors alone) |
+| `make bank-spare-signoff`, `make top-spare-signoff` | the whole sign-off of each level of 1.3 (`signoff/dca_bank_spare.toml`, `signoff/dca_top_spare.toml`), the partition first |
+| `make bank-spare-lef-check top-spare-lef-check bank-spare-grid-check top-spare-grid-check` | the 1.3 abstracts against 1.1's, the supply wiring against each start |
+| `make bank-spare-floorplan-check top-spare-scan-check bank-spare-scan-sim top-spare-scan-sim` | the scan checks with the spare flops named, each also on a copy with one flop off its chain; the scan flush of the 1.3 netlists |
+| `make spare-vt-all spare-cells-all spare-no-256x128 spare-channels-all spare-flat-timing spare-clock-skew spare-four-state` | the own checks on the 1.3 layouts |
+| `make spare-pictures` | each level's 1.3 layout with its spare cells highlighted |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, stand-alone constraints, the spare-cell map and a manifest for each level (release 1.3; `RELEASE=1.2` or `RELEASE=1.1` for the earlier ones), with their checks |
 | `make bank-scan-sim`, `make top-scan-sim` | flush every scan chain of the routed netlists |
 | `make vt-all cells-all no-256x128 channels-all` | own target checks over all levels |
 | `make flat-timing clock-skew` | timing, insertion and skew across both levels |
@@ -163,7 +189,8 @@ targets:
 
 The release runs used `make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10
 TOP_SIGNOFF_CORES=10 SIGNOFF_ARGS=--release` (88 minutes of steps in r27 for 1.1, 3 hours in r30
-for 1.2, of which the ECO'd top's sign-off took 88 minutes) and then
+for 1.2; in r32 for 1.3, with 12 sign-off cores, the build steps took about 30 minutes and the
+sign-offs 4 and 50 minutes) and then
 `make handoff HANDOFF_THREADS=4 FLOW_THREADS=4 TOP_THREADS=4`; the layouts repeat exactly only at a
 fixed thread count.
 
