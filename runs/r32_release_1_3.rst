@@ -6,7 +6,8 @@ A clean clone of commit ``59a6aee`` with an empty build folder, then::
     make signoff FLOW_THREADS=4 TOP_THREADS=4 BANK_SIGNOFF_CORES=10 TOP_SIGNOFF_CORES=10 \
         SIGNOFF_ARGS="--release --record"
 
-Every build and own-check step passed (23 of 27), and both sign-offs stopped at once::
+23 of the 27 steps passed, every build step among them. Both sign-offs stopped at once, and the flat
+timing and skew steps found no sign-off parasitics to read::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
