@@ -144,8 +144,8 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   that reads and writes of the register ring take the same access step.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
   Verification.
-- CI runs the patched bench beside release 1.1's (`make benches`). `.ci/run` of `a08c150` with an
-  empty HOME passed in 15.9 minutes.
+- CI runs the patched bench beside release 1.1's (`make benches`). `.ci/run` with an empty HOME
+  passed in 17.5 minutes at `6434a1e` (15.9 minutes at `a08c150`).
 
 ## Building and testing
 
