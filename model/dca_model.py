@@ -259,7 +259,7 @@ class Agent:
             record.done = record.beats
         self.write_bursts.append(record)
         if well_formed:
-            self._count(REG_WRITE_COUNT, len(beats))
+            self._count(REG_WRITE_COUNT, sum(1 for _, strobes in beats if strobe_mask(strobes)))
             for index, (data, strobes) in enumerate(beats):
                 mask = strobe_mask(strobes)
                 if mask == 0:

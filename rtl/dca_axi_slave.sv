@@ -58,7 +58,8 @@ module dca_axi_slave
   output logic [511:0] wh_data,
   output logic [63:0]  wh_strb,
   output logic [4:0]   wh_seq,
-  output logic         w_beat_taken,    // a beat of a well-formed burst left the buffer (event counter)
+  output logic         w_beat_taken,    // a beat of a well-formed burst entered the buffer (event counter)
+  output logic         w_beat_strobed,  // the beat taken in the cycle before carried strobes
 
   // write response order
   output logic [4:0]   b_head_seq,
@@ -292,6 +293,9 @@ module dca_axi_slave
   assign wh_strb = wb_strb[wb_head];
   assign wh_seq = wb_seq[wb_head];
   assign w_beat_taken = w_accept && !aw_bad[aw_rd_ptr];
+  // A beat taken goes to the tail's place, and the tail then moves on, so the place behind the tail
+  // holds the strobe flag of the beat counted in this cycle.
+  assign w_beat_strobed = wb_normal[!wb_tail];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -115,7 +115,7 @@ module dca_top
   logic [5:0]   ar_id;
   logic [39:0]  ar_line;
   logic [8:0]   ar_beats;
-  logic         wi_valid, w_issue, w_pop, w_squash, w_beat_taken;
+  logic         wi_valid, w_issue, w_pop, w_squash, w_beat_taken, w_beat_strobed;
   logic [39:0]  wi_line;
   logic [511:0] wh_data;
   logic [63:0]  wh_strb;
@@ -179,6 +179,7 @@ module dca_top
     .wh_strb      (wh_strb),
     .wh_seq       (wh_seq),
     .w_beat_taken (w_beat_taken),
+    .w_beat_strobed (w_beat_strobed),
     .b_head_seq   (b_head_seq),
     .b_head_held  (b_head_held),
     .b_err_mark   (b_err_mark),
@@ -1535,7 +1536,7 @@ module dca_top
     .ev_hit          (ev_hit_q),
     .ev_miss         (ev_miss_q),
     .ev_snoop        (ev_snoop_q),
-    .ev_write        (ev_write_q),
+    .ev_write        (ev_write_q && w_beat_strobed),
     .err_valid       (err_valid),
     .err_channel     (err_channel),
     .err_opcode      (err_opcode),
