@@ -5,8 +5,9 @@ set_clock_uncertainty -setup 38 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # MODE
-# scan_en is held high in shift mode, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to every scan-mux select and clock-gate test enable is timed
+# here against the shift budget of the other inputs. Both the shift and the capture cycles are
+# therefore timed at the shift clock.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -103,16 +103,20 @@ $(LEVELS_DIR)/flat.%.rpt: $(LEVELS_FLOW_DIR)/flat_timing.tcl levels-force
 	    || { grep -E "Error|ERROR" $(LEVELS_DIR)/flat.$*.log | tail -3; echo "FAIL: flat timing $*, the session stopped"; exit 1; }
 	@test -s $@ || { echo "FAIL: flat timing $*, no summary"; exit 1; }
 
-# Every session gives one setup and one hold line, and each functional session one insertion and one
-# skew line for each of clk and ring_clk. A missing line fails like a failing figure.
+# Every session gives one setup and one hold line, each functional session one insertion and one skew
+# line for each of clk and ring_clk, and each shift session one line for each check of scan_en's tree.
+# A missing line fails like a failing figure.
 flat-timing: $(foreach session,$(LEVELS_SESSIONS),$(LEVELS_DIR)/flat.$(session).rpt)
-	@grep -hE "^[a-z]+ [a-z]+ ([a-z_]+ port reference|parasitics|setup|hold):" $^
+	@grep -hE "^[a-z]+ [a-z]+ ([a-z_]+ port reference|parasitics|setup|hold|scan_en max|scan_en min):" $^
 	@test $$(grep -hE "^[a-z]+ [a-z]+ (clk|ring_clk) port reference: " $^ | wc -l) -eq 8 \
 	    || { echo "FAIL: flat timing, a session names no port reference for clk or ring_clk"; exit 1; }
 	@echo "worst paths in $(LEVELS_DIR)/flat.MODE.CORNER.paths.max and .min"
 	@test $$(grep -hE "^[a-z]+ [a-z]+ (setup|hold):.* PASS$$" $^ | wc -l) -eq 8 \
 	    && echo "PASS: flat timing, setup and hold in both modes at both corners" \
 	    || { echo "FAIL: flat timing, setup and hold in both modes at both corners"; exit 1; }
+	@test $$(grep -hE "^shift [a-z]+ scan_en (max|min):.* PASS$$" $^ | wc -l) -eq 4 \
+	    && echo "PASS: flat timing, scan_en to every scan and test-enable pin in shift at both corners" \
+	    || { echo "FAIL: flat timing, scan_en to every scan and test-enable pin in shift at both corners"; exit 1; }
 
 clock-skew: $(LEVELS_DIR)/flat.func.slow.rpt $(LEVELS_DIR)/flat.func.fast.rpt
 	@grep -hE "^func [a-z]+ [a-z_]+ (insertion|skew):" $^

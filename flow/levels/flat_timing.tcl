@@ -98,9 +98,35 @@ lappend lines [format "%s %s hold: WNS %.1f ps, TNS %.1f ps %s" $mode $corner \
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $::env(FLAT_PATHS).max
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $::env(FLAT_PATHS).min
 
+# SCAN ENABLE
+# In shift mode scan_en is free, and its tree reaches every scan-mux select and clock-gate test enable
+# of both levels. The delay from the port to the latest and the earliest of those pins is reported
+# with the worst slacks of the paths that start at it.
+if {$mode eq "shift"} {
+    foreach check {max min} {
+        set ends [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 100000 \
+            -endpoint_path_count 1]
+        if {![llength $ends]} {
+            lappend lines "$mode $corner scan_en $check: no timed path FAIL"
+            continue
+        }
+        set worst 1e9
+        set delays {}
+        foreach end $ends {
+            set worst [expr {min($worst, [get_property $end slack])}]
+            set points [get_property $end points]
+            lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        }
+        set delays [lsort -real $delays]
+        lappend lines [format "%s %s scan_en %s: %d ends, port to pin %.1f to %.1f ps, worst slack %.1f ps %s" \
+            $mode $corner $check [llength $ends] [lindex $delays 0] [lindex $delays end] $worst \
+            [expr {$worst >= 0 ? "PASS" : "FAIL"}]]
+    }
+}
+
 # CLOCK INSERTION AND SKEW
-# Taken in functional mode only, because scan_en held high stops every edge at the clock gates. The
-# late arrival at each register and SRAM clock pin counts, from the clock port.
+# Taken in functional mode only, the mode that the insertion and skew limits are set for. The late
+# arrival at each register and SRAM clock pin counts, from the clock port.
 if {$mode eq "func"} {
     set max_insertion $::env(FLAT_MAX_INSERTION)
     set max_skew $::env(FLAT_MAX_SKEW)
