@@ -47,7 +47,6 @@ BANK_MACROS := fakeram_256x64 fakeram7_64x256
 BANK_RTL = $(PROJECT_DIR)/rtl/dca_pkg.sv $(sort $(wildcard $(PROJECT_DIR)/rtl/dca_bank*.sv)) \
 	$(PROJECT_DIR)/rtl/dca_sram_data.sv $(PROJECT_DIR)/rtl/dca_sram_tag.sv $(PROJECT_DIR)/rtl/dca_clock_gate.sv
 BANK_SDC_FUNC := $(PROJECT_DIR)/constraints/dca_bank.func.sdc
-BANK_SDC_SHIFT := $(PROJECT_DIR)/constraints/dca_bank.shift.sdc
 BANK_NETLIST := $(BANK_DIR)/synth/dca_bank.v
 
 # Scan replaces DFFHQN by SDFH, so the flops without a scan twin (the Q-output DFFHQx4, falling-edge
@@ -107,7 +106,7 @@ bank-place: $(BANK_PLACED_DEF)
 BANK_FLOW_SCRIPTS := $(foreach step,flow_constraints pins scan_swap macros tapcell pdn scan_stitch,$(BANK_FLOW_DIR)/$(step).tcl) \
 	$(PROJECT_DIR)/flow/pin_edge_vias.tcl
 $(BANK_PLACED_DB): $(call content,bank_place,$(BANK_NETLIST) $(BANK_OUTLINE) $(BANK_FAST_MACRO_LIBS) $(BANK_SDC_FUNC) \
-	    $(BANK_SDC_SHIFT) $(BANK_FLOW_SCRIPTS) $(BANK_FLOW_DIR)/config.mk)
+	    $(BANK_FLOW_SCRIPTS) $(BANK_FLOW_DIR)/config.mk)
 	rm -rf $(BANK_DIR)/results $(BANK_DIR)/logs $(BANK_DIR)/reports $(BANK_DIR)/objects
 	mkdir -p $(BANK_RESULTS)
 	cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v

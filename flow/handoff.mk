@@ -10,29 +10,13 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := make_platform.py check_no_256x128.py
 HANDOFF_THREADS ?= 4
 
-# RELEASE
-# Both levels are handed off as release 1.3, with their spare cells. RELEASE=1.2 or 1.1 on make's
-# command line hands off an earlier release in its place: release 1.2 is the ECO'd top on the
-# partition of 1.1, and release 1.1 the top and partition of 1.1.
-RELEASE := 1.3
-ifeq ($(RELEASE),1.3)
+# LAYOUTS
+# Both levels are handed off with their spare cells.
+RELEASE := 1.4
 HANDOFF_BANK_VIEWS_DIR := $(BANK_SPARE_VIEWS_DIR)
 HANDOFF_BANK_GDS := $(BANK_SPARE_FINAL_GDS)
 HANDOFF_TOP_VIEWS_DIR := $(TOP_SPARE_VIEWS_DIR)
 HANDOFF_TOP_GDS := $(TOP_SPARE_FINAL_GDS)
-else ifeq ($(RELEASE),1.2)
-HANDOFF_BANK_VIEWS_DIR := $(BANK_VIEWS_DIR)
-HANDOFF_BANK_GDS := $(BANK_FINAL_GDS)
-HANDOFF_TOP_VIEWS_DIR := $(BUILD_DIR)/dca_top_eco/views
-HANDOFF_TOP_GDS := $(ECO_FINAL_GDS)
-else ifeq ($(RELEASE),1.1)
-HANDOFF_BANK_VIEWS_DIR := $(BANK_VIEWS_DIR)
-HANDOFF_BANK_GDS := $(BANK_FINAL_GDS)
-HANDOFF_TOP_VIEWS_DIR := $(TOP_VIEWS_DIR)
-HANDOFF_TOP_GDS := $(TOP_FINAL_GDS)
-else
-$(error RELEASE is 1.3, 1.2 or 1.1, not $(RELEASE))
-endif
 HANDOFF_BANK_VIEWS := $(patsubst $(BANK_VIEWS_DIR)/%,$(HANDOFF_BANK_VIEWS_DIR)/%,$(BANK_VIEWS))
 HANDOFF_TOP_VIEWS := $(patsubst $(TOP_VIEWS_DIR)/%,$(HANDOFF_TOP_VIEWS_DIR)/%,$(TOP_VIEWS))
 
@@ -53,7 +37,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc))
 handoff_scripts = $(addprefix $(HANDOFF_DIR)/$(1)/scripts/,$(HANDOFF_SCRIPTS))
-handoff_maps = $(if $(filter 1.3,$(RELEASE)),$(HANDOFF_DIR)/$(1)/$(1).spare_map.tsv)
+handoff_maps = $(HANDOFF_DIR)/$(1)/$(1).spare_map.tsv
 handoff_files = $(call handoff_views,$(1)) $(call handoff_sdc,$(1)) $(call handoff_scripts,$(1)) $(call handoff_maps,$(1))
 handoff_mode = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
@@ -84,7 +68,7 @@ $(call handoff_scripts,dca_bank) $(call handoff_scripts,dca_top): $(addprefix $(
 	mkdir -p $(dir $@) && cp $(PROJECT_DIR)/scripts/$(notdir $@) $@
 
 # SPARE-CELL MAPS
-# Each spare and tie cell of release 1.3, read from the level's final database by flow/spare_map.tcl.
+# Each spare and tie cell, read from the level's final database by flow/spare_map.tcl.
 $(HANDOFF_DIR)/dca_bank/dca_bank.spare_map.tsv: $(BANK_SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_map.tcl
 	mkdir -p $(dir $@)
 	$(BANK_SPARE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare_map.tcl RUN_LOG_NAME_STEM=spare_map \

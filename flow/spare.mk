@@ -1,8 +1,8 @@
-# SPARE CELLS (RELEASE 1.3)
-# Spare-cell clusters go into the base layers of both levels' released routed databases: the
-# partition of release 1.1 and the ECO'd top of release 1.2. Each level runs the stage in a flow
-# variant of its own, is judged against its start on the same extraction, and is finished, streamed
-# and given views as its release was. The plan's section Spare cells derives the settings.
+# SPARE CELLS
+# Spare-cell clusters go into the base layers of both levels' routed databases. Each level runs the
+# stage in a flow variant of its own, is judged against its start on the same extraction, and is
+# finished, streamed and given views as its start was. The plan's section Spare cells derives the
+# settings.
 
 .PHONY: bank-spare bank-spare-gds bank-spare-views bank-spare-lef-check bank-spare-survey \
 	top-spare top-spare-gds top-spare-views top-spare-lef-check top-spare-survey
@@ -17,7 +17,7 @@ include $(PROJECT_DIR)/flow/spare.config.mk
 spare_extract = ECO_LEFS='$(1)' ECO_DEF=$(2) ECO_SPEF=$(3) PLATFORM_DIR=$(PLATFORM_COPY) \
 	ECO_UNITS_LIB=$(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	RCX_RULES=$(PLATFORM_COPY)/rcx_patterns.rules \
-	openroad -exit -no_init -no_splash -threads $(5) $(ECO_EXTRACT_SCRIPT) > $(4) 2>&1 \
+	openroad -exit -no_init -no_splash -threads $(5) $(TOP_EXTRACT_SCRIPT) > $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }; test -s $(3)
 
 # The stage and its checks: $(call spare_stage,FLOW,RESULTS,REPORTS,WORK,LEFS,THREADS,START_DB,START_SDC)
@@ -134,8 +134,8 @@ bank-spare-lef-check: $(BANK_SPARE_LEF_CHECK_FILE) $(BANK_VIEWS_DIR)/dca_bank.le
 	$(call lef_check,bank-spare-lef-check,$(BANK_VIEWS_DIR)/dca_bank.lef,$(BANK_SPARE_LEF_CHECK_FILE))
 
 # TOP
-# The top's stage starts from the ECO'd top of release 1.2 and reads the partition's 1.3 views; its
-# GDS takes the partition's 1.3 GDS.
+# The top's stage starts from the top's routed database and reads the partition's views with spare
+# cells; its GDS takes that partition's GDS.
 TOP_SPARE_RESULTS := $(TOP_DIR)/results/asap7/dca_top/spare
 TOP_SPARE_REPORTS := $(TOP_DIR)/reports/asap7/dca_top/spare
 TOP_SPARE_FLOW = $(TOP_FLOW) FLOW_VARIANT=spare SPARE_PITCH=$(TOP_SPARE_PITCH) BANK_LEF=$(BANK_SPARE_VIEWS_DIR)/dca_bank.lef \
@@ -146,18 +146,18 @@ TOP_SPARE_DB := $(TOP_SPARE_RESULTS)/5_route.odb
 TOP_SPARE_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/fakeregfile_64x64.lef \
 	$(BANK_SPARE_VIEWS_DIR)/dca_bank.lef $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-top-spare-survey: $(ECO_ROUTED_DB) $(BANK_SPARE_VIEWS)
+top-spare-survey: $(TOP_ROUTED_DB) $(BANK_SPARE_VIEWS)
 	mkdir -p $(TOP_SPARE_RESULTS) $(TOP_SPARE_DIR)
-	cp $(ECO_ROUTED_DB) $(TOP_SPARE_RESULTS)/5_0_start.odb
-	cp $(ECO_TOP_RESULTS)/5_route.sdc $(TOP_SPARE_RESULTS)/5_route.sdc
+	cp $(TOP_ROUTED_DB) $(TOP_SPARE_RESULTS)/5_0_start.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_SPARE_RESULTS)/5_route.sdc
 	$(TOP_SPARE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare.tcl RUN_LOG_NAME_STEM=survey $(SPARE_SETTINGS) \
 	    SPARE_SURVEY_ONLY=1 > $(TOP_SPARE_DIR)/survey.log 2>&1 || { tail -30 $(TOP_SPARE_DIR)/survey.log; exit 1; }
 	grep -E "^(grid|largest|cluster) " $(TOP_SPARE_DIR)/survey.log
 
 top-spare: $(TOP_SPARE_DB)
-$(TOP_SPARE_DB): $(ECO_ROUTED_DB) $(BANK_SPARE_VIEWS) $(call content,top_spare,$(SPARE_SCRIPTS) $(TOP_FLOW_DIR)/config.mk \
-	    $(TOP_FLOW_DIR)/route.mk $(ECO_EXTRACT_SCRIPT))
-	$(call spare_stage,$(TOP_SPARE_FLOW),$(TOP_SPARE_RESULTS),$(TOP_SPARE_REPORTS),$(TOP_SPARE_DIR),$(TOP_SPARE_LEFS),$(TOP_THREADS),$(ECO_ROUTED_DB),$(ECO_TOP_RESULTS)/5_route.sdc)
+$(TOP_SPARE_DB): $(TOP_ROUTED_DB) $(BANK_SPARE_VIEWS) $(call content,top_spare,$(SPARE_SCRIPTS) $(TOP_FLOW_DIR)/config.mk \
+	    $(TOP_FLOW_DIR)/route.mk $(TOP_EXTRACT_SCRIPT))
+	$(call spare_stage,$(TOP_SPARE_FLOW),$(TOP_SPARE_RESULTS),$(TOP_SPARE_REPORTS),$(TOP_SPARE_DIR),$(TOP_SPARE_LEFS),$(TOP_THREADS),$(TOP_ROUTED_DB),$(TOP_RESULTS)/5_route.sdc)
 
 TOP_SPARE_FINAL_DIR := $(TOP_SPARE_DIR)/final
 TOP_SPARE_FINAL_DEF := $(TOP_SPARE_FINAL_DIR)/dca_top.def
@@ -196,7 +196,7 @@ top-spare-lef-check: $(TOP_SPARE_LEF_CHECK_FILE) $(TOP_VIEWS_DIR)/dca_top.lef
 	$(call lef_check,top-spare-lef-check,$(TOP_VIEWS_DIR)/dca_top.lef,$(TOP_SPARE_LEF_CHECK_FILE))
 
 # SCAN MEMBERSHIP
-# The floorplan and scan check on each level's 1.3 layout names the spare flops by their prefix and
+# The floorplan and scan check on each level's layout with spare cells names the spare flops by their prefix and
 # fails on any other scan flop whose SI no cell or port drives. It runs again on a copy of the layout
 # with one functional flop's SI taken off its net, and must fail there.
 BANK_SPARE_FLOORPLAN_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(BANK_FLOW_DIR)/config.mk \
@@ -221,21 +221,20 @@ top-spare-scan-check: $(TOP_SPARE_FINAL_DEF) $(PROJECT_DIR)/scripts/check_floorp
 	grep "^FAIL" $(TOP_SPARE_DIR)/cut_chain.txt
 
 # CHECKS ACROSS THE LEVELS
-# On release 1.3's layouts, with both levels' sign-off parasitics and the patched RTL. They run after
-# both sign-offs, whose parasitics the flat timing reads.
+# On the layouts with spare cells, with both levels' sign-off parasitics. They run after both
+# sign-offs, whose parasitics the flat timing reads.
 SPARE_LEVEL_CHECKS := vt-all cells-all no-256x128 channels-all flat-timing clock-skew four-state
 SPARE_LEVEL_VARS = LEVELS_TOP_FINAL_DIR=$(TOP_SPARE_FINAL_DIR) LEVELS_TOP_VIEWS_DIR=$(TOP_SPARE_VIEWS_DIR) \
 	LEVELS_BANK_FINAL_DIR=$(BANK_SPARE_FINAL_DIR) LEVELS_BANK_VIEWS_DIR=$(BANK_SPARE_VIEWS_DIR) \
 	LEVELS_DIR=$(TOP_SPARE_DIR)/levels LEVELS_SPARE_PREFIX=$(SPARE_PREFIX) \
 	LEVELS_TOP_SPEF_DIR=$(BUILD_DIR)/signoff/dca_top_spare/parasitics LEVELS_TOP_SPEF_NAME=%.spef \
-	LEVELS_BANK_SPEF_DIR=$(BUILD_DIR)/signoff/dca_bank_spare/parasitics LEVELS_BANK_SPEF_NAME=%.spef \
-	LEVELS_RESET_RTL='$(ECO_RTL)'
+	LEVELS_BANK_SPEF_DIR=$(BUILD_DIR)/signoff/dca_bank_spare/parasitics LEVELS_BANK_SPEF_NAME=%.spef
 .PHONY: $(addprefix spare-,$(SPARE_LEVEL_CHECKS))
-$(addprefix spare-,$(SPARE_LEVEL_CHECKS)): spare-%: $(ECO_DESIGN)
+$(addprefix spare-,$(SPARE_LEVEL_CHECKS)): spare-%:
 	@$(MAKE) --no-print-directory $* $(SPARE_LEVEL_VARS)
 
 # SCAN SHIFT SIMULATION
-# The 1.3 netlists flush the same chains as their releases did, and fail with one chain cut.
+# The netlists with spare cells flush every chain, and fail with one chain cut.
 .PHONY: bank-spare-scan-sim top-spare-scan-sim
 bank-spare-scan-sim: $(BANK_SPARE_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv
 	$(BANK_SCAN_SIM) --netlist $(BANK_SPARE_FINAL_NETLIST) --work $(BANK_SPARE_DIR)/scan_sim
@@ -245,20 +244,20 @@ top-spare-scan-sim: $(TOP_SPARE_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift
 	$(TOP_SCAN_SIM) --netlist $(TOP_SPARE_FINAL_NETLIST) --partition-netlist $(BANK_SPARE_FINAL_NETLIST) --work $(TOP_SPARE_DIR)/scan_routed
 	$(TOP_SCAN_SIM) --netlist $(TOP_SPARE_FINAL_NETLIST) --partition-netlist $(BANK_SPARE_FINAL_NETLIST) --work $(TOP_SPARE_DIR)/scan_routed_cut --cut
 
-# SIGN-OFF OF RELEASE 1.3
+# SIGN-OFF OF THE LAYOUTS WITH SPARE CELLS
 # The partition first: the top's levels check needs its whole run on the same GDS.
 .PHONY: bank-spare-signoff top-spare-signoff
 bank-spare-signoff: $(BANK_SPARE_FINAL_DEF) $(BANK_SPARE_FINAL_GDS)
 	cd $(PROJECT_DIR) && signoff run signoff/dca_bank_spare.toml -j $(BANK_SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 	    --out $(BUILD_DIR)/signoff/dca_bank_spare
 
-top-spare-signoff: $(TOP_SPARE_FINAL_DEF) $(TOP_SPARE_FINAL_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_FINAL_DEF) \
+top-spare-signoff: $(TOP_SPARE_FINAL_DEF) $(TOP_SPARE_FINAL_GDS) $(TOP_SYNTH_NETLIST) $(TOP_FINAL_DEF) \
 		$(BANK_SPARE_VIEWS)
 	cd $(PROJECT_DIR) && signoff run signoff/dca_top_spare.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 	    --out $(BUILD_DIR)/signoff/dca_top_spare
 
 # SUPPLY WIRING
-# The supply nets' special wiring of each level's 1.3 layout equals its start's. In the partition
+# The supply nets' special wiring of each level's layout with spare cells equals its start's. In the partition
 # this stands in for a frozen layer, since no layer there carries power alone.
 .PHONY: bank-spare-grid-check top-spare-grid-check
 bank-spare-grid-check: $(BANK_SPARE_FINAL_DEF) $(BANK_FINAL_DEF) $(PROJECT_DIR)/scripts/def_net_changes.py
@@ -266,13 +265,13 @@ bank-spare-grid-check: $(BANK_SPARE_FINAL_DEF) $(BANK_FINAL_DEF) $(PROJECT_DIR)/
 	    --prefix $(SPARE_PREFIX) --supply-unchanged > $(BANK_SPARE_DIR)/net_changes.txt; \
 	    status=$$?; head -3 $(BANK_SPARE_DIR)/net_changes.txt; tail -1 $(BANK_SPARE_DIR)/net_changes.txt; exit $$status
 
-top-spare-grid-check: $(TOP_SPARE_FINAL_DEF) $(ECO_FINAL_DEF) $(PROJECT_DIR)/scripts/def_net_changes.py
-	$(PYTHON) $(PROJECT_DIR)/scripts/def_net_changes.py $(ECO_FINAL_DEF) $(TOP_SPARE_FINAL_DEF) \
+top-spare-grid-check: $(TOP_SPARE_FINAL_DEF) $(TOP_FINAL_DEF) $(PROJECT_DIR)/scripts/def_net_changes.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/def_net_changes.py $(TOP_FINAL_DEF) $(TOP_SPARE_FINAL_DEF) \
 	    --prefix $(SPARE_PREFIX) --supply-unchanged > $(TOP_SPARE_DIR)/net_changes.txt; \
 	    status=$$?; head -3 $(TOP_SPARE_DIR)/net_changes.txt; tail -1 $(TOP_SPARE_DIR)/net_changes.txt; exit $$status
 
 # PICTURES
-# Each level's 1.3 layout with its spare and tie cells highlighted.
+# Each level's layout with its spare and tie cells highlighted.
 .PHONY: spare-pictures
 SPARE_CELL_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 spare-pictures: $(BANK_SPARE_DIR)/dca_bank.spare.png $(TOP_SPARE_DIR)/dca_top.spare.png

@@ -1,8 +1,8 @@
 include = ["signoff/dca_bank.limits.toml", "signoff/dca_bank.common.toml"]
 design = "designs/dca_bank.json"
 
-# The partition of release 1.3: release 1.1's routed partition with spare-cell clusters in its base
-# layers. Its logic is release 1.1's, so the netlist is proved against the same synthesis.
+# The routed partition with spare-cell clusters in its base layers. Its logic is the routed start's,
+# so the netlist is proved against the same synthesis.
 [files]
 synth = "build/dca_bank/synth/dca_bank.v"
 def = "build/dca_bank_spare/final/dca_bank.def"
@@ -18,7 +18,7 @@ gds = "build/dca_bank_spare/final/dca_bank.gds"
 start = "build/dca_bank/final/dca_bank.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
-reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is release 1.1's"
+reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is the routed start's"
 
 # GOALS
 # Eight clusters of 20 spare cells and 3 tie cells (184), and at most 20 delay cells for hold ends

@@ -1,16 +1,16 @@
 include = ["signoff/dca_top.limits.toml", "signoff/dca_top.common.toml"]
-design = "build/eco/design.json"
+design = "design.json"
 patience = 3
 
-# The top of release 1.3: the ECO'd top of release 1.2 with spare-cell clusters in its base layers,
-# on the partition of release 1.3. Its logic is release 1.2's, proved against the patched synthesis.
+# The top with spare-cell clusters in its base layers, on the partition with spare cells. Its logic is
+# the top's routed start's, proved against the same synthesis.
 [files]
-synth = "build/eco/synth/dca_top.v"
+synth = "build/dca_top/synth/dca_top.v"
 def = "build/dca_top_spare/final/dca_top.def"
 gds = "build/dca_top_spare/final/dca_top.gds"
 
 # PARTITION
-# Release 1.3's partition, with its own spare cells. Its abstract and pins are release 1.1's.
+# The partition with its own spare cells. Its abstract and pins are those of its start.
 [[macro]]
 name = "dca_bank"
 lef = "build/dca_bank_spare/views/dca_bank.lef"
@@ -22,11 +22,11 @@ lib = { slow = "build/dca_bank_spare/views/dca_bank_SS.lib", typical = "build/dc
 # margin. The spare flops' clock pins are tied, and the check counts each added flop as a change of
 # the tree, so the exception covers them too. M8 and M9 carry only the power grid.
 [frozen]
-start = "build/dca_top_eco/final/dca_top.def"
+start = "build/dca_top/final/dca_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M8", "M9"]
 except = ["spare_*"]
-reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is release 1.2's"
+reason = "spare cells and their tie cells are new, drive nothing and are all named spare_; every other cell and connection is the routed start's"
 
 # GOALS
 # 29 clusters of 20 spare cells and 3 tie cells (667), and at most 20 delay cells for hold ends that
