@@ -514,11 +514,12 @@ The read-hit latency is counted from the rising edge at which the AR
 handshake completes to the first rising edge at which ``axi_rvalid`` is high
 with the first beat of that burst.
 
-- With no contention it is exactly 9 cycles.
+- With no other request, W beat or H2D message in flight it is exactly 9
+  cycles.
 - For a burst whose first beat hits the cache it is at most 10 cycles, as
-  long as ``axi_rready`` is high and no older read of the same ID is still
-  outstanding. The tenth cycle covers one bank yield to host work. Later
-  beats that hit follow at one a cycle.
+  long as ``axi_rready`` is high from the AR handshake to the first beat and
+  no older read of the same ID is still outstanding. The tenth cycle covers
+  one bank yield to host work. Later beats that hit follow at one a cycle.
 - After a cycle in which a bank was yielded to host work, ``axi_arready`` is
   low for one cycle.
 - Read hits are accepted at one beat a cycle, 64 bytes each (51.2 GB/s at
