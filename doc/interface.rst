@@ -553,12 +553,17 @@ Requests sent for NIC requests
      - DirtyEvict, unless a snoop has taken the line first
 
 Every write is written through. A write entry closes when its mask is full,
-when its close timer expires (``CONTROL.close_timer`` cycles after the
-entry was allocated), or when a read or a snoop to its line arrives. On
-closing it invalidates any copy of the line in its bank. If the line sits in
-a victim slot, the entry waits until the slot is freed before it sends its
-ownership request. With ``close_timer`` at 0 a partial write closes only on
-a full mask, a read or a snoop, and its B response waits until then.
+when its close timer expires, or when a read or a snoop to its line arrives.
+The close timer starts when the table takes the entry's first beat, never
+before that beat's W handshake, and expires ``CONTROL.close_timer`` cycles
+later. A change of ``close_timer`` applies to entries whose first beat the
+table takes after it. An entry taken in the first cycle after the change is
+timed only if the new value is not 0, and then with the old value (0
+counting as 65,536). On closing the entry invalidates any copy of the line
+in its bank. If the line sits in a victim slot, the entry waits until the
+slot is freed before it sends its ownership request. With ``close_timer`` at
+0 a partial write closes only on a full mask, a read or a snoop, and its B
+response waits until then.
 
 After RdOwn, the host's data is merged under the inverse of the byte-valid
 mask, so the NIC bytes stay. The line counts as modified only once the GO
