@@ -544,7 +544,9 @@ Requests sent for NIC requests
    * - Read, line not held
      - RdShared, once per line whatever the number of reads waiting
    * - Read, replaced way holds a valid line
-     - CleanEvict for that line, besides the RdShared
+     - CleanEvict for that line, besides the RdShared. An invalid way is
+       filled first. Which valid way is replaced is free, but never the way
+       of the set's latest read hit or fill
    * - Write, table entry closed with all 64 byte-valid bits set
      - RdOwnNoData
    * - Write, table entry closed with a partial mask
