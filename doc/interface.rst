@@ -497,6 +497,8 @@ Write response
 - SLVERR for a malformed burst, and for a burst that has a line whose
   ownership request the host answered with GO-Err. The other lines of such
   a burst are still written.
+- At most 15 accepted bursts wait for their B response, besides one whose
+  response is on the B channel, and ``axi_awready`` is low while 15 do.
 
 Same line from the NIC
 ----------------------
