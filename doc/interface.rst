@@ -776,7 +776,8 @@ their order is free.
    * - Reads of one ID, any lines
      - Return in order.
    * - Reads of different IDs
-     - Order free, beats may interleave.
+     - Order free, beats may interleave. A miss has no latency bound, and
+       misses of different IDs are served in no fixed order.
    * - Reads that miss on one line
      - One RdShared. Later reads join the first one's table entry and all
        return from the one fill. A read that finds the entry after its GO-I
