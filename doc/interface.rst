@@ -885,7 +885,9 @@ from the request to the acknowledge, so the acknowledge is back through its
 synchronizer in time for the answer header in every phase of the two
 clocks. The handshake is idle again 8 ``ring_clk`` cycles after the header,
 which sets the least spacing. A frame for this node that arrives sooner
-after one that made an access is answered not_ready and makes no access.
+after one that made an access is answered not_ready and makes no access. A
+frame answered with the error bit and without not_ready counts as an access
+here.
 
 .. list-table:: Registers
    :header-rows: 1
