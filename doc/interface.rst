@@ -982,8 +982,9 @@ sweep, these hold:
 - ``axi_bvalid``, ``axi_rvalid`` and every ``cxl_d2h_*_valid`` are 0.
 
 After ``rst_n`` rises each bank writes all 64 tag words to invalid, one a
-cycle. The ports become ready once all four banks have finished, about 70
-cycles after the reset ends, and ``STATUS`` then reads 0x1F. A core reset
+cycle. The ports become ready once all four banks have finished, and
+``STATUS`` then reads 0x1F. A transfer can first complete at the 68th
+``clk`` edge after the first one that samples ``rst_n`` high. A core reset
 empties the cache, the table, the victim and fill slots and every queue,
 returns ``CONTROL`` to its reset value and clears the counters and
 ``ERRLOG``. Requests that were outstanding on CXL are forgotten, which is
