@@ -996,8 +996,10 @@ captures a frame's header:
 
 - The frame is answered normally if ``rst_n`` is high from 40 ns before
   that edge until the answer header is sent.
-- The frame is answered not_ready if ``rst_n`` is low at any time more than
-  one and less than three ``ring_clk`` periods after that edge.
+- The frame is answered not_ready if a ``clk`` edge that samples ``rst_n``
+  low comes more than one ``ring_clk`` period and less than three
+  ``ring_clk`` periods less one ``clk`` cycle after that edge (10 ns to
+  28.75 ns).
 - Between these cases either answer can occur. An access acknowledged just
   before the reset returns the values it found, because the read-data hold
   register has no reset.
