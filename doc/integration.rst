@@ -43,7 +43,10 @@ and layout of the top are made from the partition views.
    * - SPEF
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - From the final layout. The top parasitics end at the partition
-       pins
+       pins. The three files carry the same nominal RC, because each is
+       extracted with the same process corner and the kit's one set of
+       extraction rules. The requirement of parasitics at both corners is
+       met only in that sense
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``
      - Stand-alone constraints for ``func`` and ``shift`` at each corner

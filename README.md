@@ -119,6 +119,9 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
   2.2% under that derivation.
 - The SRAM timing views are typical only and derated by 10%: every timing and power figure that
   passes through an SRAM is an estimate.
+- The hand-off's SPEF files of SS, TT and FF carry the same nominal RC, because both levels' views
+  are extracted with the same process corner and the kit's one set of extraction rules. The
+  requirement of parasitics at both corners is met only in that sense.
 - The DRC of the sign-off command samples windows: 42 of the partition's 209 and 238 of the top's
   1,189 ran in r32. The kit has no LVS deck: the layout's metal and vias were
   traced to the cells' pins, and the partition is traced to its pins at the top.
@@ -179,7 +182,7 @@ targets:
 | `make bank-spare-floorplan-check top-spare-scan-check bank-spare-scan-sim top-spare-scan-sim` | the scan checks with the spare flops named, each also on a copy with one flop off its chain; the scan flush of the 1.3 netlists |
 | `make spare-vt-all spare-cells-all spare-no-256x128 spare-channels-all spare-flat-timing spare-clock-skew spare-four-state` | the own checks on the 1.3 layouts |
 | `make spare-pictures` | each level's 1.3 layout with its spare cells highlighted |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, stand-alone constraints, the spare-cell map and a manifest for each level (release 1.3; `RELEASE=1.2` or `RELEASE=1.1` for the earlier ones), with their checks |
+| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF named for the three corners but with one nominal RC, stand-alone constraints, the spare-cell map and a manifest for each level (release 1.3; `RELEASE=1.2` or `RELEASE=1.1` for the earlier ones), with their checks |
 | `make bank-scan-sim`, `make top-scan-sim` | flush every scan chain of the routed netlists |
 | `make vt-all cells-all no-256x128 channels-all` | own target checks over all levels |
 | `make flat-timing clock-skew` | timing, insertion and skew across both levels |
