@@ -1318,8 +1318,9 @@ Timing margins
   of uncertainty at their clock pins instead, 28 ps in all with the 8 ps of
   the clock.
 - The fakeram inputs need about 50 ps of hold at every corner. The SRAM
-  clock schedule meets it by clocking the macros 45 ps (SS) ahead of the
-  registers, and the hold repair pads only the inputs that still fail.
+  clock schedule meets most of it by clocking the macros ahead of the
+  registers (35 ps in the partition and 20 ps at the top, at SS), and the
+  hold repair pads only the inputs that still fail.
 - The layout repairs hold to 5 ps at FF and SS on its own estimates, and
   pads only the ends under that margin: ends that meet it get nothing
   more. In release 1.0 the repair kept 10 ps and also padded ends that
