@@ -268,8 +268,8 @@ bank-scan-sim: $(BANK_FINAL_NETLIST) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(
 	$(BANK_SCAN_SIM) --work $(BANK_DIR)/scan_sim_cut --cut
 
 # BANK IR FEED POINTS
-# The top's M8 straps (1.6 um wide, VDD and VSS 4 um apart, 8 um pitch, from y = 2.3 um) land on the
-# partition's M5 strap pins, so the partition's drop is judged with its supply fed only there. The
+# The top's M8 straps (2.0 um wide, VDD and VSS 1.0 um apart, 6.0 um pitch, from y = 2.3 um) land on
+# the partition's M5 strap pins, so the partition's drop is judged with its supply fed only there. The
 # sites are taken in the partition's own frame.
 bank-power-sources: $(BANK_FINAL_DEF) $(BANK_FLOW_DIR)/via_sites.py
 	$(PYTHON) $(BANK_FLOW_DIR)/via_sites.py --def $(BANK_FINAL_DEF) --layer M5 --pitch 6.0 \
