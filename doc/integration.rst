@@ -355,8 +355,10 @@ Clocks
   100 ps of skew over every register and SRAM clock pin of all five
   instances, at each corner. The chip balances its tree to the insertion
   given in the Liberty of the block.
-- Inside the partition routed with its M3 pins, the mean register clock
-  arrival is 272.2 ps at SS, 190.5 ps at TT and 144.3 ps at FF in ``func``.
+- Inside the partition the registers' mean clock arrival is 287 ps at SS
+  and 155 ps at FF behind its clock pin, by its tree report in run r26.
+  Releases 1.1 to 1.3 keep that tree. The routed figure of each corner
+  stands in the header of the partition's stand-alone constraints.
 
 Resets
 ======

@@ -830,15 +830,17 @@ Clock tree
   each corner. The budget read of the design review estimated 440 to 530 ps
   of insertion at the slow corner.
 - The partition's own tree has its mean register clock arrival at 287 ps
-  at SS (155 ps at FF) with its pins on M3. In place, with the partition's
-  clock pin driven by the trunk, the flat timing finds the copies'
-  registers 25 ps later than that predicts, so the trunk is balanced to
-  311 ps behind the partition clock pins. That leaves about 210 ps for the
-  top's trunk and branches to the partition clock pins, whose buffers are
-  SLVT, and the top's own registers are balanced to the same arrival. Over
-  all five instances on the routed layout the latest register or SRAM
-  clock pin is reached in 571.6 ps at SS (350.5 ps at FF), with 79.9 ps of
-  skew at SS (44.3 ps at FF), the SRAM offsets included (run r26).
+  at SS (155 ps at FF) with its pins on M3, by its tree report in run r26.
+  In place, with the partition's clock pin driven by the trunk and the
+  trunk balanced to 286 ps (run r23's figure), the flat timing of run r26
+  found the copies' registers 25 ps later than the top's, so the trunk is
+  balanced to 311 ps behind the partition clock pins. That leaves about
+  210 ps for the top's trunk and branches to the partition clock pins,
+  whose buffers are SLVT, and the top's own registers are balanced to the
+  same arrival. Over all five instances on the routed layout the latest
+  register or SRAM clock pin is reached in 571.6 ps at SS (350.5 ps at
+  FF), with 79.9 ps of skew at SS (44.3 ps at FF), the SRAM offsets
+  included (run r26).
 - ``ring_clk`` enters on the west edge and clocks only the ring node.
 
 SRAM clock schedule
@@ -859,10 +861,10 @@ about 16 ps short and the shortest about 42 ps short once the clock's
 variation is counted. Run r24 padded them with 852 hold buffers in each
 partition and 457 at the top. We clock every SRAM early instead, by an
 offset d at SS, which the tree gives at FF scaled by 0.53 (151.1 ps
-against 286.1 ps of mean arrival in the partition). Hold-free inputs would
-need d of about 85 ps, more than the skew cap allows, so the schedule
-takes the largest offset that stays under the cap and the hold repair pads
-the inputs that still fail.
+against 286.1 ps of mean arrival in the partition of run r23). Hold-free
+inputs would need d of about 85 ps, more than the skew cap allows, so the
+schedule takes the largest offset that stays under the cap and the hold
+repair pads the inputs that still fail.
 
 - Skew. The cap spans every register and SRAM clock pin of all five
   instances. Trial layouts at SS (late arrivals) had the top's registers

@@ -22,9 +22,9 @@ export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 90
 # The partition's mean register arrival behind its clock pin at the slow corner. Its own tree report
-# gives 287 ps, but with the copies in place the flat timing found their registers 25 ps later than
-# the top's when the trunk was balanced to 286 ps, which cost the top's output ports that much hold
-# against the mean of all five instances. The trunk is balanced to the flat figure.
+# gives 287 ps (run r26). With the trunk balanced to 286 ps, run r23's figure, the flat timing of run
+# r26 found the copies' registers 25 ps later than the top's, which cost the top's output ports that
+# much hold against the mean of all five instances. The trunk is balanced to the flat figure.
 export TOP_PARTITION_INSERTION = 311
 export TOP_TRUNK_TOLERANCE = 15
 # The merge SRAMs' clock arrival ahead of the registers' mean at the slow corner (ps), derived in
