@@ -43,7 +43,10 @@ and layout of the top are made from the partition views.
    * - SPEF
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - From the final layout. The top parasitics end at the partition
-       pins
+       pins. The three files carry the same nominal RC, because each is
+       extracted with the same process corner and the kit's one set of
+       extraction rules. The requirement of parasitics at both corners is
+       met only in that sense
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``
      - Stand-alone constraints for ``func`` and ``shift`` at each corner
@@ -352,8 +355,10 @@ Clocks
   100 ps of skew over every register and SRAM clock pin of all five
   instances, at each corner. The chip balances its tree to the insertion
   given in the Liberty of the block.
-- Inside the partition routed with its M3 pins, the mean register clock
-  arrival is 272.2 ps at SS, 190.5 ps at TT and 144.3 ps at FF in ``func``.
+- Inside the partition the registers' mean clock arrival is 287 ps at SS
+  and 155 ps at FF behind its clock pin, by its tree report in run r26.
+  Releases 1.1 to 1.3 keep that tree. The routed figure of each corner
+  stands in the header of the partition's stand-alone constraints.
 
 Resets
 ======

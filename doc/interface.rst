@@ -497,6 +497,8 @@ Write response
 - SLVERR for a malformed burst, and for a burst that has a line whose
   ownership request the host answered with GO-Err. The other lines of such
   a burst are still written.
+- At most 15 accepted bursts wait for their B response, besides one whose
+  response is on the B channel, and ``axi_awready`` is low while 15 do.
 
 Same line from the NIC
 ----------------------
@@ -514,11 +516,12 @@ The read-hit latency is counted from the rising edge at which the AR
 handshake completes to the first rising edge at which ``axi_rvalid`` is high
 with the first beat of that burst.
 
-- With no contention it is exactly 9 cycles.
+- With no other request, W beat or H2D message in flight it is exactly 9
+  cycles.
 - For a burst whose first beat hits the cache it is at most 10 cycles, as
-  long as ``axi_rready`` is high and no older read of the same ID is still
-  outstanding. The tenth cycle covers one bank yield to host work. Later
-  beats that hit follow at one a cycle.
+  long as ``axi_rready`` is high from the AR handshake to the first beat and
+  no older read of the same ID is still outstanding. The tenth cycle covers
+  one bank yield to host work. Later beats that hit follow at one a cycle.
 - After a cycle in which a bank was yielded to host work, ``axi_arready`` is
   low for one cycle.
 - Read hits are accepted at one beat a cycle, 64 bytes each (51.2 GB/s at
@@ -543,7 +546,9 @@ Requests sent for NIC requests
    * - Read, line not held
      - RdShared, once per line whatever the number of reads waiting
    * - Read, replaced way holds a valid line
-     - CleanEvict for that line, besides the RdShared
+     - CleanEvict for that line, besides the RdShared. An invalid way is
+       filled first. Which valid way is replaced is free, but never the way
+       of the set's latest read hit or fill
    * - Write, table entry closed with all 64 byte-valid bits set
      - RdOwnNoData
    * - Write, table entry closed with a partial mask
@@ -552,12 +557,17 @@ Requests sent for NIC requests
      - DirtyEvict, unless a snoop has taken the line first
 
 Every write is written through. A write entry closes when its mask is full,
-when its close timer expires (``CONTROL.close_timer`` cycles after the
-entry was allocated), or when a read or a snoop to its line arrives. On
-closing it invalidates any copy of the line in its bank. If the line sits in
-a victim slot, the entry waits until the slot is freed before it sends its
-ownership request. With ``close_timer`` at 0 a partial write closes only on
-a full mask, a read or a snoop, and its B response waits until then.
+when its close timer expires, or when a read or a snoop to its line arrives.
+The close timer starts when the table takes the entry's first beat, never
+before that beat's W handshake, and expires ``CONTROL.close_timer`` cycles
+later. A change of ``close_timer`` applies to entries whose first beat the
+table takes after it. An entry taken in the first cycle after the change is
+timed only if the new value is not 0, and then with the old value (0
+counting as 65,536). On closing the entry invalidates any copy of the line
+in its bank. If the line sits in a victim slot, the entry waits until the
+slot is freed before it sends its ownership request. With ``close_timer`` at
+0 a partial write closes only on a full mask, a read or a snoop, and its B
+response waits until then.
 
 After RdOwn, the host's data is merged under the inverse of the byte-valid
 mask, so the NIC bytes stay. The line counts as modified only once the GO
@@ -766,7 +776,8 @@ their order is free.
    * - Reads of one ID, any lines
      - Return in order.
    * - Reads of different IDs
-     - Order free, beats may interleave.
+     - Order free, beats may interleave. A miss has no latency bound, and
+       misses of different IDs are served in no fixed order.
    * - Reads that miss on one line
      - One RdShared. Later reads join the first one's table entry and all
        return from the one fill. A read that finds the entry after its GO-I
@@ -874,7 +885,9 @@ from the request to the acknowledge, so the acknowledge is back through its
 synchronizer in time for the answer header in every phase of the two
 clocks. The handshake is idle again 8 ``ring_clk`` cycles after the header,
 which sets the least spacing. A frame for this node that arrives sooner
-after one that made an access is answered not_ready and makes no access.
+after one that made an access is answered not_ready and makes no access. A
+frame answered with the error bit and without not_ready counts as an access
+here.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -969,8 +982,9 @@ sweep, these hold:
 - ``axi_bvalid``, ``axi_rvalid`` and every ``cxl_d2h_*_valid`` are 0.
 
 After ``rst_n`` rises each bank writes all 64 tag words to invalid, one a
-cycle. The ports become ready once all four banks have finished, about 70
-cycles after the reset ends, and ``STATUS`` then reads 0x1F. A core reset
+cycle. The ports become ready once all four banks have finished, and
+``STATUS`` then reads 0x1F. A transfer can first complete at the 68th
+``clk`` edge after the first one that samples ``rst_n`` high. A core reset
 empties the cache, the table, the victim and fill slots and every queue,
 returns ``CONTROL`` to its reset value and clears the counters and
 ``ERRLOG``. Requests that were outstanding on CXL are forgotten, which is
@@ -982,8 +996,10 @@ captures a frame's header:
 
 - The frame is answered normally if ``rst_n`` is high from 40 ns before
   that edge until the answer header is sent.
-- The frame is answered not_ready if ``rst_n`` is low at any time more than
-  one and less than three ``ring_clk`` periods after that edge.
+- The frame is answered not_ready if a ``clk`` edge that samples ``rst_n``
+  low comes more than one ``ring_clk`` period and less than three
+  ``ring_clk`` periods less one ``clk`` cycle after that edge (10 ns to
+  28.75 ns).
 - Between these cases either answer can occur. An access acknowledged just
   before the reset returns the values it found, because the read-data hold
   register has no reset.
