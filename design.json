@@ -74,7 +74,8 @@
       "+test=ring +seed=8",
       "+test=resets +seed=9",
       "+test=review +seed=10",
-      "+test=second_review +seed=11"
+      "+test=second_review +seed=11",
+      "+test=burst_error +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

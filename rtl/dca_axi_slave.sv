@@ -64,9 +64,7 @@ module dca_axi_slave
   // write response order
   output logic [4:0]   b_head_seq,
   input  logic         b_head_held,     // an entry still holds a beat of the head burst
-  input  logic         b_err_mark,
-  input  logic [4:0]   b_err_first,
-  input  logic [4:0]   b_err_last,
+  input  logic [15:0]  b_err_bursts,    // bursts answered SLVERR, by sequence number
 
   // read data into the R register
   output logic         r_room,
@@ -353,23 +351,12 @@ module dca_axi_slave
   logic [5:0]  b_id_q;
   logic [1:0]  b_resp_q;
   logic [3:0]  bq_head_index;
-  logic [15:0] bq_err_range;
 
   assign bq_head_index = bq_head[3:0];
   assign bq_count_next = bq_tail - bq_head + {4'd0, aw_accept} - {4'd0, b_release};
   assign b_release = bq_valid[bq_head_index] && bq_complete[bq_head_index] && !b_head_held
                      && (!b_valid_q || axi_bready);
   assign b_head_seq = bq_head;
-
-  // Pending bursts span at most 16 sequence numbers, so the range test works on the low four bits.
-  logic [4:0] b_err_span;
-  assign b_err_span = b_err_last - b_err_first;
-
-  for (genvar i = 0; i < 16; i++) begin : g_err_range
-    logic [3:0] offset;
-    assign offset = i[3:0] - b_err_first[3:0];
-    assign bq_err_range[i] = b_err_mark && {1'b0, offset} <= b_err_span;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +403,7 @@ module dca_axi_slave
         if (w_leave && wb_last[wb_head] && wb_seq[wb_head][3:0] == i[3:0]) begin
           bq_complete[i] <= 1'b1;
         end
-        if (bq_err_range[i]) begin
+        if (b_err_bursts[i]) begin
           bq_err[i] <= 1'b1;
         end
       end

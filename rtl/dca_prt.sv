@@ -110,9 +110,7 @@ module dca_prt
   // WRITE RESPONSE ORDER
   input  logic [4:0]   b_head_seq,
   output logic         b_head_held,
-  output logic         b_err_mark,
-  output logic [4:0]   b_err_first,
-  output logic [4:0]   b_err_last,
+  output logic [15:0]  b_err_bursts,      // bursts answered SLVERR, by sequence number
 
   // EVENTS TO THE REPLAY QUEUE, ONE CYCLE LATE
   output logic [31:0]  entry_freed,
@@ -156,8 +154,7 @@ module dca_prt
   logic [ENTRIES-1:0] e_victim_wait;   // invalidation found the line in a victim slot
   logic [ENTRIES-1:0] e_victim_seen;   // a victim slot freed since the invalidation issued
   logic [5:0]         e_waiters [ENTRIES];
-  logic [4:0]         e_first_seq [ENTRIES];
-  logic [4:0]         e_last_seq [ENTRIES];
+  logic [15:0]        e_bursts [ENTRIES];  // bursts with a beat in the entry, by sequence number
   logic [15:0]        e_deadline [ENTRIES];
   logic [ENTRIES-1:0] e_timed;
   logic [ENTRIES-1:0] e_snp;           // parked snoop
@@ -851,8 +848,7 @@ module dca_prt
         e_victim_wait[i] <= 1'b0;
         e_snp[i] <= 1'b0;
         e_fwd_pending[i] <= 2'd0;
-        e_first_seq[i] <= nic_xbr_seq;
-        e_last_seq[i] <= nic_xbr_seq;
+        e_bursts[i] <= 16'd1 << nic_xbr_seq[3:0];
         e_deadline[i] <= deadline_next;
         e_timed[i] <= close_timer != 16'd0;
         if (alloc_write) begin
@@ -981,7 +977,7 @@ module dca_prt
             e_full[i] <= 1'b1;
           end
           if (ev_wjoin[i]) begin
-            e_last_seq[i] <= nic_xbr_seq;
+            e_bursts[i][nic_xbr_seq[3:0]] <= 1'b1;
           end
           if (ev_park[i]) begin
             e_snp[i] <= 1'b1;
@@ -1074,23 +1070,21 @@ module dca_prt
   assign any_freed = |freed_q;
 
   // WRITE RESPONSE ORDER
+  // At most 15 bursts wait for their B and an entry's bursts are all among them, so the low four bits
+  // of a sequence number name a burst.
   logic [ENTRIES-1:0] holds_head;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_hold
-    assign holds_head[i] = e_valid[i] && e_write[i] && e_first_seq[i] == b_head_seq;
+    assign holds_head[i] = e_valid[i] && e_write[i] && e_bursts[i][b_head_seq[3:0]];
   end
 
   assign b_head_held = |holds_head;
 
   always_comb begin
-    b_err_mark = 1'b0;
-    b_err_first = 5'd0;
-    b_err_last = 5'd0;
+    b_err_bursts = 16'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (err_free[i]) begin
-        b_err_mark = 1'b1;
-        b_err_first = e_first_seq[i];
-        b_err_last = e_last_seq[i];
+        b_err_bursts = b_err_bursts | e_bursts[i];
       end
     end
   end

@@ -120,8 +120,9 @@ module dca_top
   logic [511:0] wh_data;
   logic [63:0]  wh_strb;
   logic [4:0]   wh_seq;
-  logic [4:0]   b_head_seq, b_err_first, b_err_last;
-  logic         b_head_held, b_err_mark;
+  logic [4:0]   b_head_seq;
+  logic [15:0]  b_err_bursts;
+  logic         b_head_held;
   logic         r_room, r_push, r_push_last;
   logic [5:0]   r_push_id;
   logic [511:0] r_push_data;
@@ -182,9 +183,7 @@ module dca_top
     .w_beat_strobed (w_beat_strobed),
     .b_head_seq   (b_head_seq),
     .b_head_held  (b_head_held),
-    .b_err_mark   (b_err_mark),
-    .b_err_first  (b_err_first),
-    .b_err_last   (b_err_last),
+    .b_err_bursts (b_err_bursts),
     .r_room       (r_room),
     .r_push       (r_push),
     .r_push_id    (r_push_id),
@@ -527,9 +526,7 @@ module dca_top
     .dreq_addr             (dreq_addr),
     .b_head_seq            (b_head_seq),
     .b_head_held           (b_head_held),
-    .b_err_mark            (b_err_mark),
-    .b_err_first           (b_err_first),
-    .b_err_last            (b_err_last),
+    .b_err_bursts          (b_err_bursts),
     .entry_freed           (entry_freed),
     .entry_ready           (entry_ready),
     .entry_error           (entry_error),
