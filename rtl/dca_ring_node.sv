@@ -14,7 +14,7 @@ module dca_ring_node (
   input  logic        ev_miss,
   input  logic        ev_snoop,
   input  logic        ev_write,
-  input  logic        err_valid,
+  input  logic [1:0]  err_count,         // unexpected messages logged in this cycle
   input  logic [1:0]  err_channel,
   input  logic [3:0]  err_opcode,
   input  logic [5:0]  err_cqid,
@@ -181,7 +181,7 @@ module dca_ring_node (
     .ev_miss         (ev_miss),
     .ev_snoop        (ev_snoop),
     .ev_write        (ev_write),
-    .err_valid       (err_valid),
+    .err_count       (err_count),
     .err_channel     (err_channel),
     .err_opcode      (err_opcode),
     .err_cqid        (err_cqid),

@@ -15,7 +15,7 @@ module dca_ring_regs (
   input  logic        ev_miss,
   input  logic        ev_snoop,
   input  logic        ev_write,
-  input  logic        err_valid,
+  input  logic [1:0]  err_count,         // unexpected messages logged in this cycle
   input  logic [1:0]  err_channel,
   input  logic [3:0]  err_opcode,
   input  logic [5:0]  err_cqid,
@@ -155,6 +155,12 @@ module dca_ring_regs (
   // The log keeps the first unexpected message after a clear and counts
   // every one, saturating at 255. A message in the cycle of the clearing
   // write is the first of the new log.
+  logic       err_valid;
+  logic [8:0] error_sum;
+
+  assign err_valid = err_count != 2'd0;
+  assign error_sum = {1'b0, error_count} + {7'd0, err_count};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
@@ -167,7 +173,7 @@ module dca_ring_regs (
       error_channel <= err_valid ? err_channel : 2'd0;
       error_opcode <= err_valid ? err_opcode : 4'd0;
       error_cqid <= err_valid ? err_cqid : 6'd0;
-      error_count <= 8'(err_valid);
+      error_count <= {6'd0, err_count};
     end else if (err_valid) begin
       error_valid <= 1'b1;
       if (!error_valid) begin
@@ -175,9 +181,7 @@ module dca_ring_regs (
         error_opcode <= err_opcode;
         error_cqid <= err_cqid;
       end
-      if (error_count != 8'hff) begin
-        error_count <= error_count + 8'd1;
-      end
+      error_count <= error_sum[8] ? 8'hff : error_sum[7:0];
     end
   end
 

@@ -676,33 +676,61 @@ module dca_top
   );
 
   // UNEXPECTED H2D MESSAGES
-  // Dropped at the port register, one a cycle, and reported to the error log.
+  // A response or data message is dropped once its class is known, in its second cycle in the register.
+  // An unexpected snoop is logged two cycles after its handshake as well, wherever it waits, so the log
+  // follows the order of arrival and takes the messages of one cycle as snoop, response, data.
   logic       snoop_drop, rsp_drop, data_drop;
-  logic       err_valid;
+  logic       snoop_taken_bad;
+  logic [1:0] snoop_log_valid;
+  logic [2:0] snoop_log_opcode [2];
+  logic [1:0] err_count;
   logic [1:0] err_channel;
   logic [3:0] err_opcode;
   logic [5:0] err_cqid;
 
   assign snoop_drop = snp_valid && !snp_legal;
-  assign rsp_drop = hrsp_valid && hrsp_known && hrsp_class == CLS_UNEXPECTED && !snoop_drop;
-  assign data_drop = hdata_valid && hdata_known && hdata_class == CLS_UNEXPECTED && !snoop_drop && !rsp_drop;
+  assign rsp_drop = hrsp_valid && hrsp_known && hrsp_class == CLS_UNEXPECTED;
+  assign data_drop = hdata_valid && hdata_known && hdata_class == CLS_UNEXPECTED;
+  assign snoop_taken_bad = cxl_h2d_req_valid && cxl_h2d_req_ready && cxl_h2d_req_opcode != SNP_DATA
+                           && cxl_h2d_req_opcode != SNP_INV && cxl_h2d_req_opcode != SNP_CUR;
 
   assign snp_pop = snp_issue || snoop_drop;
   assign hrsp_pop = hrsp_issue || rsp_drop;
   assign hdata_pop = hdata_issue || data_drop;
 
+`ifndef SYNTHESIS
+  // The log order holds only while every unexpected response and data message is dropped in its
+  // first classed cycle.
+  bit rsp_classed_before, data_classed_before;
+
+  always_ff @(posedge clk) begin
+    rsp_classed_before <= hrsp_valid && hrsp_known && !hrsp_pop;
+    data_classed_before <= hdata_valid && hdata_known && !hdata_pop;
+    if (core_rst_n) begin
+      assert (!(rsp_drop && rsp_classed_before))
+        else $error("response dropped as unexpected after its first classed cycle");
+      assert (!(data_drop && data_classed_before))
+        else $error("data dropped as unexpected after its first classed cycle");
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      err_valid <= 1'b0;
+      snoop_log_valid <= 2'd0;
+      err_count <= 2'd0;
     end else begin
-      err_valid <= snoop_drop || rsp_drop || data_drop;
+      snoop_log_valid <= {snoop_log_valid[0], snoop_taken_bad};
+      err_count <= {1'b0, snoop_log_valid[1]} + {1'b0, rsp_drop} + {1'b0, data_drop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snoop_drop) begin
+    snoop_log_opcode[0] <= cxl_h2d_req_opcode;
+    snoop_log_opcode[1] <= snoop_log_opcode[0];
+    if (snoop_log_valid[1]) begin
       err_channel <= 2'd0;
-      err_opcode <= {1'b0, snp_opcode};
+      err_opcode <= {1'b0, snoop_log_opcode[1]};
       err_cqid <= 6'd0;
     end else if (rsp_drop) begin
       err_channel <= 2'd1;
@@ -1534,7 +1562,7 @@ module dca_top
     .ev_miss         (ev_miss_q),
     .ev_snoop        (ev_snoop_q),
     .ev_write        (ev_write_q && w_beat_strobed),
-    .err_valid       (err_valid),
+    .err_count       (err_count),
     .err_channel     (err_channel),
     .err_opcode      (err_opcode),
     .err_cqid        (err_cqid),
