@@ -74,9 +74,7 @@
       "+test=ring +seed=8",
       "+test=resets +seed=9",
       "+test=review +seed=10",
-      "+test=second_review +seed=11",
-      "+test=burst_error +seed=15",
-      "+test=errlog_order +seed=16"
+      "+test=second_review +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
