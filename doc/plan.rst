@@ -926,7 +926,7 @@ master and a scoreboard. Its runs are:
      - Same-ID bursts, R and B back-pressure, the close timer at 0
    * - ``errors``
      - GO-I, GO-Err on reads and writes, malformed bursts, unexpected H2D
-       messages
+       messages, H2D data just before and after the GO-Err of its request
    * - ``ring``
      - Every register, the counters, the least frame spacing
    * - ``resets``
