@@ -692,7 +692,9 @@ Handling of H2D responses and data
      - The slot is freed.
 
 GO and data for a read or an ownership request may come in either order,
-each at most once.
+each at most once. Data that arrives before the GO-Err of its request is
+expected and is not logged, and data that arrives after it is unexpected.
+Data and a GO-Err accepted in the same cycle count as data first.
 
 Every other H2D message is unexpected, among them:
 

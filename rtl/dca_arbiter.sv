@@ -171,7 +171,8 @@ module dca_arbiter
                  && (rsp_kind != HOP_VPULL || data_free);
   assign c_snoop = snp_valid && snp_legal && !(hrsp_present && snp_after_rsp) && rsp_free
                    && credit[snp_bank] != 3'd0;
-  assign c_data = hdata_valid && hdata_class != CLS_UNEXPECTED && !(data_kind == HOP_OWNDATA && merge_write_taken);
+  assign c_data = hdata_valid && hdata_class != CLS_UNEXPECTED && hdata_class != CLS_DISCARD
+                  && !(data_kind == HOP_OWNDATA && merge_write_taken);
   assign c_eop = eop_valid
                  && (!eop_credit || credit[eop_bank] != 3'd0)
                  && (eop_kind != HOP_MPULL || data_free)

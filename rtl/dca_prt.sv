@@ -448,11 +448,18 @@ module dca_prt
   assign hrsp_fill_state = hrsp_state == GO_S ? LINE_S : LINE_E;
 
   // H2D DATA CLASS
+  // Data is judged once, in its first cycle in the register, by whether the GO-Err of its request came
+  // before it. That GO-Err is then either applied to the entry or still waits in the response register.
   logic [4:0] d_index;
   logic       d_in_table;
+  logic       d_after_err;
+  logic       d_err_taken;
 
   assign d_index = hdata_cqid[4:0];
-  assign d_in_table = hdata_cqid < 6'(ENTRIES) && e_valid[d_index] && !e_got_data[d_index];
+  assign d_in_table = hdata_cqid < 6'(ENTRIES) && e_valid[d_index] && !e_got_data[d_index] && !e_err[d_index];
+  assign d_after_err = hrsp_known && hrsp_class != CLS_UNEXPECTED && hrsp_opcode == H2D_GO && r_state_err
+                       && hrsp_cqid == hdata_cqid;
+  assign d_err_taken = hrsp_consume && hrsp_opcode == H2D_GO && r_state_err && hrsp_cqid == hdata_cqid;
 
   logic [2:0] hdata_class_now;
 
@@ -473,8 +480,14 @@ module dca_prt
     end
   end
 
+  // Data that came before the GO-Err stays expected, and is dropped unlogged if that GO-Err is taken
+  // first, because the entry may be freed and taken again before the data would reach it.
   always_ff @(posedge clk) begin
-    hdata_class <= hdata_class_now;
+    if (!hdata_known) begin
+      hdata_class <= d_after_err ? CLS_UNEXPECTED : hdata_class_now;
+    end else if (d_err_taken && hdata_class != CLS_UNEXPECTED) begin
+      hdata_class <= CLS_DISCARD;
+    end
     hdata_bank <= e_bank[d_index];
     hdata_slot <= e_slot[d_index];
   end
@@ -814,6 +827,7 @@ module dca_prt
         end
       end
       if (e_valid[i] && e_write[i]) begin
+        // RdOwn data issued before the GO-Err reaches the merge macros before a beat can take the entry.
         if (e_state[i] == W_OWN_WAIT && e_got_go[i] && e_err[i]) begin
           ev_free[i] = 1'b1;
           err_free[i] = 1'b1;

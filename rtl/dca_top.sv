@@ -681,6 +681,7 @@ module dca_top
   // UNEXPECTED H2D MESSAGES
   // Dropped at the port register, one a cycle, and reported to the error log.
   logic       snoop_drop, rsp_drop, data_drop;
+  logic       data_discard;
   logic       err_valid;
   logic [1:0] err_channel;
   logic [3:0] err_opcode;
@@ -689,10 +690,11 @@ module dca_top
   assign snoop_drop = snp_valid && !snp_legal;
   assign rsp_drop = hrsp_valid && hrsp_known && hrsp_class == CLS_UNEXPECTED && !snoop_drop;
   assign data_drop = hdata_valid && hdata_known && hdata_class == CLS_UNEXPECTED && !snoop_drop && !rsp_drop;
+  assign data_discard = hdata_valid && hdata_known && hdata_class == CLS_DISCARD;
 
   assign snp_pop = snp_issue || snoop_drop;
   assign hrsp_pop = hrsp_issue || rsp_drop;
-  assign hdata_pop = hdata_issue || data_drop;
+  assign hdata_pop = hdata_issue || data_drop || data_discard;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -32,6 +32,7 @@ package dca_top_pkg;
   localparam logic [2:0] CLS_VDROP      = 3'd4;
   localparam logic [2:0] CLS_FILL_DATA  = 3'd5;
   localparam logic [2:0] CLS_OWNDATA    = 3'd6;
+  localparam logic [2:0] CLS_DISCARD    = 3'd7;   // data for a request answered GO-Err after it came
 
   // REPLAY SLOT STATES
   localparam logic [2:0] Q_WAIT   = 3'd0;   // next beat needs a lookup
