@@ -684,6 +684,7 @@ module dca_top
   logic [1:0] snoop_log_valid;
   logic [2:0] snoop_log_opcode [2];
   logic [1:0] err_count;
+  logic       data_discard;
   logic [1:0] err_channel;
   logic [3:0] err_opcode;
   logic [5:0] err_cqid;
@@ -691,12 +692,13 @@ module dca_top
   assign snoop_drop = snp_valid && !snp_legal;
   assign rsp_drop = hrsp_valid && hrsp_known && hrsp_class == CLS_UNEXPECTED;
   assign data_drop = hdata_valid && hdata_known && hdata_class == CLS_UNEXPECTED;
+  assign data_discard = hdata_valid && hdata_known && hdata_class == CLS_DISCARD;
   assign snoop_taken_bad = cxl_h2d_req_valid && cxl_h2d_req_ready && cxl_h2d_req_opcode != SNP_DATA
                            && cxl_h2d_req_opcode != SNP_INV && cxl_h2d_req_opcode != SNP_CUR;
 
   assign snp_pop = snp_issue || snoop_drop;
   assign hrsp_pop = hrsp_issue || rsp_drop;
-  assign hdata_pop = hdata_issue || data_drop;
+  assign hdata_pop = hdata_issue || data_drop || data_discard;
 
 `ifndef SYNTHESIS
   // The log order holds only while every unexpected response and data message is dropped in its
