@@ -13,6 +13,7 @@ module dca_arbiter
   input  logic        ar_delayed,
   input  logic        ar_queued,        // its ID has reads in the replay queue
   input  logic        ar_id_in_flight,  // a fresh read of its ID is still in the pipeline
+  input  logic        ar_next_waiting,  // a read waits behind the head
   input  logic [4:0]  queue_free,
   input  logic [2:0]  fresh_in_flight,
   output logic        ar_issue,
@@ -94,6 +95,7 @@ module dca_arbiter
 
   // NIC CANDIDATES
   logic       fresh_ok, park_ok;
+  logic       fresh_room;
   logic [2:0] fresh_kind;
   logic       replay_ok, write_ok;
   logic       prefer_write;
@@ -103,7 +105,11 @@ module dca_arbiter
   logic [1:0] n_bank;
   logic       n_uses_bank;
 
-  assign fresh_ok = ar_valid && !ar_queued && queue_free > {2'd0, fresh_in_flight} + 5'd1;
+  // A fresh read keeps a slot spare for a park, unless it has already waited. A head that cannot park
+  // because reads of its ID are still in flight goes in as a fresh read when a read waits behind it,
+  // and the response stage drops it behind them.
+  assign fresh_room = queue_free > {2'd0, fresh_in_flight} + {4'd0, !ar_delayed};
+  assign fresh_ok = ar_valid && (!ar_queued || (ar_id_in_flight && ar_next_waiting)) && fresh_room;
   assign park_ok = ar_valid && ar_queued && !ar_id_in_flight && queue_free > {2'd0, fresh_in_flight};
   assign fresh_kind = ar_bad ? NOP_ERR : NOP_READ;
   assign replay_ok = rq_valid && (rq_kind != NOP_ALLOC || credit[bank_of(rq_line)] != 3'd0);

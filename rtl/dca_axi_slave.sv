@@ -48,6 +48,10 @@ module dca_axi_slave
   input  logic         ar_issue,
   input  logic         ar_park,
   input  logic         ar_yield,
+  input  logic         ar_queued,       // the head's ID has reads in the replay queue
+  input  logic         ar_room_one,     // replay-queue room next cycle for one more fresh read
+  input  logic         ar_room_two,     // and for two more
+  output logic         ar_next_waiting,
 
   // write beat to issue, and the head beat at the crossbar stage
   output logic         wi_valid,
@@ -87,7 +91,8 @@ module dca_axi_slave
 
   // READ ADDRESS BUFFER
   // Two places hold the head, split into beats, and the next burst. A new burst is taken only when it can
-  // issue in the following cycle, so its first beat waits at most for one yield.
+  // issue in the following cycle, so its first beat waits at most for one yield. It also needs replay-queue
+  // room for itself and for a head in front of it, and is not taken behind a head that waits to park.
   logic        arh_valid, arn_valid;
   logic [5:0]  arh_id, arn_id;
   logic [39:0] arh_line, arn_line;
@@ -99,9 +104,13 @@ module dca_axi_slave
   logic        arh_leaves;
   logic        arh_valid_next, arn_valid_next;
   logic [8:0]  arh_beats_next;
+  logic        ar_room_next;
+  logic        arh_stuck;
 
   assign ar_accept = axi_arvalid && ar_ready_q;
   assign arh_leaves = ar_park || (ar_issue && arh_beats == 9'd1);
+  assign ar_room_next = arh_valid_next ? ar_room_two : ar_room_one;
+  assign arh_stuck = arh_valid && ar_queued && !arh_leaves;
 
   always_comb begin
     arh_valid_next = arh_valid;
@@ -128,7 +137,8 @@ module dca_axi_slave
     end else begin
       arh_valid <= arh_valid_next;
       arn_valid <= arn_valid_next;
-      ar_ready_q <= port_enable && !ar_yield && !arn_valid_next && (!arh_valid_next || arh_beats_next <= 9'd1);
+      ar_ready_q <= port_enable && !ar_yield && !arn_valid_next && (!arh_valid_next || arh_beats_next <= 9'd1)
+                    && ar_room_next && !arh_stuck;
       if (!arh_valid || arh_leaves) begin
         arh_delayed <= arn_valid;
       end else begin
@@ -169,6 +179,7 @@ module dca_axi_slave
   assign ar_beats = arh_beats;
   assign ar_bad = arh_bad;
   assign ar_delayed = arh_delayed;
+  assign ar_next_waiting = arn_valid;
 
   // WRITE ADDRESS BUFFER AND RESPONSE QUEUE
   // Every accepted AW takes a response slot, and its sequence number orders the B channel.

@@ -112,6 +112,7 @@ module dca_top
 
   // AXI SLAVE
   logic         ar_valid, ar_bad, ar_delayed, ar_issue, ar_park, ar_yield;
+  logic         ar_queued, ar_room_one, ar_room_two, ar_next_waiting;
   logic [5:0]   ar_id;
   logic [39:0]  ar_line;
   logic [8:0]   ar_beats;
@@ -170,6 +171,10 @@ module dca_top
     .ar_issue     (ar_issue),
     .ar_park      (ar_park),
     .ar_yield     (ar_yield),
+    .ar_queued    (ar_queued),
+    .ar_room_one  (ar_room_one),
+    .ar_room_two  (ar_room_two),
+    .ar_next_waiting (ar_next_waiting),
     .wi_valid     (wi_valid),
     .wi_line      (wi_line),
     .w_issue      (w_issue),
@@ -575,6 +580,36 @@ module dca_top
     end
   end
 
+  // ROOM FOR NEW READS
+  // Slots beyond one for every fresh read in flight, as they stand in the next cycle. Only the head
+  // spends them, by a fresh issue or a park, and a fresh read that returns its data gives one back.
+  // Slots that replays free are not counted, which only errs low. The late terms select among
+  // compares made early.
+  logic [4:0] queue_spare;
+  logic       spare_taken, spare_given;
+
+  assign queue_spare = queue_free - {2'd0, fresh_in_flight};
+  assign spare_taken = ar_issue || ar_park;
+  assign spare_given = n_valid[STAGES] && n_fresh[STAGES] && r_push;
+  assign ar_queued = head_id_queued;
+
+  always_comb begin
+    case ({spare_taken, spare_given})
+      2'b10: begin
+        ar_room_one = queue_spare >= 5'd2;
+        ar_room_two = queue_spare >= 5'd3;
+      end
+      2'b01: begin
+        ar_room_one = 1'b1;
+        ar_room_two = queue_spare >= 5'd1;
+      end
+      default: begin
+        ar_room_one = queue_spare >= 5'd1;
+        ar_room_two = queue_spare >= 5'd2;
+      end
+    endcase
+  end
+
   // RESPONSE ROOM
   // The places left in the D2H response queue, less the snoop and forward operations from the second
   // stage to the result register, are registered a cycle ahead. The host pipeline always advances,
@@ -628,6 +663,7 @@ module dca_top
     .ar_delayed        (ar_delayed),
     .ar_queued         (head_id_queued),
     .ar_id_in_flight   (ar_id_in_flight),
+    .ar_next_waiting   (ar_next_waiting),
     .queue_free        (queue_free),
     .fresh_in_flight   (fresh_in_flight),
     .ar_issue          (ar_issue),
