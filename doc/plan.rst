@@ -359,6 +359,16 @@ older read of that ID has returned, and no new beat of that ID is issued
 meanwhile, so replays never flood the NIC lane. The R path needs only a
 two-entry skid buffer. A burst that waits behind a blocked ID leaves the AR
 register for the replay queue as one entry, so other IDs keep streaming.
+It leaves once the fresh reads of its ID have cleared the pipeline. If a
+read waits behind it before then, its last beat is issued as a fresh read
+instead, the one exception to the rule above, and is dropped behind them.
+
+A new burst is taken at the AR port only while the replay queue holds a
+slot for it and one for the head in front of it, beyond a slot for every
+fresh read in flight, and never while the head waits to leave for the
+queue. Otherwise ``axi_arready`` is low. A taken read thus never waits
+behind one that can neither issue nor park, and the read-hit bound holds
+however full the queue is.
 
 Protocol
 ========
