@@ -163,31 +163,46 @@ $(TOP_REPAIRED_DB): $(TOP_DETAILED_DB) $(call content,top_eco,$(ROUTE_ECO_FILES)
 # HOLD PASS
 # The route repair judges hold on the router's extraction, which read up to 5.5 ps better than the
 # sign-off's on the worst path. Ends under the margin on the open tool's extraction get one delay cell
-# each beside their register, and the result is extracted and reported once more.
+# each beside their register. The flow leaves out hold from scan_en, which the shift mode's sign-off
+# times from the port's early budget of 0, so a second pass reads the shift mode's constraints and
+# pads the scan-enable pins that it finds under the margin. The result is extracted and reported once
+# more in both modes.
 TOP_EXTRACT_SCRIPT := $(TOP_FLOW_DIR)/eco_extract.tcl
+TOP_SDC_SHIFT := $(PROJECT_DIR)/constraints/dca_top.shift.sdc
 # $(call top_extract,DEF,SPEF,LOG)
 top_extract = ECO_LEFS='$(TOP_LEFS)' ECO_DEF=$(1) ECO_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_COPY) \
 	ECO_UNITS_LIB=$(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	RCX_RULES=$(PLATFORM_COPY)/rcx_patterns.rules \
 	openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_EXTRACT_SCRIPT) > $(3) 2>&1 \
 	|| { tail -20 $(3); exit 1; }; test -s $(2)
+# $(call top_hold,STEM,LOG,SETTINGS)
+top_hold = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_hold.tcl RUN_LOG_NAME_STEM=$(1) $(3) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
 
 TOP_HOLD_SCRIPTS := $(foreach step,hold_start eco_common eco_extract eco_hold,$(TOP_FLOW_DIR)/$(step).tcl)
-$(TOP_ROUTED_DB): $(TOP_REPAIRED_DB) $(call content,top_hold,$(TOP_HOLD_SCRIPTS))
-	rm -f $(TOP_RESULTS)/5_4_eco.def $(TOP_RESULTS)/5_6_hold.odb $(TOP_REPORTS)/5_6_hold.rpt $(TOP_REPORTS)/5_7_check.rpt
+$(TOP_ROUTED_DB): $(TOP_REPAIRED_DB) $(call content,top_hold,$(TOP_HOLD_SCRIPTS) $(TOP_SDC_SHIFT))
+	rm -f $(addprefix $(TOP_RESULTS)/,5_4_eco.def 5_6_hold.odb 5_7_shift.odb 5_shift.sdc) \
+	    $(addprefix $(TOP_REPORTS)/,5_6_hold.rpt 5_7_shift.rpt 5_8_check.rpt 5_8_check_shift.rpt)
+	cp $(TOP_SDC_SHIFT) $(TOP_RESULTS)/5_shift.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/hold_start.tcl RUN_LOG_NAME_STEM=5_5_def \
 	    HOLD_START_INPUT=5_4_eco.odb HOLD_START_DEF=$(TOP_RESULTS)/5_4_eco.def > $(TOP_DIR)/hold_def.log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/hold_def.log; exit 1; }
 	$(call top_extract,$(TOP_RESULTS)/5_4_eco.def,$(TOP_RESULTS)/5_4_eco.spef,$(TOP_DIR)/extract_route.log)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold ECO_INPUT=5_4_eco.odb \
-	    ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef > $(TOP_DIR)/hold.log 2>&1 || { tail -30 $(TOP_DIR)/hold.log; exit 1; }
+	$(call top_hold,5_6_hold,$(TOP_DIR)/hold.log,ECO_INPUT=5_4_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef)
 	sed -n '/^cells added/,$$p' $(TOP_REPORTS)/5_6_hold.rpt | grep -v '^  '
 	$(call top_extract,$(TOP_RESULTS)/5_6_hold.def,$(TOP_RESULTS)/5_6_hold.spef,$(TOP_DIR)/extract_hold.log)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_check ECO_CHECK_ONLY=1 \
-	    ECO_INPUT=5_6_hold.odb ECO_SPEF=$(TOP_RESULTS)/5_6_hold.spef ECO_REPORT=$(TOP_REPORTS)/5_7_check.rpt \
-	    > $(TOP_DIR)/hold_check.log 2>&1 || { tail -30 $(TOP_DIR)/hold_check.log; exit 1; }
-	cat $(TOP_REPORTS)/5_7_check.rpt
-	cp $(TOP_RESULTS)/5_6_hold.odb $@
+	$(call top_hold,5_7_shift,$(TOP_DIR)/hold_shift.log,ECO_INPUT=5_6_hold.odb ECO_SDC=5_shift.sdc \
+	    ECO_HOLD_FROM=scan_en ECO_SPEF=$(TOP_RESULTS)/5_6_hold.spef ECO_OUTPUT=$(TOP_RESULTS)/5_7_shift.odb \
+	    ECO_REPORT=$(TOP_REPORTS)/5_7_shift.rpt)
+	sed -n '/^cells added/,$$p' $(TOP_REPORTS)/5_7_shift.rpt | grep -v '^  '
+	$(call top_extract,$(TOP_RESULTS)/5_7_shift.def,$(TOP_RESULTS)/5_7_shift.spef,$(TOP_DIR)/extract_shift.log)
+	$(call top_hold,5_8_check,$(TOP_DIR)/hold_check.log,ECO_CHECK_ONLY=1 ECO_INPUT=5_7_shift.odb \
+	    ECO_SPEF=$(TOP_RESULTS)/5_7_shift.spef ECO_REPORT=$(TOP_REPORTS)/5_8_check.rpt)
+	$(call top_hold,5_8_check_shift,$(TOP_DIR)/hold_check_shift.log,ECO_CHECK_ONLY=1 ECO_INPUT=5_7_shift.odb \
+	    ECO_SDC=5_shift.sdc ECO_HOLD_FROM=scan_en ECO_SPEF=$(TOP_RESULTS)/5_7_shift.spef \
+	    ECO_REPORT=$(TOP_REPORTS)/5_8_check_shift.rpt)
+	cat $(TOP_REPORTS)/5_8_check.rpt $(TOP_REPORTS)/5_8_check_shift.rpt
+	cp $(TOP_RESULTS)/5_7_shift.odb $@
 
 # TOP FINISHING AND GDS
 # Fill, the final DEF and netlist, and the GDS with the partitions' layout merged in. Sign-off reads

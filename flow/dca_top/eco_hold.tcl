@@ -7,6 +7,9 @@ set input [setting ECO_INPUT 5_5_eco.odb]
 set output [setting ECO_OUTPUT $::env(RESULTS_DIR)/5_6_hold.odb]
 set report_file [setting ECO_REPORT $::env(REPORTS_DIR)/5_6_hold.rpt]
 set check_only [setting ECO_CHECK_ONLY 0]
+# The sign-off's shift constraints count port delays from the registers' mean clock arrival, which
+# their helper takes only from a built tree.
+set ::clock_tree_built 1
 load_design $input [setting ECO_SDC 5_route.sdc]
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
@@ -23,11 +26,17 @@ foreach corner $corners {
 set hold_margin [setting ECO_HOLD_MARGIN 5]
 set setup_floor [setting ECO_HOLD_SETUP_FLOOR 90]
 set hold_cell [setting ECO_HOLD_CELL BUFx2_ASAP7_75t_R]
+# ECO_HOLD_FROM limits the pass to paths from one port, for a mode whose other ends the first pass
+# has already judged.
+set from_args {}
+if {[setting ECO_HOLD_FROM ""] ne ""} {
+    set from_args [list -from [get_ports [setting ECO_HOLD_FROM ""]]]
+}
 
 proc hold_ends {margin} {
     set ends [dict create]
     foreach corner $::corners {
-        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
+        foreach end [find_timing_paths {*}$::from_args -path_delay min -corner $corner -group_path_count 10000 \
                 -endpoint_path_count 1 -slack_max $margin] {
             set pin [get_full_name [get_property $end endpoint]]
             set slack [get_property $end slack]
