@@ -34,10 +34,15 @@ module dca_prt
   input  logic [2:0]   host_xbr_snoop,
   input  logic [11:0]  host_xbr_uqid,
   input  logic [4:0]   host_xbr_entry,
-  input  logic         host_xbr_full,     // valid word of an invalidating entry is all ones
+  input  logic         host_xbr_full,     // valid word read in the previous cycle is all ones
   output logic         host_kill,
   output logic         host_match,
   output logic [4:0]   host_match_entry,
+
+  // BYTE-VALID WORD CHECK OF OPEN ENTRIES
+  output logic         mask_read,
+  output logic [4:0]   mask_read_entry,
+  input  logic         mask_port_busy,    // the host lane reads the valid word in this cycle
 
   // H2D MESSAGES AT THE ARBITER
   input  logic [3:0]   hrsp_opcode,
@@ -684,6 +689,64 @@ module dca_prt
     end
   end
 
+  // BYTE-VALID WORD CHECK
+  // An open entry that a partial beat joined is marked, and its valid word is read back once that
+  // beat's write is in the macro. A full word closes the entry. A beat that joins while the word is
+  // being read, or a host-lane read in the same cycle, sets the mark again. Marks are served round
+  // robin, so that a stream of beats to one entry does not hold back the others.
+  logic [ENTRIES-1:0] mask_wait;       // open entries only
+  logic [ENTRIES-1:0] mask_after, mask_upper;
+  logic [ENTRIES-1:0] mask_grant, mask_grant_upper, mask_grant_any;
+  logic [4:0]         mask_pick, mask_last;
+  logic               mask_taken, mask_full;
+  logic [4:0]         mask_taken_entry, mask_full_entry;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_mask
+    assign mask_after[i] = i[4:0] > mask_last;
+  end
+
+  assign mask_upper = mask_wait & mask_after;
+  assign mask_grant_upper[0] = mask_upper[0];
+  assign mask_grant_any[0] = mask_wait[0];
+
+  for (genvar i = 1; i < ENTRIES; i++) begin : g_mask_grant
+    assign mask_grant_upper[i] = mask_upper[i] && !(|mask_upper[i-1:0]);
+    assign mask_grant_any[i] = mask_wait[i] && !(|mask_wait[i-1:0]);
+  end
+
+  assign mask_grant = |mask_upper ? mask_grant_upper : mask_grant_any;
+
+  always_comb begin
+    mask_pick = 5'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (mask_grant[i]) begin
+        mask_pick = mask_pick | i[4:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_read <= 1'b0;
+      mask_last <= 5'd0;
+      mask_taken <= 1'b0;
+      mask_full <= 1'b0;
+    end else begin
+      mask_read <= |mask_wait;
+      if (|mask_wait) begin
+        mask_last <= mask_pick;
+      end
+      mask_taken <= mask_read && !mask_port_busy;
+      mask_full <= mask_taken && host_xbr_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_read_entry <= mask_pick;
+    mask_taken_entry <= mask_read_entry;
+    mask_full_entry <= mask_taken_entry;
+  end
+
   // EVENT VECTORS
   logic [ENTRIES-1:0] ev_close, ev_join, ev_wjoin, ev_park, ev_alloc;
   logic [ENTRIES-1:0] ev_rsp, ev_data, ev_eop, ev_dreq;
@@ -715,6 +778,9 @@ module dca_prt
     end
     if (h_close) begin
       ev_close = ev_close | host_hits;
+    end
+    if (mask_full) begin
+      ev_close[mask_full_entry] = 1'b1;
     end
     if (nic_join) begin
       ev_join = nic_hits;
@@ -770,6 +836,22 @@ module dca_prt
             && !e_goi[i] && e_bank[i] == b[1:0] && e_slot[i] == install_slot[b]) begin
           ev_install[i] = 1'b1;
         end
+      end
+    end
+  end
+
+  // CHECK MARKS
+  // A mark is cleared as its entry closes, so that the picker needs no entry state.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_mask_wait
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mask_wait[i] <= 1'b0;
+      end else if (ev_alloc[i] || ev_close[i] || e_expired[i]) begin
+        mask_wait[i] <= 1'b0;
+      end else if (ev_wjoin[i] || (mask_read && mask_port_busy && mask_read_entry == i[4:0] && entry_merge[i])) begin
+        mask_wait[i] <= 1'b1;
+      end else if (mask_grant[i]) begin
+        mask_wait[i] <= 1'b0;
       end
     end
   end

@@ -391,6 +391,8 @@ module dca_top
   logic         w_live;
   logic         nic_conflict, nic_wbeat_ok, nic_wbeat_first;
   logic         host_kill, host_match, host_xbr_full;
+  logic         mask_read;
+  logic [4:0]   mask_read_entry;
   logic [4:0]   host_match_entry;
   logic [2:0]   hrsp_class, hdata_class;
   logic         hrsp_known, hdata_known;
@@ -467,6 +469,9 @@ module dca_top
     .host_kill             (host_kill),
     .host_match            (host_match),
     .host_match_entry      (host_match_entry),
+    .mask_read             (mask_read),
+    .mask_read_entry       (mask_read_entry),
+    .mask_port_busy        (valid_read),
     .hrsp_opcode           (hrsp_opcode),
     .hrsp_state            (hrsp_state),
     .hrsp_cqid             (hrsp_cqid),
@@ -1219,14 +1224,16 @@ module dca_top
     .read_data     (merge_rdata[448 +: 64])
   );
 
+  // The host lane has the valid word's read port first, and the table's check of an open entry
+  // takes the cycles left.
   dca_sram_merge u_valid (
     .clk           (clk),
     .write_enable  (mv_valid),
     .write_address ({1'b0, mw_entry}),
     .write_data    (mv_data),
     .write_mask    (mv_mask),
-    .read_enable   (valid_read),
-    .read_address  ({1'b0, h_entry[1]}),
+    .read_enable   (valid_read || mask_read),
+    .read_address  ({1'b0, valid_read ? h_entry[1] : mask_read_entry}),
     .read_data     (valid_rdata)
   );
 
