@@ -381,7 +381,10 @@ response. The points below are the ones that shape the structure.
 - Write. Beats merge into an entry (masked writes of data and byte-valid
   bits). An entry's first beat writes its whole byte-valid word, so no bit
   survives from the entry's previous use. The entry closes on a full mask,
-  on its close timer, or when a read or snoop to its line arrives. It then
+  on its close timer, or when a read or snoop to its line arrives. After a
+  beat joins an open entry, the table reads the entry's byte-valid word back
+  in a cycle that the host lane leaves free, so a mask that several beats
+  fill closes the entry a few cycles after the last of them. A closed entry
   invalidates any copy in its bank, waits while a victim slot holds the line,
   and sends RdOwnNoData (full mask) or RdOwn (partial). Host data for RdOwn
   is written under the inverted mask and goes ahead of W beats at the merge
