@@ -693,7 +693,8 @@ module dca_prt
   // An open entry that a partial beat joined is marked, and its valid word is read back once that
   // beat's write is in the macro. A full word closes the entry. A beat that joins while the word is
   // being read, or a host-lane read in the same cycle, sets the mark again. Marks are served round
-  // robin, so that a stream of beats to one entry does not hold back the others.
+  // robin, so that a stream of beats to one entry does not hold back the others. The pointer follows
+  // the registered pick, a cycle late, to keep it off the pick path.
   logic [ENTRIES-1:0] mask_wait;       // open entries only
   logic [ENTRIES-1:0] mask_after, mask_upper;
   logic [ENTRIES-1:0] mask_grant, mask_grant_upper, mask_grant_any;
@@ -733,9 +734,7 @@ module dca_prt
       mask_full <= 1'b0;
     end else begin
       mask_read <= |mask_wait;
-      if (|mask_wait) begin
-        mask_last <= mask_pick;
-      end
+      mask_last <= mask_read_entry;
       mask_taken <= mask_read && !mask_port_busy;
       mask_full <= mask_taken && host_xbr_full;
     end
