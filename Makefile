@@ -21,6 +21,32 @@ bench:
 lock:
 	signoff lock
 
+# THE BENCH ON THE UNMENDED RTL
+# The tests of the repairs made after UNMENDED_COMMIT must each fail on that commit's RTL. They run
+# inside the bench's twelve runs, and here each alone. The RTL is taken from the repository's history
+# into build/, so this target needs a clone with its history and stays out of CI.
+UNMENDED_COMMIT := 41244d0
+UNMENDED_RUNS := mask_close:12 h2d_order:13 read_accept:14 burst_error:15 errlog_order:16
+UNMENDED_DIR := $(BUILD_DIR)/unmended
+.PHONY: bench-unmended
+bench-unmended:
+	rm -rf $(UNMENDED_DIR) && mkdir -p $(UNMENDED_DIR)/rtl
+	for file in $$(git -C $(PROJECT_DIR) ls-tree --name-only $(UNMENDED_COMMIT) rtl/); do \
+	    git -C $(PROJECT_DIR) show $(UNMENDED_COMMIT):$$file > $(UNMENDED_DIR)/$$file || exit 1; \
+	done
+	$(PYTHON) -c "import json; \
+	    design = json.load(open('$(PROJECT_DIR)/design.json')); \
+	    design['files'] = ['$(patsubst $(PROJECT_DIR)/%,%,$(UNMENDED_DIR))/' + name for name in design['files']]; \
+	    design['bench']['plusargs'] = ['+test=%s +seed=%s' % tuple(run.split(':')) for run in '$(UNMENDED_RUNS)'.split()]; \
+	    json.dump(design, open('$(UNMENDED_DIR)/design.json', 'w'), indent=2)"
+	sed -e 's|^design = .*|design = "$(patsubst $(PROJECT_DIR)/%,%,$(UNMENDED_DIR))/design.json"|' \
+	    $(PROJECT_DIR)/signoff/dca_top.toml > $(UNMENDED_DIR)/dca_top.toml
+	cd $(PROJECT_DIR) && signoff run $(patsubst $(PROJECT_DIR)/%,%,$(UNMENDED_DIR))/dca_top.toml --only design,bench \
+	    -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/unmended > $(UNMENDED_DIR)/signoff.log 2>&1; \
+	    grep -E "^(PASS|FAIL|ERROR) " $(UNMENDED_DIR)/signoff.log
+	$(PYTHON) $(PROJECT_DIR)/scripts/bench_verdicts.py --logs $(BUILD_DIR)/signoff/unmended/bench \
+	    --design $(UNMENDED_DIR)/design.json --fail $(foreach run,$(UNMENDED_RUNS),$(firstword $(subst :, ,$(run))))
+
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/run_steps.sh runs them all and prints the count.
 CI_STEPS := bench check-cases bank-ci top-early
