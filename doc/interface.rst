@@ -527,7 +527,11 @@ with the first beat of that burst.
 - Read hits are accepted at one beat a cycle, 64 bytes each (51.2 GB/s at
   800 MHz), while the host sends a snoop every other cycle.
 - While a burst of one ID waits on a miss, read hits of other IDs keep at
-  least 95% of that rate (48.6 GB/s).
+  least 95% of that rate (48.6 GB/s), as long as at most six further bursts
+  of the waiting ID were accepted behind the miss. Each further burst takes
+  a replay slot and lowers the rate by about 6.4 GB/s. From the fifteenth
+  the replay queue is full and ``axi_arready`` stays low until the miss is
+  answered. Every read hit that is accepted keeps the 10-cycle bound.
 
 CXL.cache behaviour
 ===================
@@ -952,7 +956,9 @@ a counter clears it, and an event in the cycle of the clearing write leaves
 the count at 1. A write to ``STATUS`` is ignored.
 
 ``ERRLOG`` keeps the fields of the first unexpected message after it was
-cleared and counts every one. A write of any value clears it, and a message
+cleared and counts every one. Messages count in the order of their
+handshakes, and messages of one cycle on different channels in the order
+snoop, response, data. A write of any value clears it, and a message
 in the cycle of the clearing write becomes the first of the new log.
 
 An address above 0x0006 is answered with the error bit set, reads 0 and
