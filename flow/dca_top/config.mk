@@ -28,8 +28,11 @@ export CHANNEL_WIDTH     = 10.8
 # A trial global route after detailed placement left 940 gcell edges short of tracks with the band
 # at 40% and none at 35%, because the band carries the crossbar, table and CXL buses east and west.
 # With scan, the placement repair and the clock tree in, the flow's global route at 35% left 29,785
-# gcell edges short on M2 to M7 (14% of the die over capacity), so the band is sized at 24%.
-export BAND_UTILIZATION  = 0.24
+# gcell edges short on M2 to M7 (14% of the die over capacity), so the band was sized at 24%. The
+# outline set then never grows, and the repairs made after release 1.3 added 1.3% of synthesized
+# area (9,387 to 9,507 um2), which no longer fits at 24%. At 25% the flow's global route shows the
+# same overflow as before them (717 against 780 gcell edges) and the detailed route is clean.
+export BAND_UTILIZATION  = 0.25
 export MERGE_CHANNEL     = 6.0
 export TOP_PIN_CLEAR_DEPTH  = 4.32
 export TOP_PIN_ROOM_DEPTH   = 10.8
