@@ -400,8 +400,10 @@ The findings and what was done with each:
        enable.
      - ``rst_n`` is registered at the top and again beside each partition,
        and the partition's constraints give it 625 ps; the table now says
-       so. ``scan_en`` has the shift mode's 5 ns.
-     - the partition's sign-off port budgets
+       so. ``scan_en`` is held at 0 in ``func`` and has the shift mode's
+       5 ns, against which the shift mode's sign-off at both levels times
+       it to every scan-mux select and clock-gate test enable.
+     - the partition's sign-off port budgets, both levels' shift-mode slack
    * - FR-08
      - minor
      - The 5.4 um and 1.08 um strap pitches are not multiples of the

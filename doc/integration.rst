@@ -275,9 +275,13 @@ BUFx4_ASAP7_75t_R in the constraints, and every output carries 5 fF, or
      - ``ring_clk``
      - 4 ns
      - 4 ns
-   * - ``rst_n``, ``scan_en``
+   * - ``rst_n``
      - ``clk``
      - 625 ps
+     -
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
      -
    * - ``scan_in[0]`` to ``[10]``, ``scan_out[0]`` to ``[10]``
      - ``clk``
@@ -289,7 +293,9 @@ BUFx4_ASAP7_75t_R in the constraints, and every output carries 5 fF, or
      - 625 ps
 
 In ``shift`` every port of the top has 5 ns in and out, the ring ports and
-chain 11 against ``ring_clk`` and all others against ``clk``.
+chain 11 against ``ring_clk`` and all others against ``clk``. ``scan_en`` is
+timed only there, with 5 ns in and an early 0, to every scan-mux select and
+clock-gate test enable.
 
 .. list-table:: Partition ports in ``func``
    :header-rows: 1
@@ -307,9 +313,13 @@ chain 11 against ``ring_clk`` and all others against ``clk``.
      - ``clk``
      -
      - 650 ps
-   * - ``rst_n``, ``scan_en``
+   * - ``rst_n``
      - ``clk``
      - 625 ps
+     -
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
      -
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``clk``
@@ -317,7 +327,8 @@ chain 11 against ``ring_clk`` and all others against ``clk``.
      - 1,000 ps
 
 In ``shift`` every port of the partition has 5 ns in and out against
-``clk``, and ``req_*`` keeps its early 30 ps. The crossbar budgets give the top the long part of the 1,212 ps
+``clk``, and ``req_*`` keeps its early 30 ps. ``scan_en`` is timed only
+there, as at the top. The crossbar budgets give the top the long part of the 1,212 ps
 stage, as the plan derives. The scan pins leave 250 ps to the partition,
 because the top drives ``scan_in`` straight from its scan-in ports and takes
 ``scan_out`` to a lockup latch, and those wires cross the die in ``func``
@@ -390,8 +401,9 @@ valid.
   the pin. The ring side sees it through a synchronizer, which the 32-cycle
   minimum covers in every phase of the two clocks.
 - After ``rst_n`` rises, the AXI and CXL ports stay not ready until all four
-  banks have swept their tags, about 70 cycles, and ``STATUS`` then reads
-  0x1F.
+  banks have swept their tags, and ``STATUS`` then reads 0x1F. A transfer
+  can first complete at the 68th ``clk`` edge after the first one that
+  samples ``rst_n`` high.
 - ``rst_n`` must be asserted only together with a reset of the CXL link,
   which discards every message in flight. A core reset with messages in
   flight and no link reset loses coherence.

@@ -180,8 +180,8 @@ Clocks, resets and modes
      - Functional mode
      - ``scan_en`` = 0
    * - ``shift``
-     - Scan shift
-     - ``scan_en`` = 1, every clock at 100 MHz
+     - Scan shift and capture
+     - ``scan_en`` free, 1 to shift, every clock at 100 MHz
 
 ``rst_n`` is registered at its pin and again beside each partition's pins,
 so that no reset path crosses the die in one cycle. A path straight from
@@ -1349,9 +1349,12 @@ Timing margins
   no more than a ``BUFx2`` (13 ps).
 - The flow times the shift paths in the functional mode with ``scan_en``
   left free, so that the chains get their hold repair. It leaves out hold
-  from ``scan_en`` itself, since both sign-off modes hold ``scan_en``
-  constant and no hold check starts at it there. Timed, it padded 965
-  scan-enable pins of the top in release 1.0.
+  from ``scan_en`` itself, which it would time from the ideal clock there
+  (965 scan-enable pins of the top padded in release 1.0). The shift mode's
+  sign-off times ``scan_en`` from its early budget of 0 after the
+  registers' mean arrival, and the top's hold pass after the route reads
+  those constraints and pads every scan-enable pin under 5 ps. The
+  partition's shortest ``scan_en`` path holds without it.
 - The longest stage is the tag compare: about 240 ps from the tag macro,
   the buffer bypass, the 32-bit compare, the way select and the P check,
   about 530 ps in all with variation, against 1,212 ps. The data read to
@@ -1362,11 +1365,15 @@ Timing margins
 Release 1.2 ECO
 ===============
 
-Release 1.2 narrows ``WRITE_COUNT`` to the W beats that carry at least
-one strobe. It is made as an ECO on the routed top of release 1.1, which
-stays the frozen design: ``rtl/``, ``tb/`` and the layout scripts of 1.1
-are unchanged, and make still rebuilds that layout. The partitions keep
-their 1.1 databases and views.
+Release 1.2 narrowed ``WRITE_COUNT`` to the W beats that carry at least
+one strobe. It was made as an ECO on the routed top of release 1.1, with
+the RTL, model and bench changes as patches in ``eco/``, and the
+partitions kept their 1.1 databases and views. Since release 1.4 those
+changes stand in ``rtl/``, ``model/`` and ``tb/`` and the top is laid out
+from the RTL. The ECO's patches and scripts (``eco/``,
+``flow/dca_top/eco.tcl`` and ``eco_image.tcl``) stay in the tree outside
+the build, and run at commit ``ec393f3``. This section describes release
+1.2.
 
 RTL patch
 ---------
@@ -1524,9 +1531,9 @@ extraction before and after the gate stage (run r28):
 
 The setup figures count from the top's own register arrivals, as the
 top's flow does, and keep the 60 ps that the flow holds for flat timing.
-In the shift mode ``scan_en`` selects every scan flop's ``SI``, so the new
-gates lie on no timed path into a flop there: their paths end at ``D``
-pins that the case analysis turns off.
+In the shift mode of release 1.2's constraints ``scan_en`` was held at 1,
+so the new gates lay on no timed path into a flop there: their paths ended
+at ``D`` pins that the case analysis turned off.
 
 At the sign-off of the release run r30, the counter's worst setup path
 starts at ``wb_head`` and runs through the tail gates and the AO221 into
@@ -1551,12 +1558,13 @@ record the nets routed again.
 Spare cells
 ===========
 
-Release 1.3 puts clusters of spare cells into the base layers of both
-levels, on the released routed databases: the partition of release 1.1
-and the ECO'd top of release 1.2. A fix found after the base layers are
-made can then be a metal-only change, which keeps every cell and fill
-cell in its place and uses only cells that the base already holds. The
-release changes no RTL, port, pin or clock.
+Clusters of spare cells stand in the base layers of both levels, put into
+each level's routed database by a scripted stage (since release 1.3). A
+fix found after the base layers are made can then be a metal-only change,
+which keeps every cell and fill cell in its place and uses only cells that
+the base already holds. The stage changes no logic, port, pin or clock.
+The figures below are release 1.3's, on the partition of release 1.1 and
+the ECO'd top of release 1.2; release 1.4's are in its run records.
 
 Cluster mix
 -----------
@@ -1810,7 +1818,9 @@ extraction, which reads long clock wires about 40% fast against the
 sign-off (section Release 1.2 ECO, Hold pass). Release 1.1's top read
 +5.7 ps on the scan step ``u_axi.rq_data1[449]`` to
 ``u_axi.rq_data0[444]`` in the flow, +0.3 ps on the open tool's
-extraction and +0.2 ps at the sign-off. Release 1.3 makes no layout from
-RTL, and its own check uses the open tool's extraction. The main flow's
-hold step stays open for the next layout made from RTL, with that gap of
-about 5.5 ps on the worst path.
+extraction and +0.2 ps at the sign-off. Since release 1.4 the top's route
+ends with a hold pass on the open tool's extraction, the ECO's hold pass
+made a stage of the flow: one ``BUFx2`` beside each end under 5 ps in
+``func``, then the same for the ends from ``scan_en`` under the shift
+mode's sign-off constraints. The partition keeps the route repair's hold
+step, which its sign-off passes with +5.7 ps at FF.
