@@ -15,13 +15,13 @@ dca_bank_spare,cell_area_um2,2288.16
 dca_bank_spare,core_area_um2,10352.6
 dca_bank_spare,die_area_um2,19241.1
 dca_bank_spare,excepted_endpoints,0
-dca_bank_spare,exceptions,2
-dca_bank_spare,hold_slack_ns,0.005668
+dca_bank_spare,exceptions,1
+dca_bank_spare,hold_slack_ns,0.005335
 dca_bank_spare,period_ns,1.25
 dca_bank_spare,power_mw,46.919
 dca_bank_spare,setup_slack_ns,0.005048
 dca_bank_spare,synth_cells,10708
-dca_bank_spare,timed_endpoints,17704
+dca_bank_spare,timed_endpoints,21480
 dca_bank_spare,wire_length_um,231171
 dca_top,bench_hit_throughput_gbps,51.2
 dca_top,bench_read_hit_latency_cycles,9
