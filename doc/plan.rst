@@ -971,9 +971,9 @@ snoop, read, idle), about twice one bank's share of the top's workload, so
 its power errs high. The top's bench stays on as the partition's extra
 bench.
 
-Mutants that no test reaches, with both levels above the bars (the
-partition 27 of 30 and 19 of 20 in control logic by its own bench, the top
-29 of 30 and 18 of 20):
+Surviving mutants, with both levels above the bars (the partition 27 of 30
+and 19 of 20 in control logic by its own bench, the top 26 of 30 and 17 of
+20 on the repaired RTL of release 1.4):
 
 - In the partition: bit 1 of the victim line-address hash
   (``rsp_victim_addr[1:0]``, which the top rebuilds from its bank number
@@ -983,9 +983,18 @@ partition 27 of 30 and 19 of 20 in control logic by its own bench, the top
   enable held high (it adds only reads in cycles with no lookup, whose data
   nothing uses), and in control logic the data-macro read on a miss (it
   loads ``rsp_data`` in an answer that carries no data).
-- In the top: the replay queue's bank hash for slot 7 and its burst merge
-  (they change only order and timing), and the write GO-Err path of table
-  entry 23 (a write never takes the last free entry).
+- In the top, reached by no test: the replay queue's bank hash for slot 7
+  and its burst merge (they change only order and timing).
+- In the top, with no better test yet (open): a write entry's error bit
+  set by every response in ``W_OWN_WAIT``, which a GO-Err for another
+  request beside a write that waits for its RdOwn data would show; the
+  read install condition inverted (``ev_install``), which frees a read
+  entry early on an entry the tests rarely give a read; the round-robin
+  grant of the mask check stuck, which changes which open entry's mask is
+  read first; a constant bit of the forward count's index
+  (``e_fwd_pending``); and the fill-slot snoop select of one partition copy
+  (``u_bank3.u_fill_buffer.go_invalid``), which the partition's own bench
+  judges.
 
 Sizes and margins
 =================
