@@ -102,6 +102,11 @@ report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fan
 # In shift mode scan_en is free, and its tree reaches every scan-mux select and clock-gate test enable
 # of both levels. The delay from the port to the latest and the earliest of those pins is reported
 # with the worst slacks of the paths that start at it.
+proc pin_arrival {pin check} {
+    set rise [get_property $pin arrival_${check}_rise]
+    set fall [get_property $pin arrival_${check}_fall]
+    return [expr {$check eq "max" ? max($rise, $fall) : min($rise, $fall)}]
+}
 if {$mode eq "shift"} {
     foreach check {max min} {
         set ends [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 100000 \
@@ -112,10 +117,11 @@ if {$mode eq "shift"} {
         }
         set worst 1e9
         set delays {}
+        set port [get_ports scan_en]
+        set start [pin_arrival $port $check]
         foreach end $ends {
             set worst [expr {min($worst, [get_property $end slack])}]
-            set points [get_property $end points]
-            lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+            lappend delays [expr {[pin_arrival [get_property $end endpoint] $check] - $start}]
         }
         set delays [lsort -real $delays]
         lappend lines [format "%s %s scan_en %s: %d ends, port to pin %.1f to %.1f ps, worst slack %.1f ps %s" \
