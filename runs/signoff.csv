@@ -55,16 +55,16 @@ dca_top_eco,timed_endpoints,56762
 dca_top_eco,wire_length_um,1.52806e+06
 dca_top_spare,bench_hit_throughput_gbps,51.2
 dca_top_spare,bench_read_hit_latency_cycles,9
-dca_top_spare,cell_area_um2,9527.23
+dca_top_spare,cell_area_um2,9672.47
 dca_top_spare,core_area_um2,114335
 dca_top_spare,die_area_um2,114335
-dca_top_spare,excepted_endpoints,224
-dca_top_spare,exceptions,10
-dca_top_spare,hold_slack_ns,0.004997
+dca_top_spare,excepted_endpoints,762
+dca_top_spare,exceptions,9
+dca_top_spare,hold_slack_ns,0.005117
 dca_top_spare,max_delays_ns,11.25
 dca_top_spare,period_ns,1.25
-dca_top_spare,power_mw,257.252
-dca_top_spare,setup_slack_ns,0.060474
-dca_top_spare,synth_cells,51575
-dca_top_spare,timed_endpoints,56762
-dca_top_spare,wire_length_um,1.52934e+06
+dca_top_spare,power_mw,257.714
+dca_top_spare,setup_slack_ns,0.056572
+dca_top_spare,synth_cells,52304
+dca_top_spare,timed_endpoints,69582
+dca_top_spare,wire_length_um,1.58128e+06
