@@ -366,10 +366,11 @@ Clocks
   100 ps of skew over every register and SRAM clock pin of all five
   instances, at each corner. The chip balances its tree to the insertion
   given in the Liberty of the block.
-- Inside the partition the registers' mean clock arrival is 287 ps at SS
-  and 155 ps at FF behind its clock pin, by its tree report in run r26.
-  Releases 1.1 to 1.3 keep that tree. The routed figure of each corner
-  stands in the header of the partition's stand-alone constraints.
+- Inside the partition the registers' mean clock arrival behind its clock
+  pin is 276.0 ps at SS, 195.0 ps at TT and 149.5 ps at FF on the routed
+  layout with its parasitics (the headers of the stand-alone constraints of
+  run r34's hand-off). The tree report of run r26, whose tree releases 1.1
+  to 1.4 keep, gave 287 ps at SS and 155 ps at FF before routing.
 
 Resets
 ======
@@ -594,8 +595,7 @@ change. Its function is release 1.2's. For integration:
   r32 matched the stand-alone constraints to the project's on all 1,154
   partition ports and 2,545 top ports to 0.000 ps in both modes at SS, TT
   and FF.
-- ``make handoff`` hands off release 1.3; ``RELEASE=1.2`` or
-  ``RELEASE=1.1`` hands off an earlier release from the same tree.
+- Release 1.3's hand-off is made at its commit, ``57745de``.
 
 A metal-only fix uses the spare cells as follows:
 
@@ -620,31 +620,65 @@ A metal-only fix uses the spare cells as follows:
   fix takes as a change of the logic, and each flop as one of the clock
   tree; its ``[frozen]`` table lists the cells taken, with its reason.
 
+Release 1.4
+===========
+
+Release 1.4 repairs five rules of the Glenbrook-DCA interface: a write
+entry whose mask several beats fill, H2D data against the GO-Err of its
+request, read acceptance behind a read that cannot issue, the scope of
+SLVERR after a GO-Err, and the order that ``ERRLOG`` keeps. Its shift mode
+times ``scan_en``. The top is laid out again from the repaired RTL, and the
+partition is built from the same RTL by the same flow as in release 1.3.
+For integration:
+
+- Unchanged: the ports, pins, pin order and LEF abstracts of both levels,
+  which ``make bank-spare-lef-check`` and ``make top-spare-lef-check`` find
+  equal to release 1.1's line for line; the outline, clocks, resets, power
+  grid and bump sites; the partition's layout figures and views; the
+  spare-cell mix, naming and map format.
+- Changed: the top's GDS, netlist, Liberty, SPEF, stand-alone constraints
+  and spare-cell map, all from the new layout. The top's cells, placement
+  and scan chains follow the new layout (12 chains and 8 lockup latches as
+  before, stitched along the new placement), and its 29 spare clusters
+  stand at new sites.
+- At the ports: an open write entry closes once its mask is full, so B
+  responses no longer wait for the close timer there; ``axi_arready`` is
+  also low while a read could not be served within the read-hit bound;
+  only bursts with a beat in a refused entry get SLVERR; data before the
+  GO-Err of its request is discarded without a log; ``ERRLOG`` keeps the
+  first message by handshake order. The interface specification gives the
+  rules.
+- ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` only, with a
+  5 ns input budget and an early 0 at 100 MHz, to every scan-mux select and
+  clock-gate test enable of both levels. Run r34 measured setup from ``scan_en`` of +3.77 ns at SS at the top and +4.48 ns in the partition, hold +5.3 ps at FF in the partition, and over both levels flat a delay from the port of 147.7 to 1,231.4 ps at SS (79.9 to 648.1 ps at FF) to 27,140 pins.
+- The hand-off of run r34 matched the stand-alone constraints to the
+  project's on all 1,154 partition ports and 2,545 top ports to 0.000 ps in both modes at SS, TT and FF.
+
 Open items
 ==========
 
-Release 1.3 is signed off: its release run r32 (commit ``57745de``; the tag ``v1.3`` is still to
-be made on it) ended SIGNOFF PASS on both levels of 1.3 with the release bars, and its hand-off
-views and spare-cell maps come from that run. Release 1.2 (commit ``b4c0292``, run r30), release
-1.1 (commit ``8e12b50``, run r27) and release 1.0 (commit ``fe848e2``, run r24) were signed off
-the same way; their tags are still to be made too. Nothing stands in the project's pending list.
-What the figures rest on, and where the margins are thin:
+Release 1.4 is signed off: its release run r34 (commit ``6411be0``; the tag ``v1.4`` is
+still to be made on it) ended SIGNOFF PASS on both levels with the release bars, and its hand-off
+views and spare-cell maps come from that run. Release 1.3 (commit ``57745de``, run r32), release
+1.2 (commit ``b4c0292``, run r30), release 1.1 (commit ``8e12b50``, run r27) and release 1.0
+(commit ``fe848e2``, run r24) were signed off the same way; their tags are still to be made too.
+Nothing stands in the project's pending list. What the figures rest on, and where the margins are thin:
 
 - The SRAM timing views are typical only, derated by 10% at every corner, so every timing and power
   figure through an SRAM is an estimate.
-- The sign-off DRC samples windows (42 of the partition's 209, 238 of the top's 1,189 in run r32).
-  The kit has no LVS deck: the layout's metal and vias are traced to the cells' pins, and the
-  partition to its pins at the top.
-- The top's hold at FF is +5.0 ps alone (scan steps between AXI request registers) and +5.0 ps
-  over both levels flat. The top's drop on ``VDD`` is 1.432% of its 1.5% share.
+- The sign-off DRC samples windows. The kit has no LVS deck: the layout's metal and vias are
+  traced to the cells' pins, and the partition to its pins at the top.
+- The top's hold at FF is +5.1 ps alone and +5.2 ps over both levels flat; the
+  partition's is +5.3 ps in ``shift`` (from ``scan_en``). The top's drop on ``VDD`` is 1.432% of
+  its 1.5% share.
 - The top's port budgets count from a register of the top nearest the mean clock arrival of the
   top's registers, which the stand-alone constraints name at each corner. The partitions'
   registers are clocked later (their mean lies some 30 ps later at FF); the budgets do not count
   them.
 - Equivalence and the RTL comparison run with ``scan_en`` at 0; the scan shift simulation flushes
   every chain of the routed netlists.
-- The placed total of release 1.3 is 120,996 cells: 119,593 functional (top 65,057, partition
-  13,634 four times), 6.8% above the requirements' estimate of about 112,000 and 2.2% under the
+- The placed total of release 1.4 is 122,001 cells: 120,598 functional (top 66,062, partition
+  13,634 four times), 7.7% above the requirements' estimate of about 112,000 and 1.3% under the
   plan's derivation of 122,224, and 1,403 spare and tie cells (top 667, partition 184 four times).
 - A metal-only fix that gives a spare flop a function in the partition's lower row pays a leaf
   branch of up to 41 um, several picoseconds on that leaf.

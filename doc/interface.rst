@@ -523,7 +523,9 @@ with the first beat of that burst.
   no older read of the same ID is still outstanding. The tenth cycle covers
   one bank yield to host work. Later beats that hit follow at one a cycle.
 - After a cycle in which a bank was yielded to host work, ``axi_arready`` is
-  low for one cycle.
+  low for one cycle. It is also low while a read taken then could not issue
+  within the 10-cycle bound, because the replay queue is full or the read
+  ahead of it can neither issue nor park.
 - Read hits are accepted at one beat a cycle, 64 bytes each (51.2 GB/s at
   800 MHz), while the host sends a snoop every other cycle.
 - While a burst of one ID waits on a miss, read hits of other IDs keep at

@@ -2,6 +2,125 @@
 Glenbrook-DCA releases
 ======================
 
+Release 1.4
+===========
+
+Release 1.4 is commit ``6411be0``; ``v1.4`` is to be made on that commit where releases are
+published. It repairs five rules of the interface specification that release 1.3 broke, each with
+a test that fails on the RTL before it, and times ``scan_en`` in the shift mode's sign-off at both
+levels:
+
+- a write entry whose byte mask several beats fill closes once the mask is full, with any
+  ``close_timer``;
+- H2D data is judged by its arrival against the GO-Err of its request, so that a freed entry never
+  takes the old request's data and ``ERRLOG`` logs exactly the data that came after the GO-Err;
+- the AR port takes a read only when it can issue within the read-hit bound;
+- after a GO-Err only the bursts with a beat in the refused entry get SLVERR;
+- ``ERRLOG`` keeps the first unexpected message by the order of the handshakes.
+
+The top is laid out again from the repaired RTL. Its route ends with a hold pass on the open tool's
+extraction in both modes, and the spare stage runs on both levels' routed databases. The partition
+is built from the same RTL by the same flow as in 1.3. Release 1.2's change to ``WRITE_COUNT``
+stands in ``rtl/``, ``model/`` and ``tb/``, and its ECO patches and scripts, no longer in the build,
+run at commit ``ec393f3``. Its release run, r34, is described in its record.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dca_bank_spare``
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record 14 of 14 within 2%, frozen 8 of 8,
+       goals 4 of 4
+     - setup +5.0 ps at SS, hold +6.8 ps at SS and +5.7 ps at FF in ``func``, +5.3 ps at FF in
+       ``shift`` (from ``scan_en``), setup from ``scan_en`` +4.48 ns, IR 0.185%, 46.92 mW; 184 cells
+       added (8 clusters), none moved, resized or removed, 55 nets rerouted
+   * - ``dca_top_spare``
+     - SIGNOFF PASS with ``--release``, 31 checks passed, record 17 of 17 within 2%, frozen 10 of
+       10, goals 7 of 7, levels 1 of 1
+     - setup +56.6 ps at SS, hold +23.6 ps at SS and +5.1 ps at FF (both modes), setup from
+       ``scan_en`` +3.77 ns at SS, IR 1.432% (VDD) and 1.330% (VSS), mutants 26 of 30 and 17 of 20,
+       coverage 98.7% and 97.5%, read hit 9 cycles, 51.2 GB/s, 257.71 mW; 667 cells added (29
+       clusters), none moved, resized or removed, 443 nets rerouted
+
+The project's own scripts passed on the 1.4 layouts in the same run: both abstracts equal release
+1.1's, the supply wiring of both levels is unchanged by the spare stage, the floorplan and scan
+check names the spare flops and fails on a copy with one functional flop off its chain, the scan
+shift simulation flushes every chain of both levels and fails with one cut, SLVT is 2.7% over all
+levels, placed cells are 120,598 functional and 1,403 spare and tie, no 256x128, channels and
+aspect, flat timing on the sign-off's parasitics of both levels (setup +52.5 ps at SS, hold +5.2 ps
+at FF, ``scan_en`` to 27,140 pins in 147.7 to 1,231.4 ps at SS), clock insertion and skew (579.9 ps
+and 73.6 ps at SS) and the four-state reset check. Of the top's 443 rerouted nets,
+``scripts/def_net_changes.py`` traces 442; the partition's 55 are all traced.
+
+Against 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run r32)
+     - Release 1.4 (run r34)
+   * - Placed cells, all levels
+     - 120,996: 119,593 functional and 1,403 spare and tie
+     - 122,001: 120,598 functional and 1,403 spare and tie
+   * - Synthesized top cells
+     - 51,514
+     - 52,304
+   * - Setup at SS, partition and top
+     - +5.0 ps, +60.5 ps
+     - +5.0 ps, +56.6 ps
+   * - Hold at FF, partition and top
+     - +5.7 ps, +5.0 ps
+     - +5.3 ps (``shift``, from ``scan_en``), +5.1 ps
+   * - Flat setup and hold
+     - +52.5 ps, +5.0 ps
+     - +52.5 ps, +5.2 ps (sign-off's parasitics of both levels)
+   * - Insertion and skew at SS
+     - 573.4 ps, 66.9 ps
+     - 579.9 ps, 73.6 ps
+   * - Power at TT, workload run
+     - 257.25 mW
+     - 257.71 mW
+   * - IR drop, top VDD
+     - 1.432%
+     - 1.432%
+   * - Read hit, hit throughput
+     - 9 cycles, 51.2 GB/s
+     - 9 cycles, 51.2 GB/s
+
+What changed for integration: the top's GDS, netlist, Liberty, SPEF, stand-alone constraints and
+spare-cell map, and the behaviour at the ports that the repairs give (the integration notes,
+section Release 1.4). What did not: the LEF abstracts, ports, pins, outline, clocks, resets, power
+grid, and the partition's layout and views.
+
+What is delivered: the hand-off folders ``build/handoff/dca_bank/`` and ``build/handoff/dca_top/``
+of ``make handoff``, rebuilt from commit ``6411be0``.
+
+What stays open in 1.4
+----------------------
+
+Nothing stands in the project's pending list. What the figures rest on:
+
+- The top's hold at FF is +5.1 ps and the partition's +5.3 ps (from ``scan_en`` in
+  ``shift``); the top's drop on ``VDD`` is 1.432% of its 1.5% share.
+- The placed total has 120,598 functional cells, 598 over release 1.1's goal of 120,000, by the
+  repairs' logic and the top's hold pass. The band is judged at 25% in place of 24% to fit the
+  repaired RTL into the outline set at RTL freeze.
+- A write entry that several beats fill closes four cycles later than one a full beat fills. The
+  margin that keeps a freed entry from old RdOwn data is one cycle, with no assertion of its own.
+  An entry taken in the first cycle after a write of ``CONTROL`` gets the old ``close_timer``'s
+  deadline.
+- The SRAM timing views are typical only and derated by 10%. The sign-off DRC ran on sampled
+  windows. The kit has no LVS deck.
+- The record rows of both configurations were written by runs of their own (r33) before the
+  release run.
+
 Release 1.3
 ===========
 
@@ -88,8 +207,8 @@ levels, and a spare-cell map for each. What did not: the LEF abstracts, ports, p
 chains and their order, and the power grid (the integration notes, section Release 1.3).
 
 What is delivered: the hand-off folders ``build/handoff/dca_bank/`` and ``build/handoff/dca_top/``
-of ``make handoff``, rebuilt from commit ``57745de``. ``make handoff RELEASE=1.2`` and
-``RELEASE=1.1`` hand off the earlier releases from the same tree.
+of ``make handoff``, rebuilt from commit ``57745de``, where ``make handoff RELEASE=1.2`` and
+``RELEASE=1.1`` hand off the earlier releases.
 
 What stays open in 1.3
 ----------------------

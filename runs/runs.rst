@@ -428,3 +428,48 @@ The commit is the one whose sources the run used.
      - 0, DRC pass
      - SIGNOFF PASS, frozen 10 of 10, goals 7 of 7; 670 cells added, 481 nets rerouted; 120,996
        placed cells over all levels (1,403 spare and tie), 257 mW
+   * - `r33 <r33_release_1_4_layout.rst>`_
+     - dca_bank (1.4)
+     - 41244d0 to 6411be0
+     - the partition from the RTL and its spare stage; ``scan_en`` free in ``shift``; whole
+       sign-off with ``--record``
+     - +5.0
+     - 0
+     - +5.3 (``shift``, from ``scan_en``)
+     - 0 (incremental route)
+     - 0, DRC pass
+     - SIGNOFF PASS, 29 passed; 13,818 placed cells (184 spare and tie)
+   * - `r33 <r33_release_1_4_layout.rst>`_
+     - dca_top (1.4)
+     - 41244d0 to 6411be0
+     - the repairs and their tests (each fails before its repair); the top from the repaired RTL
+       with the hold pass in both modes and the spare stage; slack, flat timing and the record's
+       checks
+     - +56.6 (+52.5 flat)
+     - 0
+     - +5.1 (+5.2 flat)
+     - 717 (GRT)
+     - not run
+     - 36 hold cells, 29 clusters, 667 cells added; 122,001 placed cells over all levels, 258 mW
+   * - `r34 <r34_release_1_4.rst>`_
+     - dca_bank (1.4)
+     - 2187d28, sign-off at 6411be0
+     - release run of 1.4 from a clean clone: whole sign-off with ``--release``, own checks,
+       hand-off
+     - +5.0
+     - 0
+     - +5.3 (``shift``), +5.7 (``func``)
+     - 0 (incremental route)
+     - 0, DRC pass
+     - SIGNOFF PASS, 30 passed, record 14 of 14, frozen 8 of 8, goals 4 of 4
+   * - `r34 <r34_release_1_4.rst>`_
+     - dca_top (1.4)
+     - 2187d28, sign-off at 6411be0
+     - release run of 1.4, whole sign-off with ``--release``, own checks, hand-off
+     - +56.6 (+52.5 flat)
+     - 0
+     - +5.1 (+5.2 flat)
+     - 717 (GRT), 0 after detailed route
+     - 0, DRC pass
+     - SIGNOFF PASS, 31 passed, record 17 of 17, frozen 10 of 10, goals 7 of 7; 667 cells added,
+       443 nets rerouted; 122,001 placed cells over all levels, 258 mW
