@@ -564,16 +564,26 @@ Requests sent for NIC requests
 
 Every write is written through. A write entry closes when its mask is full,
 when its close timer expires, or when a read or a snoop to its line arrives.
-The close timer starts when the table takes the entry's first beat, never
-before that beat's W handshake, and expires ``CONTROL.close_timer`` cycles
-later. A change of ``close_timer`` applies to entries whose first beat the
-table takes after it. An entry taken in the first cycle after the change is
-timed only if the new value is not 0, and then with the old value (0
-counting as 65,536). On closing the entry invalidates any copy of the line
-in its bank. If the line sits in a victim slot, the entry waits until the
-slot is freed before it sends its ownership request. With ``close_timer`` at
-0 a partial write closes only on a full mask, a read or a snoop, and its B
-response waits until then.
+A beat with all 64 strobes set closes its entry as the table takes it. A
+mask that several beats fill closes the entry four cycles after the table
+takes the filling beat, once the table has read the entry's byte-valid word
+back, or later while that read waits for its port, which closing entries and
+RdOwn data use first, or for its turn among other entries whose words wait
+to be read. Beats of the line that the table takes until then merge into the
+entry, the later beat's bytes winning, and get their B responses when it
+retires. Counted by W handshakes on a quiet design, beats of the line up to
+four cycles after the filling beat merge, and one five or more cycles after
+it waits until the entry is freed and takes a new entry. The close timer
+starts when the table takes the entry's first beat, never before that beat's
+W handshake, and expires ``CONTROL.close_timer`` cycles later. A change of
+``close_timer`` applies to entries whose first beat the table takes after
+it. An entry taken in the first cycle after the change is timed only if the
+new value is not 0, and then with the old value (0 counting as 65,536). On
+closing the entry invalidates any copy of the line in its bank. If the line
+sits in a victim slot, the entry waits until the slot is freed before it
+sends its ownership request. With ``close_timer`` at 0 a partial write
+closes only on a full mask, a read or a snoop, and its B response waits
+until then.
 
 After RdOwn, the host's data is merged under the inverse of the byte-valid
 mask, so the NIC bytes stay. The line counts as modified only once the GO

@@ -393,14 +393,15 @@ response. The points below are the ones that shape the structure.
   survives from the entry's previous use. The entry closes on a full mask,
   on its close timer, or when a read or snoop to its line arrives. After a
   beat joins an open entry, the table reads the entry's byte-valid word back
-  in a cycle that the host lane leaves free, so a mask that several beats
-  fill closes the entry a few cycles after the last of them. A closed entry
-  invalidates any copy in its bank, waits while a victim slot holds the line,
-  and sends RdOwnNoData (full mask) or RdOwn (partial). Host data for RdOwn
-  is written under the inverted mask and goes ahead of W beats at the merge
-  macros' write port. The entry holds the line modified once it has the GO
-  and, after RdOwn, the merged data. It then sends DirtyEvict and answers
-  GO_WritePull from the merge macros.
+  in a cycle that the host lane leaves free, and a full word closes the
+  entry. When that is, and which later beats merge into the entry, the
+  interface specification states (section Requests sent for NIC requests).
+  A closed entry invalidates any copy in its bank, waits while a victim
+  slot holds the line, and sends RdOwnNoData (full mask) or RdOwn
+  (partial). Host data for RdOwn is written under the inverted mask and
+  goes ahead of W beats at the merge macros' write port. The entry holds
+  the line modified once it has the GO and, after RdOwn, the merged data.
+  It then sends DirtyEvict and answers GO_WritePull from the merge macros.
 - Snoops are answered from the tag state, the victim and fill slots and the
   table. A modified entry forwards its data. A snoop that finds a RdOwn with
   its GO but not its data waits in the entry, off the H2D request path. A

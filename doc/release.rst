@@ -112,10 +112,11 @@ Nothing stands in the project's pending list. What the figures rest on:
 - The placed total has 120,598 functional cells, 598 over release 1.1's goal of 120,000, by the
   repairs' logic and the top's hold pass. The band is judged at 25% in place of 24% to fit the
   repaired RTL into the outline set at RTL freeze.
-- A write entry that several beats fill closes four cycles later than one a full beat fills. The
-  margin that keeps a freed entry from old RdOwn data is one cycle, with no assertion of its own.
-  An entry taken in the first cycle after a write of ``CONTROL`` gets the old ``close_timer``'s
-  deadline.
+- A write entry that several beats fill closes later than one a full beat fills, and beats of its
+  line merge into it until then, as the interface specification states (section Requests sent for
+  NIC requests). The margin that keeps a freed entry from old RdOwn data is one cycle, with no
+  assertion of its own. An entry taken in the first cycle after a write of ``CONTROL`` gets the old
+  ``close_timer``'s deadline.
 - The SRAM timing views are typical only and derated by 10%. The sign-off DRC ran on sampled
   windows. The kit has no LVS deck.
 - The record rows of both configurations were written by runs of their own (r33) before the

@@ -19,9 +19,10 @@ and the run records in [runs/](runs/runs.rst).
 Release 1.4 repairs five rules of the interface specification that release 1.3 broke, and times
 the scan enable in sign-off:
 
-- An open write entry closes as soon as its byte mask is full, however many beats filled it
-  (RdOwnNoData 19 to 20 cycles after the filling beat, 15 after a single full beat), so its B
-  responses and the later ones no longer wait for the close timer or for ever.
+- An open write entry closes once its byte mask is full, however many beats filled it, at the
+  time the interface specification states (section Requests sent for NIC requests); in run r34's
+  bench its RdOwnNoData left 19 to 20 cycles after the filling beat, 15 after a single full beat.
+  Its B responses and the later ones no longer wait for the close timer or for ever.
 - H2D data is judged by its arrival against the GO-Err of its request: data before the GO-Err is
   discarded without a log, data after it is logged and changes nothing, and an entry freed by a
   GO-Err never takes the old request's data.
@@ -133,10 +134,12 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
 - The repairs added 1.3% of the top's synthesized area, which no longer fitted the outline set at
   RTL freeze at the band utilization of 24%. The outline is unchanged and the band is judged at 25%
   (`flow/dca_top/config.mk`); the global route's overflow is as before and the route is clean.
-- A write entry whose mask several beats fill closes four cycles later than one a single full beat
-  fills (the table reads the mask back first). Beats of the same line in those cycles still merge
-  into the full entry; the reference model would open a new entry for them, and the bench does not
-  compare D2H request counts.
+- A write entry whose mask several beats fill closes later than one a single full beat fills, and
+  beats of its line merge into it until then, as the interface specification states (section
+  Requests sent for NIC requests). The reference model closes such an entry at once and opens a new
+  entry for those beats, and the bench does not compare D2H request counts: its mask_close cases
+  bound the closing time (within eight cycles of a full beat's), but none checks which beats after
+  the filling one merge.
 - The RdOwn data issued before its GO-Err reaches the merge macros one cycle before a new beat can
   write the freed entry. This margin has no assertion of its own; the bench's cases of data around
   a GO-Err cover it.
