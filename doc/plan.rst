@@ -939,7 +939,8 @@ master and a scoreboard. Its runs are:
    * - ``races``
      - Snoops at each step of a miss, a write and an eviction
    * - ``ordering``
-     - Same-ID bursts, R and B back-pressure, the close timer at 0
+     - Same-ID bursts, R and B back-pressure, the close timer at 0, masks
+       that several beats fill and the beats of the line that follow them
    * - ``errors``
      - GO-I, GO-Err on reads and writes, malformed bursts, unexpected H2D
        messages, H2D data just before and after the GO-Err of its request

@@ -473,3 +473,13 @@ The commit is the one whose sources the run used.
      - 0, DRC pass
      - SIGNOFF PASS, 31 passed, record 17 of 17, frozen 10 of 10, goals 7 of 7; 667 cells added,
        443 nets rerouted; 122,001 placed cells over all levels, 258 mW
+   * - `r35 <r35_merge_window.rst>`_
+     - dca_top (RTL)
+     - 0e44b64, 14bc548
+     - bench, coverage and mutants; closing rule of a mask that several beats fill
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - merge window 4 cycles; mutants 26 of 30, 17 of 20

@@ -53,6 +53,11 @@ its goals), with the project's own checks passing and the hand-off views and spa
 written and checked. Release 1.4 is commit `6411be0`, and the figures below come from run
 r34 unless stated.
 
+Since release 1.4 the interface specification states when a write entry whose mask several beats
+fill closes, and which later beats of its line merge into it, as the RTL does. The bench's
+`mask_close_merge_window` case holds that rule (run r35, commit `14bc548`, with coverage and
+mutants equal to r34's). The RTL and the layouts are release 1.4's.
+
 `make signoff` builds both levels from the RTL to GDS, puts the spare cells into both routed
 databases, and signs off both levels with the project's own checks on those layouts. Release 1.3
 is commit `57745de` (run r32), release 1.2 is commit `b4c0292` (run r30), release 1.1 is commit
@@ -100,6 +105,10 @@ Closed:
   (`+test=mask_close`, `h2d_order`, `read_accept`, `burst_error`, `errlog_order`), and
   `make bench-unmended`, which runs the five alone on the RTL before the repairs and passes only if
   each fails there.
+- The interface specification states when a write entry whose mask several beats fill closes, and
+  `mask_close_merge_window` checks that a beat of the line up to four cycles after the filling
+  beat merges and one five or more cycles after it takes a new entry. The case failed on a copy of
+  the RTL that closes the entry one cycle later (r35).
 - `scan_en` is timed in sign-off at both levels in `shift`, and the flat timing reports its tree
   from the port to the latest and earliest scan-mux select or test enable of both levels (it fails
   when `scan_en` reaches no pin, shown with `scan_en` held in a copy of the constraints). The top's
@@ -134,12 +143,10 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
 - The repairs added 1.3% of the top's synthesized area, which no longer fitted the outline set at
   RTL freeze at the band utilization of 24%. The outline is unchanged and the band is judged at 25%
   (`flow/dca_top/config.mk`); the global route's overflow is as before and the route is clean.
-- A write entry whose mask several beats fill closes later than one a single full beat fills, and
-  beats of its line merge into it until then, as the interface specification states (section
-  Requests sent for NIC requests). The reference model closes such an entry at once and opens a new
-  entry for those beats, and the bench does not compare D2H request counts: its mask_close cases
-  bound the closing time (within eight cycles of a full beat's), but none checks which beats after
-  the filling one merge.
+- The untimed reference model in `model/`, which its own self-test runs and the bench does not use,
+  closes a write entry as soon as several beats fill its mask and opens a new entry for beats of
+  the line that the design merges into it. The design's rule is the interface specification's
+  (section Requests sent for NIC requests), which `mask_close_merge_window` checks.
 - The RdOwn data issued before its GO-Err reaches the merge macros one cycle before a new beat can
   write the freed entry. This margin has no assertion of its own; the bench's cases of data around
   a GO-Err cover it.
