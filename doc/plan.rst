@@ -380,9 +380,9 @@ response. The points below are the ones that shape the structure.
 
 - Read miss. The miss goes back through the table stage and allocates an
   entry there, or joins the entry that already holds its line. Only the
-  oldest pending read of an ID allocates, and a write beat never takes the
-  last free entry, so the read that younger ones wait for can always
-  allocate. The bank picks the victim way (an invalid way first, else
+  oldest pending read of an ID allocates, and a write beat takes an entry
+  whenever two or more are free but never the last one, so the read that
+  younger ones wait for can always allocate. The bank picks the victim way (an invalid way first, else
   pseudo-LRU), moves a valid victim into a victim slot and reserves a fill
   slot. The top sends RdShared, and CleanEvict for
   a moved victim. GO and data may come in either order. A fill slot is freed
@@ -937,13 +937,17 @@ master and a scoreboard. Its runs are:
    * - ``traffic``, ``stress``
      - Random reads, writes and snoops, then with back-pressure and bursts
    * - ``races``
-     - Snoops at each step of a miss, a write and an eviction
+     - Snoops at each step of a miss, a write and an eviction, a snoop to
+       one of a bank's two granted fill slots, reads in the last free
+       entries beside a table of held writes
    * - ``ordering``
      - Same-ID bursts, R and B back-pressure, the close timer at 0, masks
-       that several beats fill and the beats of the line that follow them
+       that several beats fill and the beats of the line that follow them,
+       several masks filled while closing entries hold the byte-valid port
    * - ``errors``
      - GO-I, GO-Err on reads and writes, malformed bursts, unexpected H2D
-       messages, H2D data just before and after the GO-Err of its request
+       messages, H2D data just before and after the GO-Err of its request,
+       a forwarding snoop to every entry that a write can take
    * - ``ring``
      - Every register, the counters, the least frame spacing
    * - ``resets``
