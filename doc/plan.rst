@@ -978,8 +978,8 @@ its power errs high. The top's bench stays on as the partition's extra
 bench.
 
 Surviving mutants, with both levels above the bars (the partition 27 of 30
-and 19 of 20 in control logic by its own bench, the top 26 of 30 and 17 of
-20 on the repaired RTL of release 1.4):
+and 19 of 20 in control logic by its own bench, the top 28 of 30 and 18 of
+20 in run r36):
 
 - In the partition: bit 1 of the victim line-address hash
   (``rsp_victim_addr[1:0]``, which the top rebuilds from its bank number
@@ -990,17 +990,15 @@ and 19 of 20 in control logic by its own bench, the top 26 of 30 and 17 of
   nothing uses), and in control logic the data-macro read on a miss (it
   loads ``rsp_data`` in an answer that carries no data).
 - In the top, reached by no test: the replay queue's bank hash for slot 7
-  and its burst merge (they change only order and timing).
-- In the top, with no better test yet (open): a write entry's error bit
-  set by every response in ``W_OWN_WAIT``, which a GO-Err for another
-  request beside a write that waits for its RdOwn data would show; the
-  read install condition inverted (``ev_install``), which frees a read
-  entry early on an entry the tests rarely give a read; the round-robin
-  grant of the mask check stuck, which changes which open entry's mask is
-  read first; a constant bit of the forward count's index
-  (``e_fwd_pending``); and the fill-slot snoop select of one partition copy
-  (``u_bank3.u_fill_buffer.go_invalid``), which the partition's own bench
-  judges.
+  and its burst merge (they change only order and timing), and the error
+  bit of table entry 23 set by every response in ``W_OWN_WAIT``. Entries
+  are taken lowest first and a write never takes the last free one, so
+  entry 23 only ever holds reads.
+- In the top, with no better test yet (open): the mask check's grant of
+  entry 14 taken beside a lower waiting entry, which needs entry 14 and a
+  lower entry above the round-robin pointer to wait for their byte-valid
+  reads at once. ``mask_close_turns`` makes several reads wait together,
+  but in entries 0 to 8.
 
 Sizes and margins
 =================

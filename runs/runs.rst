@@ -483,3 +483,14 @@ The commit is the one whose sources the run used.
      - not run
      - not run
      - merge window 4 cycles; mutants 26 of 30, 17 of 20
+   * - `r36 <r36_mutant_tests.rst>`_
+     - dca_top (RTL)
+     - 60dbac9
+     - CI on a clean clone: bench, coverage and mutants with cases for the surviving mutants, check
+       cases, partition to placement, top synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 28 of 30, 18 of 20; coverage 98.65% and 97.51%; CI 4 of 4 in 30.5 min
