@@ -943,7 +943,8 @@ master and a scoreboard. Its runs are:
    * - ``ordering``
      - Same-ID bursts, R and B back-pressure, the close timer at 0, masks
        that several beats fill and the beats of the line that follow them,
-       several masks filled while closing entries hold the byte-valid port
+       several masks filled while closing entries hold the byte-valid port,
+       in entries 0 to 8 and again with 10 to 13 entries held below them
    * - ``errors``
      - GO-I, GO-Err on reads and writes, malformed bursts, unexpected H2D
        messages, H2D data just before and after the GO-Err of its request,
@@ -978,8 +979,8 @@ its power errs high. The top's bench stays on as the partition's extra
 bench.
 
 Surviving mutants, with both levels above the bars (the partition 27 of 30
-and 19 of 20 in control logic by its own bench, the top 28 of 30 and 18 of
-20 in run r36):
+and 19 of 20 in control logic by its own bench, the top 29 of 30 and 18 of
+20 in run r37):
 
 - In the partition: bit 1 of the victim line-address hash
   (``rsp_victim_addr[1:0]``, which the top rebuilds from its bank number
@@ -994,11 +995,6 @@ and 19 of 20 in control logic by its own bench, the top 28 of 30 and 18 of
   bit of table entry 23 set by every response in ``W_OWN_WAIT``. Entries
   are taken lowest first and a write never takes the last free one, so
   entry 23 only ever holds reads.
-- In the top, with no better test yet (open): the mask check's grant of
-  entry 14 taken beside a lower waiting entry, which needs entry 14 and a
-  lower entry above the round-robin pointer to wait for their byte-valid
-  reads at once. ``mask_close_turns`` makes several reads wait together,
-  but in entries 0 to 8.
 
 Sizes and margins
 =================

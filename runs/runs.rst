@@ -494,3 +494,14 @@ The commit is the one whose sources the run used.
      - not run
      - not run
      - mutants 28 of 30, 18 of 20; coverage 98.65% and 97.51%; CI 4 of 4 in 30.5 min
+   * - `r37 <r37_mask_grant.rst>`_
+     - dca_top (RTL)
+     - b2fd2e6
+     - CI on a clean clone: bench with the held-entry rounds of mask_close_turns, coverage and
+       mutants, check cases, partition to placement, top synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 29 of 30, 18 of 20; coverage 98.65% and 97.51%; CI 4 of 4 in 38.0 min

@@ -56,10 +56,10 @@ r34 unless stated.
 Since release 1.4 the interface specification states when a write entry whose mask several beats
 fill closes, and which later beats of its line merge into it, as the RTL does. The bench's
 `mask_close_merge_window` case holds that rule (run r35, commit `14bc548`, with coverage and
-mutants equal to r34's). New bench cases then caught three of the five top mutants that release 1.4
-left without a better test, a fourth was shown unreachable, and the fifth still survives (run r36,
-commit `60dbac9`). The top's mutants rose to 28 of 30 and 18 of 20, with coverage and the bench
-figures unchanged. The RTL and the layouts are release 1.4's.
+mutants equal to r34's). New bench cases then caught four of the five top mutants that release 1.4
+left without a better test (runs r36 at `60dbac9` and r37 at `b2fd2e6`), and the fifth was shown
+unreachable. The top's mutants rose to 29 of 30 and 18 of 20, with coverage and the bench figures
+unchanged. The RTL and the layouts are release 1.4's.
 
 `make signoff` builds both levels from the RTL to GDS, puts the spare cells into both routed
 databases, and signs off both levels with the project's own checks on those layouts. Release 1.3
@@ -99,7 +99,7 @@ mirrored so that every pin group faces the crossbar and a strip of top area alon
 | Abstracts and supply | LEF and pins of both levels as release 1.1's | equal line for line; supply wiring unchanged by the spare stage | spare LEF and grid checks, r34 |
 | Synthesized top cells | at most 104,000 | 52,304 without buffers and ties | size, r34 |
 | Coverage | 90% of lines and branches | top 98.7% / 97.5%, bank 100% / 100% (its own bench) | coverage, r34 |
-| Mutants | 85% (70% in control logic) | top 28 of 30, 18 of 20 (r36; 26 and 17 in r34); bank 27 of 30, 19 of 20 (its own bench, r34) | mutants, r36 |
+| Mutants | 85% (70% in control logic) | top 29 of 30, 18 of 20 (r37; 26 and 17 in r34); bank 27 of 30, 19 of 20 (its own bench, r34) | mutants, r37 |
 | Power (estimate) | release 1.1: not above 1.0's 258 mW | top 257.71 mW with the four partitions, bank 46.92 mW, TT, workload run | power, r34 |
 
 Closed:
@@ -179,11 +179,12 @@ Open, or passed with a note (nothing stands in [signoff/pending](signoff/pending
 - Of the top's 443 nets that the spare stage rerouted, `scripts/def_net_changes.py` traces 442; one
   is not traced.
 - Surviving mutants that no test reaches are listed with their reasons in the plan, section
-  Verification. One of the top's survivors still has no better test: the mask check's grant of
-  table entry 14 taken beside a lower waiting entry (the plan gives the stimulus it needs).
+  Verification. The held-entry rounds that catch the mask check's grant of table entry 14 do not
+  assert which entries wait together, so a timing change in the table could move them off that
+  entry without a failing case (run r37).
 - CI runs the bench, coverage and mutants, the check cases, the partition to placement and the
-  top's synthesis. `.ci/run` with an empty HOME passed 4 of 4 in 30.5 minutes at `60dbac9` on a
-  clean clone (run r36).
+  top's synthesis. `.ci/run` with an empty HOME passed 4 of 4 in 38.0 minutes at `b2fd2e6` on a
+  clean clone (run r37).
 
 ## Building and testing
 
